@@ -92,18 +92,19 @@ Budgets count from the mean arrival of the clock at the port registers. They
 hold at the slow corner (ss, 1.60 V, 100 C), with ``sky130_fd_sc_hd__buf_4``
 driving each input and 20 fF on each output.
 
-============================ =========== ============ =============
-Ports                        Clock       Input delay  Output delay
-============================ =========== ============ =============
-``evt_*``                    clk_evt     0.5 to 4.5   4.5 ns
-``out_*``                    clk_core    0 to 6.7     6.7 ns
-``bm_in_*``                  clk_core    0 to 7.3
-``bm_out_*``                 clk_core                 6.0 ns
-``reg_*``                    none        11.356 ns maximum path delay
-``scan_in``, ``scan_out``    clk_shift   20 ns        20 ns
-============================ =========== ============ =============
+============================ =========== ============== =============
+Ports                        Clock       Input delay    Output delay
+============================ =========== ============== =============
+``evt_*``                    clk_evt     0.5 to 4.5 ns  4.5 ns
+``out_*``                    clk_core    0 to 6.7 ns    6.7 ns
+``bm_in_*``                  clk_core    0 to 7.3 ns
+``bm_out_*``                 clk_core                   6.0 ns
+``scan_in``, ``scan_out``    clk_shift   20 ns          20 ns
+============================ =========== ============== =============
 
-In scan shift every port is budgeted at 20 ns against ``clk_shift``.
+The ``reg_*`` ports are asynchronous. Every path from or to them is bounded
+to 11.356 ns. In scan shift every port is budgeted at 20 ns against
+``clk_shift``.
 
 Hit input
 =========

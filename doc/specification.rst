@@ -31,21 +31,20 @@ grids spread over the modules, without overflow.
 Units and pipeline
 ==================
 
-The units are listed in data-flow order in the next table. The cell counts are
-those of the first synthesis at ``WINDOW_DEPTH`` = 8 (section 9).
+The units are listed in data-flow order in the next table.
 
-============== ========= ====================================================
-Unit           Clock     Function
-============== ========= ====================================================
-evb_ingest     clk_evt   Input register, pulse selection, time of flight
-evb_hit_fifo   both      16-entry asynchronous FIFO, Gray pointers
-evb_router     clk_core  Steers hits to engines, counts discarded hits
-evb_engine     clk_core  Two SRAM buffers, window, trees, classifier, stamper
-evb_packer     clk_core  Round robin over the engines, output register
-evb_regport    clk_core  Register handshake, configuration, counters
-evb_passthrough clk_core Two register stages for 97 bits
-evb_occ        both      On-chip clock controller of one domain
-============== ========= ====================================================
+================ ========= ====================================================
+Unit             Clock     Function
+================ ========= ====================================================
+evb_ingest       clk_evt   Input register, pulse selection, time of flight
+evb_hit_fifo     both      16-entry asynchronous FIFO, Gray pointers
+evb_router       clk_core  Steers hits to engines, counts discarded hits
+evb_engine       clk_core  Two SRAM buffers, window, trees, classifier, stamper
+evb_packer       clk_core  Round robin over the engines, output register
+evb_regport      clk_core  Register handshake, configuration, counters
+evb_passthrough  clk_core  Two register stages for 97 bits
+evb_occ          both      On-chip clock controller of one domain
+================ ========= ====================================================
 
 Ingest
 ------
@@ -104,14 +103,16 @@ table. Before the first hit whose pulse number or coarse time (time of
 flight bits 22:12) differs from the last one written, the write side writes
 a marker with both. After a reset the first hit always gets a marker.
 
-======= ================================ ==================================
-Bits    Hit word                         Marker word
-======= ================================ ==================================
-31      0                                1
-30:24   channel                          0
-23:12   amplitude                        bits 23:19 are 0, 18:11 pulse
-11:0    time of flight bits 11:0         10:0 time of flight bits 22:12
-======= ================================ ==================================
+============ ==================== ============ ==============================
+Hit word                          Marker word
+--------------------------------- -------------------------------------------
+Bits         Field                Bits         Field
+============ ==================== ============ ==============================
+31           0                    31           1
+30:24        channel              30:19        0
+23:12        amplitude            18:11        pulse number
+11:0         time of flight 11:0  10:0         time of flight 22:12
+============ ==================== ============ ==============================
 
 A buffer's ready to the router falls while fewer than 4 entries are free, so
 a hit and its marker always fit. A read is issued only for an entry written
@@ -143,11 +144,13 @@ Comparison and classification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each comparison tree finds the highest and the second-highest amplitude of
-one stream's loaded hits in three pipeline stages. The classifier applies
+one stream's loaded hits in one pipeline stage per level of a binary tree
+(three at ``WINDOW_DEPTH`` = 8, four above it). The classifier applies
 the share test, and the stamper computes the voxel number with one 7 x 8
 multiply and one 21-bit add in two stages. Events enter the engine's event
-FIFO, and a full event FIFO stops the window controller from closing further
-windows.
+FIFO. An entry is reserved when a window closes, so the window controller
+stops closing windows while the event FIFO and the windows still in the
+pipeline would fill it.
 
 Packer and register port
 ------------------------
@@ -206,5 +209,829 @@ Clock gating
 
 Register banks with a common load enable are clocked through the kit's
 integrated clock gate with a test enable (``sky130_fd_sc_hd__sdlclkp``)
-behind a wrapper. Every gate's test enable is driven by ``scan_en``, so every
-flop is clocked in shift.
+behind a wrapper. Every such gate's test enable is driven by ``scan_en``, so
+every flop is clocked in shift. The clock controllers' own pulse gates have
+no test enable, because they must stay closed while ``clk_shift`` runs.
+
+Memories
+========
+
+SRAM macro
+----------
+
+Each stream buffer is one ``sky130_sram_2kbyte_1rw1r_32x512_8`` macro of the
+kit, with 512 words of 32 bits. Port 0 only writes (``web0`` tied low,
+``wmask0`` tied high) and port 1 only reads. Both clock pins are driven by
+``clk_core``. The LEF gives a size of 683.10 µm by 416.54 µm (284,538 µm²),
+and the eight macros cover 2,276,308 µm².
+
+The whole macro is an obstruction on met1 to met4, and no signal crosses it.
+The supply pins ``vccd1`` and ``vssd1`` are full-height met4 stripes along
+the west and east sides, joined by met3 rings along the north and south
+sides. Met5 is free over the macro and carries the supply straps
+that reach the met4 stripes (section 7).
+
+The signal pins lie on the edges given in the next table for the unrotated
+macro (R0), with positions measured from its lower-left corner. The read-port
+pins are gathered within 91 µm of the east edge.
+
+============================== ===== ========= ==================================
+Pins                           Layer Edge      Position
+============================== ===== ========= ==================================
+``din0[31:0]``                 met4  south     x = 115.6 to 296.2 µm
+``wmask0[3:0]``                met4  south     x = 91.1 to 109.2 µm
+``addr0[1:0]``                 met4  south     x = 80.2 to 86.1 µm
+``addr0[8:2]``                 met3  west      y = 140.8 to 184.7 µm
+``clk0``, ``csb0``, ``web0``   met3  west      y = 40.1 to 50.0 µm
+``addr1[6:2]``                 met3  east      y = 68.0 to 96.9 µm
+``csb1``                       met3  east      y = 395.8 µm
+``addr1[1:0]``                 met4  north     x = 592.3 to 598.8 µm
+``addr1[8:7]``                 met4  south     x = 616.1 to 617.1 µm
+``clk1``                       met4  north     x = 654.2 µm
+``dout1[31:0]``                met4  north     x = 143.5 to 530.8 µm
+``dout0[31:0]``                met4  south     x = 141.4 to 530.1 µm, unused
+============================== ===== ========= ==================================
+
+Liberty view
+------------
+
+The kit provides one Liberty view of the macro, at the typical corner
+(1.8 V, 25 C). The figures that the design depends on are listed in the next
+table.
+
+============================================ ======================= =================================
+Figure                                       Pins                    Value
+============================================ ======================= =================================
+Clock to output, from the falling edge       ``clk1`` to ``dout1``   0.383 ns at 1.7 fF, 0.529 ns at
+                                                                     27.6 fF
+Maximum load                                 ``dout1``               27.6 fF
+Setup to the rising edge                     ``addr1``, ``csb1``     0.103 ns
+Hold after the rising edge                   ``addr1``, ``csb1``     -0.056 ns
+Minimum pulse width, high and low            ``clk0``, ``clk1``      0.978 ns
+Minimum period                               ``clk0``, ``clk1``      1.956 ns
+Maximum input transition                     ``addr0``, ``addr1``,   0.04 ns
+                                             ``wmask0``
+Internal energy per clock edge               ``clk0``, ``clk1``      13.8 pJ each
+Leakage                                                              0.018 mW
+============================================ ======================= =================================
+
+Port 0 has the same setup and hold figures as port 1. Because the view is
+typical only, the constraints derate the macro by 10% at all corners, against
+5% on the standard cells. The real delay of the macro at ss is not known and
+can exceed the derated figure. All results in this document that rest on
+this view are therefore estimates.
+
+The view has no output hold time for ``dout1``. With its only arc launching
+the data at the falling edge, the timer sees half a period of hold slack at
+the head register, although the data is valid only until shortly after the
+next rising edge. The margin that the design keeps is derived in
+section 9.7.
+
+The internal energy gives about 4.1 mW per macro at 75 MHz with both clock
+pins running. The IR-drop analysis takes 6 mW per macro instead (section 7).
+
+No cell of the kit meets the 0.04 ns input transition on a routed net at ss
+(``sky130_fd_sc_hd__buf_8`` and ``sky130_fd_sc_hd__buf_16`` reach about
+0.045 ns into 9 fF). Each address and mask pin is therefore driven by a
+strong buffer placed against the macro. The constraints hold these pins to a
+transition limit that such a buffer meets, and the sign-off configuration
+lists them as macro pins with that reason. The LEF has no antenna figures, so
+the flow must give antenna repair a gate area for each input pin of the
+macro.
+
+Read path to the head register
+------------------------------
+
+Port 1 launches its data at the falling edge of ``clk1``, and the head
+register captures it at the next rising edge. The next table gives this
+half-period path at ss, with the head register clocked together with
+``clk1``.
+
+==================================================================== ==========
+Item                                                                 Time
+==================================================================== ==========
+Falling edge of ``clk1``                                             6.667 ns
+Clock to output at full load, derated by 10%                         0.582 ns
+Wire to the head register, placed against the pins                   0.10 ns
+Arrival                                                              7.35 ns
+Rising edge less uncertainty (0.40 ns), clock derate (0.10 ns)       12.33 ns
+and setup (0.50 ns)
+Slack (estimate)                                                     5.0 ns
+==================================================================== ==========
+
+The path still holds if the macro is about nine times slower than its
+typical figure.
+
+Timing budgets
+==============
+
+Method
+------
+
+Budgets are set at the slow corner (ss, 1.60 V, 100 C) from the rounded
+figures in the next table. They are read from the kit's
+``sky130_fd_sc_hd__ss_100C_1v60`` Liberty at an input transition of 0.15 to
+0.2 ns and a load of 5 to 8 fF.
+
+================================== ========================== ==============
+Figure                             Cell                       Value
+================================== ========================== ==============
+Clock to output                    ``sdfxtp_1``               0.75 ns
+Setup of the data pin              ``sdfxtp_1``               0.50 ns
+Setup of the scan data pin         ``sdfxtp_1``               0.56 ns
+Full adder, carry (sum)            ``fa_1``                   1.0 ns (1.2 ns)
+2:1 multiplexer                    ``mux2_1``                 0.8 ns
+One gate level with local wire     ``nand2_1``, ``a21oi_1``   0.35 ns
+Repeated wire on met3 or met4      ``buf_8`` every 0.5 mm     0.7 ns per mm
+================================== ========================== ==============
+
+Every data path is derated late by 5%. The launch and capture clocks of one
+stage part only in the last buffers of the tree, and 5% on about 1 ns of
+separate tree at each end is allowed as 0.10 ns. A stage between registers,
+with period *T* and setup uncertainty *U*, then leaves a budget *L* for logic
+and wire::
+
+    L = (T - U - 0.10 ns - t_setup) / 1.05 - t_clock_to_output
+
+The budget of each clock and the logic depth that the RTL is written for are
+given in the next table. A full adder counts as three gate levels and a
+multiplexer as two. Sums and comparisons wider than 8 bits use a lookahead
+carry of about 2 log2(*n*) + 2 levels for *n* bits. The depth limit takes
+about two thirds of *L*, and the rest is kept for long wires, fanout and
+repair.
+
+=========== =========== ========= ========= ==================== =========
+Clock       *T*         *U*       *L*       Levels per stage     Reserve
+=========== =========== ========= ========= ==================== =========
+clk_core    13.333 ns   0.40 ns   11.0 ns   20 (7.0 ns)          4.0 ns
+clk_evt     11.356 ns   0.35 ns   9.1 ns    16 (5.6 ns)          3.5 ns
+=========== =========== ========= ========= ==================== =========
+
+A stage that ends on an SRAM input has the setup of the macro (0.11 ns
+derated) in place of the flop setup, which gives 11.3 ns.
+
+Pipeline stages
+---------------
+
+The stages of each pipeline are listed in the next table, with their logic
+depth and an estimate of their delay against the budget of section 5.1.
+Paths that cross between ``clk_evt`` and ``clk_core`` are bounded by a
+maximum delay of 11.356 ns that ignores clock latency. This keeps the bits of
+a Gray pointer within one write period of each other and lets FIFO data
+settle before its pointer is seen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 8 10 10
+
+   * - Pipeline
+     - Stage content
+     - Levels
+     - Estimate
+     - Budget
+   * - Ingest
+     - Stage 1, input register from the pins
+     - port
+     - 1.0 ns
+     - section 5.3
+   * - Ingest
+     - Stage 2, two 27-bit differences, pulse selection, valid and range
+       checks
+     - 16
+     - 5.6 ns
+     - 9.1 ns
+   * - Ingest
+     - Stage 3, FIFO entry enables and data fanout, free count and ready
+     - 15
+     - 5.3 ns
+     - 9.1 ns
+   * - FIFO crossing
+     - Gray pointer bit to the first synchronizer stage
+     - 0
+     - 0.5 ns
+     - 11.356 ns
+   * - FIFO crossing
+     - FIFO entry through the 16:1 read multiplexer to the router register
+     - 8
+     - 3.3 ns
+     - 11.356 ns
+   * - Router
+     - Empty test, read multiplexer, discard decode, engine ready select,
+       pop
+     - 19
+     - 6.7 ns
+     - 11.0 ns
+   * - Router
+     - Router register to the engine input register, up to 2.5 mm
+     - 0
+     - 1.8 ns
+     - 11.0 ns
+   * - Router
+     - Engine ready and waiting flags back to the router, registered at both
+       ends, up to 2.5 mm
+     - 0
+     - 1.8 ns
+     - 11.0 ns
+   * - Engine write side
+     - Marker test, word select and write address to port 0
+     - 10
+     - 3.5 ns
+     - 11.3 ns
+   * - Engine read side
+     - Next read address and ``csb1`` from the window controller
+     - 13
+     - 4.6 ns
+     - 11.3 ns
+   * - Engine read side
+     - ``dout1`` to the head register, half a period
+     - 0
+     - 0.7 ns
+     - section 4.3
+   * - Window
+     - Key comparison (23-bit and signed 8-bit), head class, slot and clock
+       gate enables
+     - 17
+     - 6.0 ns
+     - 11.0 ns
+   * - Comparison tree
+     - Stage 1, 12-bit comparison, load-order rule, select
+     - 13
+     - 4.6 ns
+     - 11.0 ns
+   * - Comparison tree
+     - Stages 2 and 3, two 12-bit comparisons, top two of four
+     - 15
+     - 5.3 ns
+     - 11.0 ns
+   * - Classifier
+     - Share test as a carry-save sum with a lookahead sign, adjacency test
+       in parallel
+     - 20
+     - 7.0 ns
+     - 11.0 ns
+   * - Stamper
+     - Stage 1, 7 x 8 product as a carry-save pair, event decision
+     - 13
+     - 4.6 ns
+     - 11.0 ns
+   * - Stamper
+     - Stage 2, sum with ``MODULE_BASE`` and the grid channel, 21-bit
+       lookahead, event word
+     - 18
+     - 6.3 ns
+     - 11.0 ns
+   * - Packer
+     - Round-robin grant, 4:1 select of 64 bits, load enable, up to 1 mm
+       from the event FIFOs
+     - 10
+     - 4.2 ns
+     - 11.0 ns
+   * - Register port
+     - Address decode and read select into ``reg_rdata``
+     - 13
+     - 4.6 ns
+     - 11.0 ns
+   * - Register port
+     - Increment pulses from the engines, registered at both ends, up to
+       2.3 mm
+     - 0
+     - 1.6 ns
+     - 11.0 ns
+   * - Register port
+     - Count of up to eight increments in one cycle
+     - 9
+     - 3.2 ns
+     - 11.0 ns
+   * - Register port
+     - 32-bit counter add and clear
+     - 14
+     - 4.9 ns
+     - 11.0 ns
+   * - Pass-through
+     - Pins to stage 1 at the south edge
+     - port
+     - 0.5 ns
+     - section 5.3
+   * - Pass-through
+     - Stage 1 to stage 2 over the central channel, 2.25 mm
+     - 0
+     - 1.6 ns
+     - 11.0 ns
+   * - Pass-through
+     - Stage 2 to the pins at the north edge
+     - port
+     - 0.5 ns
+     - section 5.3
+
+The classifier is the deepest stage, at the limit of 20 levels. The
+pass-through leaves 13.333 - 7.3 = 6.033 ns of the period to its first stage
+and 13.333 - 6.0 = 7.333 ns to its last, and both are short paths at the
+pins. Its middle stage has a whole period for 2.25 mm of wire.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the port registers. A port
+register may be clocked up to 2% of the period away from that mean, and this
+allowance *s* replaces the 0.10 ns clock derate. With the external delay *d*
+of the interface document (mg_evb interface and register map, section 2.2),
+the budget inside the block for the buffer and wire between the pin and the
+port register is::
+
+    input:   L = (T - d - U - s - t_setup) / 1.05
+    output:  L = (T - d - U - s) / 1.05 - t_clock_to_output
+
+The budgets of the port groups are given in the next table.
+
+=================================== =========== ======== ======== ========== ==========
+Ports                               Clock       *d*      *s*      *L*        Estimate
+=================================== =========== ======== ======== ========== ==========
+``evt_*`` inputs                    clk_evt     4.5 ns   0.23 ns  5.50 ns    1.0 ns
+``evt_wire_ready``,                 clk_evt     4.5 ns   0.23 ns  5.23 ns    1.0 ns
+``evt_grid_ready``
+``out_valid``, ``out_data``         clk_core    6.7 ns   0.27 ns  4.93 ns    1.0 ns
+``out_ready``                       clk_core    6.7 ns   0.27 ns  5.20 ns    2.5 ns
+``bm_in_valid``, ``bm_in_data``     clk_core    7.3 ns   0.27 ns  4.63 ns    0.5 ns
+``bm_out_valid``, ``bm_out_data``   clk_core    6.0 ns   0.27 ns  5.60 ns    0.5 ns
+``scan_in``                         clk_shift   20 ns    0.80 ns  17.4 ns    2.0 ns
+``scan_out``                        clk_shift   20 ns    0.80 ns  17.1 ns    2.0 ns
+=================================== =========== ======== ======== ========== ==========
+
+The estimate for ``out_ready`` includes the load enable of the 65 output
+flops. The ``reg_*`` ports have no clock. Each path between one of them and
+its register is held to 11.356 ns, against an estimate of 1.5 ns from the
+north strip. In shift the other ports have the same 20 ns budget as the scan
+ports. An input with a minimum delay of 0 ns can need a delay cell at ff
+where its register is clocked after the mean, and hold repair adds it.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is set by a starting utilization of 45%, counted as the flow
+counts it (standard-cell area plus the area of the eight SRAMs, over the
+core area). The core has an aspect of 1.2:1, with its long sides north and
+south::
+
+    A_core = (N x a + 8 x A_sram) / 0.45
+    H_core = sqrt(A_core / 1.2)
+    W_core = 1.2 x H_core
+
+The standard-cell area has not been measured yet. It is taken as
+*N* = 34,000 cells at an average *a* = 13.5 µm². About a third of the cells
+are scan flops (12,200, section 8.1), at 26.3 µm² (``sdfxtp_1``) to
+31.3 µm² (``sdfrtp_1``), about 27 µm² on average. The other 21,800 cells are
+gates, adders, multiplexers and buffers at about 6.0 µm² on average
+(``nand2_1`` 3.8 µm², ``mux2_1`` 11.3 µm², ``fa_1`` 20.0 µm²)::
+
+    a = (12,200 x 27 + 21,800 x 6.0) / 34,000 = 13.5 µm²
+
+The resulting outline is given in the next table.
+
+========================================== ===================================
+Quantity                                   Value
+========================================== ===================================
+Standard-cell area, 34,000 x 13.5 µm²      459,000 µm²
+SRAM area, 8 x 284,538 µm²                 2,276,308 µm²
+Core area at 45%                           6,078,462 µm²
+Core, width by height                      2,700 µm by 2,250 µm (45.0%)
+Die, with a 10 µm margin on each side      2,720 µm by 2,270 µm (1.198:1)
+========================================== ===================================
+
+The outline is fixed at RTL freeze by the same formula from the area of the
+synthesized netlist. Each 1,000 cells at 13.5 µm² move the core area by
+30,000 µm² (0.5%).
+
+SRAM field
+----------
+
+The eight SRAMs form a field of two columns and four rows, one row for each
+engine, with engine 0 in the south. The wire SRAMs stand in the west column
+in R0, and the grid SRAMs in the east column mirrored (MY), so that the
+read-port pins of both face the central channel. The dimensions of the field
+within the core are given in the next table.
+
+=========================== ========================================== ============
+Dimension                   Composition                                Value
+=========================== ========================================== ============
+Field width                 2 x 683.10 µm + central channel 150 µm     1,516.2 µm
+West and east columns       (2,700 - 1,516.2) / 2                      591.9 µm
+Gap between rows (three)    read channel 93.46 + write channel 40 µm   133.46 µm
+South of row 0              south strip 20 + write channel 40 µm       60 µm
+North of row 3              read channel 93.46 + north strip 30 µm     123.46 µm
+Height                      4 x 416.54 + 3 x 133.46 + 60 + 123.46 µm   2,250 µm
+=========================== ========================================== ============
+
+The field therefore fills the core height, and the macros stand 150 µm
+apart across the central channel and 133.46 µm apart between rows, above the
+60 µm minimum. Each macro has a placement halo of 10 µm. A soft placement
+blockage covers the first 30 µm of each gap between rows where it opens into
+the west and east columns, to keep column logic out of the channel mouths.
+
+The macro positions are given in the next table as the lower-left corners of
+the placed macros, in die coordinates. The floorplan script snaps them to the
+placement grid.
+
+======== ======== =============== ============ ============
+Engine   Stream   Orientation     x            y
+======== ======== =============== ============ ============
+0        wire     R0              601.90 µm    70.00 µm
+0        grid     MY              1,435.00 µm  70.00 µm
+1        wire     R0              601.90 µm    620.00 µm
+1        grid     MY              1,435.00 µm  620.00 µm
+2        wire     R0              601.90 µm    1,170.00 µm
+2        grid     MY              1,435.00 µm  1,170.00 µm
+3        wire     R0              601.90 µm    1,720.00 µm
+3        grid     MY              1,435.00 µm  1,720.00 µm
+======== ======== =============== ============ ============
+
+In these orientations the pin groups of the macros face the regions given in
+the next table.
+
+============================================= ======================= =======================
+Pins                                          Wire SRAM (R0)          Grid SRAM (MY)
+============================================= ======================= =======================
+``din0``, ``wmask0``, ``addr0[1:0]``          write channel below     write channel below
+``clk0``, ``csb0``, ``web0``, ``addr0[8:2]``  west column             east column
+``addr1``, ``csb1``                           central channel         central channel
+``clk1``                                      north, 29 µm from the   north, 29 µm from the
+                                              central channel         central channel
+``dout1``                                     read channel above      read channel above
+============================================= ======================= =======================
+
+In die coordinates the write data pins span x = 717.5 to 898.1 µm on the wire
+SRAMs and x = 1,821.9 to 2,002.5 µm on the grid SRAMs. The read data pins
+span x = 745.4 to 1,132.7 µm and x = 1,587.3 to 1,974.6 µm.
+
+Regions
+-------
+
+The logic is placed in the regions listed in the next table, in die
+coordinates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Region
+     - Extent
+     - Contents
+   * - West column
+     - x = 10 to 601.9 µm
+     - Ingest, hit FIFOs, ``u_occ_evt`` by the ``clk_evt`` pin, router
+   * - East column
+     - x = 2,118.1 to 2,710 µm
+     - Event FIFO of each engine beside its row, packer by the ``out_*``
+       pins
+   * - Central channel
+     - x = 1,285.0 to 1,435.0 µm
+     - Window controller of each engine beside the read-port pins of its
+       row, pass-through bus
+   * - Write channel of a row
+     - 40 µm below the row, across the field
+     - Write side of the engine
+   * - Read channel of a row
+     - 93.46 µm above the row, across the field
+     - Head registers along ``dout1``, window registers, comparison trees,
+       classifier, stamper
+   * - South strip
+     - y = 10 to 30 µm
+     - ``u_occ_core`` by the clock pins, pass-through stage 1 at the foot of
+       the central channel, scan inputs
+   * - North strip
+     - y = 2,230 to 2,260 µm
+     - Register port, pass-through stage 2 at the head of the central
+       channel, scan outputs
+
+Each engine has about 225,000 µm² in its two channels and its part of the
+central channel, for about 6,500 cells (88,000 µm²), a local density of
+about 40%. The side columns are mostly free at this utilization and take the
+buffers that hold and timing repair add. The block pins are placed as the
+interface document gives them (mg_evb interface and register map,
+section 2.1), with the pass-through pins in bit order over the central
+channel.
+
+Power grid and IR drop
+======================
+
+Grid
+----
+
+The grid has three layers, listed in the next table. On each layer the
+``VDD`` and ``VSS`` straps alternate, half a pitch apart.
+
+======= ============ ========= ==================== ===================================
+Layer   Direction    Width     Pitch for each net   Use
+======= ============ ========= ==================== ===================================
+met1    horizontal   0.48 µm   5.44 µm              Rails along the cell rows
+met4    vertical     1.6 µm    100 µm               Rails to met5, outside the macros
+met5    horizontal   3.2 µm    50 µm                Distribution, across the macros
+======= ============ ========= ==================== ===================================
+
+Because met4 is also the top signal layer, its straps are kept sparse. At a pitch
+of 100 µm they take about 6% of its tracks, and each rail segment between
+two macros still meets a strap of each net, because the narrowest such
+segment is the central channel at 150 µm. Met5 carries no signals. Its straps
+are twice the minimum width, and at a pitch of 50 µm about eight straps of
+each net cross each SRAM and connect by via arrays to its met4 supply
+stripes. At least one strap of each net also lies over each gap between
+rows and over the region south of row 0. The block is fed at both ends of
+every met5 strap, on the west and east edges of the die, where the chip grid
+joins it.
+
+Power estimate
+--------------
+
+The power is estimated at the typical corner (1.8 V, 25 C) in the next table.
+The standard cells are taken at a toggle rate of 0.2 per cycle on data nets,
+with no credit for clock gating. This is an estimate, and the power run on
+the final netlist with the activity of the testbench workload replaces it.
+
+========================= ============================================================ ==========
+Part                      Basis                                                        Power
+========================= ============================================================ ==========
+Clock network             12,200 clock pins at 1.8 fF, about 36 pF of clock wire,       15 mW
+                          2 pF of tree buffer inputs, 60 pF at 75 MHz
+Logic and flop outputs    34,000 nets at 10 fF, 0.2 toggles per cycle, internal         13 mW
+                          power taken as 60% of the switching power
+Leakage                   kit figures at the typical corner                            < 0.1 mW
+SRAMs                     8 x 6 mW                                                     48 mW
+Total                                                                                  76 mW
+========================= ============================================================ ==========
+
+Static drop
+-----------
+
+Each rail carries 76 mW / 1.8 V = 42 mA. With 45 met5 straps of each net,
+each 2,720 µm long and 3.2 µm wide at 0.0285 Ω per square, one strap has an
+end-to-end resistance of 24.2 Ω. A strap fed at both ends drops at most
+*I* x *R* / 4 when its whole current *I* is drawn at its middle, which bounds
+the drop for current drawn anywhere along it. The worst strap is one over a
+row of SRAMs, and its drop is given in the next table with that of the lower
+layers.
+
+================================================================= ============
+Part of the path                                                  Drop
+================================================================= ============
+Met5 strap over a row, 2 x 3.33 mA / 8 from the SRAMs plus        7.1 mV
+15.6 mA / 45 from the cells, 1.18 mA at 24.2 Ω / 4
+Met4 strap, at most 25 µm to met5                                 < 0.1 mV
+Met1 rail, 100 µm between met4 straps of one net, 26 Ω,           < 0.1 mV
+10 µA
+Total (estimate)                                                  7.3 mV
+================================================================= ============
+
+The estimate is 0.4% of the supply against the limit of 3% per rail (54 mV).
+If the analysis adds the 6 mW of each SRAM to the power of its Liberty view,
+each SRAM draws up to 10 mW, and the drop on the worst strap rises to
+10.5 mV. The IR-drop run on the routed layout has not been made.
+
+Scan and test
+=============
+
+Scan chains
+-----------
+
+Every flop except those of the two clock controllers is a scan flop. The
+count is estimated per unit in the next table, at ``WINDOW_DEPTH`` = 8.
+
+======================================== =========== ==============
+Unit                                     Domain      Scan flops
+======================================== =========== ==============
+``evb_ingest``                           clk_evt     300
+``evb_hit_fifo``, write sides            clk_evt     1,780
+``evb_hit_fifo``, read sides             clk_core    40
+``evb_router``                           clk_core    120
+``evb_engine`` (4)                       clk_core    9,200
+``evb_packer``                           clk_core    70
+``evb_regport``                          clk_core    500
+``evb_passthrough``                      clk_core    194
+Total                                                about 12,200
+======================================== =========== ==============
+
+Each engine holds about 980 flops in its window registers (two buffers of
+eight wire and eight grid hits), 600 in the comparison trees and classifier,
+260 in the event FIFO, 330 in the write and read sides with the head
+registers and 130 in the stamper, wait counters and configuration copies.
+
+The flops are stitched by location into 16 balanced chains, from
+``scan_in[i]`` at the south edge to ``scan_out[i]`` at the north edge. Each
+chain holds about 763 flops, and one load at 25 MHz takes 30.5 µs. The
+stitching follows these rules:
+
+* Where a chain passes from the tree of one controller to the other, a
+  lockup latch (``sky130_fd_sc_hd__dlxtn_1``, open while its clock is low) is
+  placed after the last flop of the first tree and clocked by it. The latch
+  holds the data for half a shift period. The ``clk_evt`` flops lie in the
+  west column and fill about three chains, and only a few such crossings are
+  expected.
+* A chain that enters the first stage of a synchronizer continues straight
+  to its second stage, and the first stage drives no other cell. No chain
+  ends on a first stage.
+* The flops of ``u_occ_core`` and ``u_occ_evt`` are not on any chain.
+* ``scan_en`` reaches all scan flops and clock gates through a buffer tree
+  within the 20 ns budget of shift.
+
+In shift all scan flops are clocked by ``clk_shift`` at 25 MHz through both
+controllers. In capture the controller chosen by ``test_capture_sel`` gives
+two pulses of its functional clock and the other domain gets none. One
+pattern thus tests one domain. Paths within each domain are tested at speed, and
+paths between the domains are not.
+
+Clock trees
+-----------
+
+The clock trees are built to the targets in the next table. Insertion delay
+is measured from the clock pin of the block through the controller to the
+register clock pins.
+
+======================================================= ========================= ========================
+Target                                                  Value                     Mode and corner
+======================================================= ========================= ========================
+Insertion delay of ``clk_core``                         3.5 ns, within 0.15 ns    func, ss
+Insertion delay of ``clk_evt``                          4.0 ns, within 0.15 ns    func, ss
+Skew within each fast domain, flops and SRAM clock      0.6 ns                    func and capture, all
+pins                                                                              corners
+Skew across all flops                                   0.8 ns                    shift, all corners
+Latency from each controller output to its registers    equal in both domains     ss and ff
+======================================================= ========================= ========================
+
+The extra delay of each domain, the part of its target above the controller
+and the common latency, is placed ahead of the functional input of its
+controller. The 0.5 ns difference between the two targets therefore lies
+outside the shift path. ``clk_shift`` reaches the shift inputs of both
+controllers with equal delay. In shift the two domains then differ only by
+the imbalance of their trees. The timing of the head registers against the
+SRAM clock pins is given in section 9.7.
+
+The trees must also be balanced at ff. In shift each functional path between
+the two domains is a hold path on ``clk_shift``, launched through one
+controller and captured through the other. A crossing between adjacent flops
+has little hold slack at ff (a clock to output of about 0.2 ns against the
+0.05 ns uncertainty and the early derate of the separate clock paths). Two
+trees balanced only at ss drift 0.1 to 0.15 ns apart at ff, and each of the
+about 150 crossing paths (pointers, FIFO data, reset and flag synchronizers)
+would then need a delay cell. The flow constraints leave ``test_mode`` and
+``scan_en`` free for hold repair to see these paths in shift.
+
+Main sizes and margins
+======================
+
+Hit FIFO depth
+--------------
+
+Each hit FIFO takes at most one hit per ``clk_evt`` cycle and gives one per
+``clk_core`` cycle. The sustained rate of one hit per stream every two core
+cycles (37.5 MHz) is below both. The FIFO then holds about two entries in
+steady traffic, and its depth is set by bursts and by the loop of its flow
+control. The loop is given in the next table.
+
+========================================================================== ===========
+Step                                                                       Time
+========================================================================== ===========
+Write pointer register (1 ``clk_evt``) and synchronizer with phase         51.4 ns
+(3 ``clk_core``)
+Read pointer register (1 ``clk_core``) and synchronizer with phase         47.4 ns
+(3 ``clk_evt``)
+Round trip                                                                 98.8 ns
+========================================================================== ===========
+
+The round trip is 8.7 ``clk_evt`` cycles. To keep ready high through a burst
+at one hit per ``clk_evt`` cycle, the FIFO must hold the 9 entries of the
+loop and the 3 reserved for hits in flight when ready falls (two in the
+ingest stages ahead of the write and one taken at the edge that loads the
+ready register). The 12 entries are rounded up to 16, a power of two for the
+Gray pointers.
+
+SRAM buffer depth
+-----------------
+
+Each buffer holds 512 words, the depth of the macro. A hit needs at most two
+words (itself and a marker), and a buffer holds at least 256 hits. The longest
+time that a buffer fills while its window waits is one ``EMPTY_WAIT`` of the
+other stream. At the default of 64 cycles and the full router rate of one
+hit per cycle for one engine, that is 64 hits and 64 markers, a quarter of
+the buffer. A buffer can fill within one wait only for ``EMPTY_WAIT`` above
+255 cycles, and even then the flow control stops the stream without losing
+a hit.
+
+Engine throughput
+-----------------
+
+The block needs one 2+2 cluster every 4 core cycles, which is one every
+16 cycles for each engine when the clusters are spread over the modules.
+Each engine is built for one every 8 cycles, twice its share, so that an
+uneven spread does not back up the router. The window controller is the
+limiting resource, and its cycles for one cluster are given in the next
+table.
+
+=========================================================== ==========
+Step                                                        Cycles
+=========================================================== ==========
+Open on the two heads                                       1
+Load two hits of each stream, one per stream per cycle      2
+Consume one marker on each stream                           1
+Close on the first head beyond the window                   1
+Read and load of the next head after the close              1
+Total                                                       6
+=========================================================== ==========
+
+The 6 cycles fit the 8 of the design. Each SRAM port needs at most 3
+accesses per cluster (two hits and a marker). The trees, the classifier and
+the stamper take one window per cycle, and the packer one event per cycle.
+In traffic, the part of a window on a stream ends when the next hit of that
+stream waits at the router, which at the sustained rate comes within about
+two cycles. ``EMPTY_WAIT`` is therefore spent only at the end of a burst.
+
+Event FIFO depth
+----------------
+
+A window reserves its place in the event FIFO when it closes. The stop that
+a full event FIFO puts on the window controller therefore counts the windows
+in the comparison, classifier and stamper stages. At the peak of one window
+every 8 cycles, at most one window is in those 6 stages. The packer serves
+each engine within 4 cycles, and at most one event waits for it. The FIFO
+holds 4 events, which covers these two and leaves two for a run of short
+windows.
+
+Empty-stream wait
+-----------------
+
+``EMPTY_WAIT`` must cover the lag of one stream of a cluster behind the other
+at the block inputs and the lag that the block itself can add. The block can
+add at most the latency of one stream from its pins to the window registers,
+which is given in the next table for the worst phase at each step.
+
+========================================================================= ===========
+Step                                                                      Core cycles
+========================================================================= ===========
+Ingest stages 1 to 3 and the pointer register (4 ``clk_evt`` cycles)      3.4
+Pointer synchronizer with phase                                           3
+FIFO read and router register                                             2
+Router register to the engine input register                              1
+Marker and hit write                                                      2
+Read in a later cycle and head register                                   2
+Marker consumed at the head                                               1
+Wait behind a full window of the same stream, ``WINDOW_DEPTH`` hits       8
+Load into the window register                                             1
+Total                                                                     23.4
+========================================================================= ===========
+
+The block share is rounded up to 24 cycles. The default of 64 cycles
+therefore allows 40 core cycles (533 ns, 47 ``clk_evt`` cycles) of skew
+between the streams at the inputs. A larger skew needs a larger value, up to
+1,023 cycles.
+
+Minimum reset length
+--------------------
+
+A reset is asserted asynchronously and clears its flops at once. The
+longest sequence that must finish within a reset is the flush
+of the hit FIFOs by a reset of ``clk_core`` alone, given in the next table.
+
+========================================================================= ==========
+Step                                                                      Time
+========================================================================= ==========
+Reset reaches the write side through two stages, writes stop and ready    34.1 ns
+falls (3 ``clk_evt`` cycles)
+Last write pointer passes the synchronizer with phase (3 ``clk_core``)    40.0 ns
+Read pointer loaded with it (1 ``clk_core``)                              13.3 ns
+Total                                                                     87.4 ns
+========================================================================= ==========
+
+The 87.4 ns are 6.6 ``clk_core`` cycles. The minimum of 16 ``clk_core``
+cycles (213.3 ns, 18.8 ``clk_evt`` cycles) covers them 2.4 times. A reset of
+``clk_evt`` alone needs no sequence within the reset, because the FIFO keeps
+its contents and its write pointer stands still.
+
+SRAM read-data hold
+-------------------
+
+The read data of port 1 stays valid for the output hold time *t_oh* of the
+macro after the rising edge of ``clk1``. Let *D* be the clock arrival at the
+head register less the arrival at ``clk1``. The hold slack at the head
+register is::
+
+    slack = t_oh - t_hold - U_hold - D
+
+The Liberty view gives no *t_oh*, and it is taken as 0 ns, since the data
+cannot change before the edge reaches the macro. The hold time of
+``sdfxtp_1`` is -0.04 ns at ff, its worst corner, and *U_hold* is 0.05 ns.
+The clock tree places the head registers so that *D* lies between -0.6 ns
+and -0.1 ns at ss and ff. The slack is then at least 0.09 ns plus the
+unknown *t_oh* of the macro. At *D* = -0.6 ns the setup slack of the read
+path drops from 5.0 ns (section 4.3) to 4.4 ns. Both figures are estimates
+on the typical view. The check of *D* runs on the final layout at ss and ff.
+
+Window depth
+------------
+
+``WINDOW_DEPTH`` is 8 in the plan and may lie between 6 and 12. Each step of
+depth changes each engine by 122 window flops (a wire hit of 42 bits and a
+grid hit of 19 bits in each of two buffers) and about 100 cells of loading
+and comparison, which is about 900 cells for the block. The range therefore
+spans about 32,200 to 37,600 cells. The first synthesis at depth 8 measures
+the count, and the depth is then set to the value whose count lies nearest
+34,000 cells. A depth above 8 needs a fourth stage in each comparison tree.

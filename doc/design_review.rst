@@ -1,0 +1,172 @@
+==========================================
+mg_evb design review
+==========================================
+
+The plan was checked against the requirements by working concrete cases
+through it step by step and by recomputing its budgets. Nothing was run, and
+each fault is shown by the case in which it fails.
+
+.. sectnum::
+
+Faults and their cover
+======================
+
+The faults found are listed in the next table. Rows 13 to 17 come from a
+second reading of the plan after the first twelve had been fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - 1
+     - After T0 the time of flight starts again near zero. A window opened
+       near the end of a pulse then sees heads that are neither inside nor
+       beyond it, never closes, and the buffers fill until both hit inputs
+       stop for good.
+     - High
+     - Windows are keyed on pulse number and time of flight, and a newer
+       pulse lies beyond every window of an older one. The one-bit pulse tag
+       first chosen was replaced (row 14).
+     - Testbench runs ``windows`` and ``pulses``
+   * - 2
+     - Wire hits reach an engine a few cycles before grid hits with earlier
+       times. The window opens on the wire head alone, and the cluster is
+       split or the engine stalls.
+     - High
+     - A window opens at the earlier head once both streams have one, or
+       once a stream has had nothing waiting for ``EMPTY_WAIT`` cycles,
+       which is sized from the input skew. An older head is counted in
+       ``WINDOW_LATE``.
+     - Testbench runs ``windows`` (grid behind wire by the full skew) and
+       ``workload``
+   * - 3
+     - The SRAM model drives its read data unknown just after each rising
+       edge. A head register that loads in every cycle takes the unknown
+       value in a cycle without a read.
+     - Low
+     - The head register loads only in the cycle after a read.
+     - Testbench run ``workload`` on the kit model of the macro, with idle
+       cycles between reads
+   * - 4
+     - In shift a 0 shifted into a scanned reset synchronizer asserts the
+       core reset and clears the chains, so no pattern loads.
+     - High
+     - With ``test_mode`` high the synchronizer wrapper passes the reset pin
+       through a multiplexer. The reset pins are held high in shift and
+       capture.
+     - Planned: scan flush simulation through every chain on the final
+       netlist with random data (script not yet written)
+   * - 5
+     - The flops of the clock controllers are neither scanned nor reset.
+       From a random or all-ones start a controller can hold ``clk_shift``,
+       and the functional clock never reaches the logic.
+     - High
+     - The controller flops are cleared asynchronously while ``test_mode``
+       is low.
+     - ``signoff`` gatesim from random and all-ones controller states,
+       testbench run ``capture``
+   * - 6
+     - Pulse times compared as plain numbers make a hit just after the
+       27-bit timestamp wrap look late, and it is lost.
+     - Medium
+     - Pulse choice and subtraction are modulo 2^27.
+     - Testbench run ``pulses`` (T0 and hits on both sides of the wrap)
+   * - 7
+     - A ``clk_evt`` reset clears the write pointer while the core side
+       samples it. Several Gray bits change at once, the synchronizer
+       captures a jumped pointer, and stale entries are read again.
+     - Medium
+     - A reset of one domain alone never moves a pointer, and the pointers
+       are cleared only while both resets are low (row 15).
+     - Testbench runs ``reset_evt`` and ``reset_sweep``
+   * - 8
+     - In shift each crossing between the domains is a hold path on one
+       clock with little slack at ff. About 150 such paths need delay cells
+       that functional hold repair never adds.
+     - Medium
+     - The flow constraints leave ``test_mode`` and ``scan_en`` free for
+       hold repair, and the two trees are balanced at ff as well as at ss.
+     - Planned: hold at ff in shift after the clock tree, in the full flow
+       run (not yet done), with the delay-cell count in its record
+   * - 9
+     - A throughput goal on lost hits alone passes while every window drops
+       a hit to overflow, because a counted drop is not a lost hit.
+     - Medium
+     - The workload offers exactly the sustained rate and requires no
+       stall cycles and no dropped hits. A capacity run requires at least
+       1,000 hits per 1,000 core cycles.
+     - Testbench runs ``workload`` and ``capacity``
+   * - 10
+     - The locked cell count of 68,000 lets the size check pass up to
+       102,000 cells against about 34,000 planned.
+     - Medium
+     - Not changed. Synthesis settings alone move the cell count by up to
+       1.8 times at nearly the same area, so the limit is a ceiling. The
+       area is held by the outline fixed at RTL freeze, and the count of the
+       first synthesis sets ``WINDOW_DEPTH``.
+     - Planned: cell count of the first synthesis, in the runs table
+   * - 11
+     - The IR-drop analysis adds 6 mW to the power of the SRAM Liberty view
+       (about 4 mW), so each SRAM is analysed at up to 10 mW instead of
+       6 mW.
+     - Low
+     - Not changed. The Liberty share depends on clock gating and workload,
+       and adding the full 6 mW is the stricter case. The estimated drop is
+       then 10.5 mV against 54 mV.
+     - IR-drop run (``signoff`` ir), with the SRAM power in its record
+   * - 12
+     - Placement in the timing-driven and routability-driven modes, with
+       synthesis, scan, the testbench and the mutants, does not fit the
+       20 minutes of CI.
+     - Low
+     - CI places without those two modes, and ``make signoff`` keeps them.
+     - CI run time, recorded in the runs table
+   * - 13
+     - An engine stopped by back-pressure holds the hits of its module at
+       the router. The other engines see an empty stream, time out and
+       close windows on one stream, and accepted events are lost.
+     - High
+     - The wait counts only while nothing of the stream waits anywhere in
+       the core domain. A later hit of the stream waiting at the router ends
+       the part of that stream in a window.
+     - Testbench run ``backpressure``
+   * - 14
+     - A one-bit pulse tag cannot tell an older pulse from a newer one. On a
+       module that is quiet for one pulse, the hits of the pulse after it
+       are taken as older than the open window and dropped.
+     - High
+     - Each hit carries an 8-bit pulse number, compared by its signed
+       difference modulo 256.
+     - Testbench run ``pulses``
+   * - 15
+     - The reset of each domain cleared FIFO pointers, synchronizer stages
+       and flags asynchronously, including flops that feed running logic in
+       the other domain.
+     - High
+     - A reset of one domain never moves a pointer or clears a flop of the
+       other domain. The other side learns of it through synchronized flags,
+       and the pointers are cleared only while both resets are low.
+     - Testbench runs ``reset_sweep``, ``reset_evt`` and ``reset_core``
+   * - 16
+     - The hold of SRAM read data at the head register is neither
+       constrained nor checked. The data is valid only until shortly after
+       the next rising edge, and a head register clocked later than
+       ``clk1`` can miss it while the timer sees half a period of hold
+       slack.
+     - High
+     - A check on the final layout compares the clock arrival at the head
+       registers with ``clk1`` of their macro at ss and ff.
+     - Planned: that check, not built yet, for the first full layout run
+   * - 17
+     - Hits accepted before the first T0 after a reset got a time of flight
+       from a pulse time that was never loaded.
+     - Medium
+     - Each stored pulse time has a valid bit. Hits that refer to an
+       invalid pulse are discarded and counted in ``NO_PULSE_WIRE`` or
+       ``NO_PULSE_GRID``.
+     - Testbench run ``pulses``
