@@ -198,7 +198,7 @@ Windows
 Each module has its own engine and windows. A hit's key is its pair (pulse
 number, time of flight). Pulse numbers are compared by their difference
 modulo 256, taken as a signed 8-bit number, so that a pulse number is newer
-than those up to 127 below it.
+than those up to 127 below it. A difference of exactly 128 counts as older.
 
 A window opens at the earlier of the two streams' oldest waiting hits, at
 key (*p*, *s*). It holds every hit of pulse *p* with a time of flight from

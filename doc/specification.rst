@@ -114,9 +114,11 @@ Bits         Field                Bits         Field
 11:0         time of flight 11:0  10:0         time of flight 22:12
 ============ ==================== ============ ==============================
 
-A buffer's ready to the router falls while fewer than 4 entries are free, so
-a hit and its marker always fit. A read is issued only for an entry written
-in an earlier cycle.
+A buffer's ready to the router is high while at most 508 of its 512 entries
+are used, so a hit and its marker always fit, and it is low for the cycle in
+which a marker is written ahead of its hit. Space for one or two words is
+reserved when a hit is accepted and returned one cycle after each read. A
+read is issued only for an entry written in an earlier cycle.
 
 Read side
 ~~~~~~~~~
@@ -138,7 +140,23 @@ It loads at most one hit a stream per cycle into the window registers, which
 are double-buffered, so a window loads while the previous one is compared.
 The wait counter restarts when a word reaches either buffer and when a
 window opens or closes, and it counts only while the awaited stream has
-nothing waiting in the engine, the router or the FIFO.
+nothing waiting in the engine, the router or the FIFO. Outside a window a
+stream is awaited when it has no hit at its head while the other stream has
+one, and inside a window whenever it has no hit at its head. A window with
+one stream only therefore takes about twice ``EMPTY_WAIT`` to open and close
+when nothing else arrives. The window end is computed in two halves over the
+opening cycle and the next, and the router's key is registered before it is
+compared, so the rules of the interface document are applied one or two
+cycles late. This is safe because a key once seen stays valid evidence: no
+hit of that stream that is older than the key can still arrive.
+
+Two limits follow from the rules. While one stream carries hits without a
+pause and the other carries none, the wait keeps restarting, so a window
+opens only when that stream pauses or its buffer fills. If the two streams'
+hits were skewed by more than a buffer's depth (about 500 hits), an engine
+whose buffer is full of later hits could wait for a key that cannot move,
+and the block would stop. The specified input skew is far below either
+case.
 
 Comparison and classification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
