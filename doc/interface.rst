@@ -204,7 +204,7 @@ A window opens at the earlier of the two streams' oldest waiting hits, at
 key (*p*, *s*). It holds every hit of pulse *p* with a time of flight from
 *s* to *s* + ``WINDOW_LENGTH``, both inclusive. The engine takes each stream's
 hits in arrival order. A hit inside the window is loaded, up to
-``WINDOW_DEPTH`` hits a stream (8 in this design), and further hits inside it
+``WINDOW_DEPTH`` hits a stream (6 in this design), and further hits inside it
 are discarded and counted in ``WINDOW_OVERFLOW``. A hit older than the window
 is discarded and counted in ``WINDOW_LATE``. The first hit beyond the window
 ends that stream's part of it and stays for the next window.
@@ -220,6 +220,10 @@ the largest time by which one stream's hits of a cluster can trail the
 other's at the block's inputs, plus 24 core cycles for the block's own
 crossing and pipeline. The default of 64 cycles allows 40 core cycles (about
 47 ``clk_evt`` cycles) of skew.
+
+A window whose streams have both been ended by later hits waiting at the
+router is closed, and counted or sent as an event, within 100 core cycles of
+the acceptance of those hits, whatever ``EMPTY_WAIT`` holds.
 
 Clusters and events
 -------------------
@@ -290,7 +294,7 @@ not listed read 0.
 Address Name              Access Reset        Content
 ======= ================= ====== ============ ============================================
 0x00    ID                RO     0x4D470100   Block identifier
-0x01    DEPTH             RO     8            ``WINDOW_DEPTH`` in bits 3:0
+0x01    DEPTH             RO     6            ``WINDOW_DEPTH`` in bits 3:0
 0x04    WINDOW_LENGTH     RW     16           Window length in ticks, bits 11:0
 0x05    EMPTY_WAIT        RW     64           Empty-stream wait in core cycles, bits 9:0
 0x06    SHARE_RATIO       RW     8            Shared-hit ratio in sixteenths, bits 4:0

@@ -32,7 +32,7 @@ package mg_evb_model_pkg;
   localparam logic [7:0]  ADDR_COUNTER_FIRST    = 8'h10;
 
   localparam logic [31:0] ID_VALUE              = 32'h4D47_0100;
-  localparam int          DEPTH_VALUE           = 8;
+  localparam int          DEPTH_VALUE           = 6;
   localparam int          DEFAULT_LENGTH        = 16;
   localparam int          DEFAULT_EMPTY_WAIT    = 64;
   localparam int          DEFAULT_SHARE_RATIO   = 8;

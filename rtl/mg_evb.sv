@@ -3,7 +3,7 @@
 //------------------------------------------------------------------------------
 
 module mg_evb #(
-  parameter int WINDOW_DEPTH = 8
+  parameter int WINDOW_DEPTH = 6
 ) (
   input  logic        clk_evt,
   input  logic        rst_evt_n,

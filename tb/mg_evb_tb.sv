@@ -28,6 +28,10 @@ module mg_evb_tb;
   localparam int      RACE_HITS      = 400;
   localparam int      PACE_CYCLES    = 8;
   localparam int      FIFO_DEPTH     = 16;
+  localparam int      LONGEST_WAIT   = 1023;
+  localparam int      HEAD_CYCLES    = 40;
+  localparam int      KEY_CYCLES     = 100;
+  localparam int      KEY_ROUNDS [5][3] = '{'{0, 1, 3}, '{1, 2, 3}, '{2, 0, 3}, '{3, 1, 0}, '{2, 3, 0}};
   localparam int      WINDOW_LENGTHS [3] = '{16, 100, 4095};
 
   realtime core_period     = 13.333;
@@ -1166,6 +1170,19 @@ module mg_evb_tb;
       end
       check("paced overlap");
 
+      // Lone heads ended only by a third engine's hits at the router, with the longest wait. The third
+      // engine's window stays open until the next round's hits end it, so only a change of engine waits.
+      register_write(ADDR_EMPTY_WAIT, LONGEST_WAIT);
+      foreach (KEY_ROUNDS[round]) begin
+        for (int key_bit = 0; key_bit < 2; key_bit++) begin
+          check_key_round(KEY_ROUNDS[round][0], KEY_ROUNDS[round][1], KEY_ROUNDS[round][2], key_bit, 4096 * coarse);
+          coarse++;
+        end
+        if (round == $size(KEY_ROUNDS) - 1 || KEY_ROUNDS[round + 1][2] != KEY_ROUNDS[round][2])
+          check($sformatf("router key, third engine %0d", KEY_ROUNDS[round][2]));
+      end
+      register_write(ADDR_EMPTY_WAIT, DEFAULT_EMPTY_WAIT);
+
       // Clusters of one module back to back, so heads wait in the engine
       tof = 4096 * coarse;
       for (int module_index = 0; module_index < 4; module_index++)
@@ -1208,6 +1225,34 @@ module mg_evb_tb;
       offer_hit(STREAM_GRID, second, 91, 500, tof + 6, start + 2.0 * step);
       offer_hit(STREAM_WIRE, first,  31, 500, tof + 9, start + 3.0 * step);
       offer_hit(STREAM_GRID, first,  71, 500, tof + 9, start + 3.0 * step);
+    endtask
+
+    // The third engine's keys lie within 64 ticks past the lone windows' end and share tof bit 6.
+    // A hit waits at the router about ten core cycles after it is taken and its key is used two
+    // cycles later, so both lone windows are counted well within KEY_CYCLES, far short of the wait.
+    task check_key_round(int wire_module, int grid_module, int third, int key_bit, int base);
+      int          key;
+      int          lone;
+      logic [31:0] unpaired_start;
+      logic [31:0] unpaired_end;
+
+      key  = base + 128 + 64 * key_bit;
+      lone = key - int'(scoreboard.settings.window_length) - 1;
+      register_read(ADDR_COUNTER_FIRST + COUNT_UNPAIRED, unpaired_start);
+
+      offer_hit(STREAM_WIRE, wire_module, 10, 500, lone);
+      offer_hit(STREAM_GRID, grid_module, 20, 500, lone);
+      wait_offered();
+      repeat (HEAD_CYCLES) @(posedge clk_core);
+
+      offer_counted_window(third, STREAM_WIRE, 8, key, 0);
+      offer_counted_window(third, STREAM_GRID, 8, key, 1);
+      wait_offered();
+      repeat (KEY_CYCLES) @(posedge clk_core);
+      register_read(ADDR_COUNTER_FIRST + COUNT_UNPAIRED, unpaired_end);
+      if (unpaired_end - unpaired_start != 2)
+        error($sformatf("%0d of 2 lone windows counted %0d core cycles after the router's next key (modules %0d and %0d, bit 6 at %0d)",
+                        unpaired_end - unpaired_start, KEY_CYCLES, wire_module, grid_module, key_bit));
     endtask
 
     // One stream's part of a window: a winner, its neighbour as runner-up, and small hits elsewhere
@@ -1578,8 +1623,6 @@ module mg_evb_tb;
 
     task run_backpressure();
       int     tof;
-      longint taken_wire;
-      longint taken_grid;
 
       power_up();
       strobe(27'($urandom));
@@ -1611,16 +1654,11 @@ module mg_evb_tb;
       // Each hit FIFO fills to sixteen hits while the core clock stands still
       core_clock_held = 1;
       @(negedge clk_core);
-      taken_wire = u_wire_driver.accepted;
-      taken_grid = u_grid_driver.accepted;
       for (int index = 0; index < 12; index++) begin
         offer_cluster(index % 4, tof, 0.0, 0.0);
         tof += 20;
       end
-      repeat (100) @(posedge clk_evt);
-      if (u_wire_driver.accepted - taken_wire != FIFO_DEPTH || u_grid_driver.accepted - taken_grid != FIFO_DEPTH)
-        error($sformatf("hit FIFOs took %0d wire and %0d grid hits with the core clock held",
-                        u_wire_driver.accepted - taken_wire, u_grid_driver.accepted - taken_grid));
+      check_held_fill();
       core_clock_held = 0;
       check("full hit FIFOs");
 
@@ -1646,6 +1684,42 @@ module mg_evb_tb;
       wait_offered();
       check("random out_ready");
       check_counters("back-pressure");
+    endtask
+
+    // Ready stays high while a FIFO has room, so each stream's hits are taken on consecutive edges
+    task check_held_fill();
+      longint taken      [2];
+      longint accepted   [2];
+      int     first_edge [2];
+      int     last_edge  [2];
+      string  name       [2];
+
+      name       = '{"wire", "grid"};
+      taken      = '{0, 0};
+      first_edge = '{-1, -1};
+      last_edge  = '{-1, -1};
+      accepted   = '{u_wire_driver.accepted, u_grid_driver.accepted};
+
+      for (int edge_index = 0; edge_index < 100; edge_index++) begin
+        @(posedge clk_evt);
+        #(2.0 * DRIVE_DELAY);
+        for (int stream = 0; stream < 2; stream++) begin
+          longint count;
+
+          count = stream == STREAM_WIRE ? u_wire_driver.accepted : u_grid_driver.accepted;
+          if (count != accepted[stream]) begin
+            if (first_edge[stream] < 0) first_edge[stream] = edge_index;
+            last_edge[stream] = edge_index;
+            taken[stream]    += count - accepted[stream];
+            accepted[stream]  = count;
+          end
+        end
+      end
+
+      for (int stream = 0; stream < 2; stream++)
+        if (taken[stream] != FIFO_DEPTH || last_edge[stream] - first_edge[stream] != FIFO_DEPTH - 1)
+          error($sformatf("%s FIFO took %0d hits over %0d evt edges with the core clock held", name[stream],
+                          taken[stream], last_edge[stream] - first_edge[stream] + 1));
     endtask
 
     //--------------------------------------------------------------------------
