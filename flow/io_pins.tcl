@@ -1,0 +1,70 @@
+#-------------------------------------------------------------------------------
+# io_pins.tcl : pin sides and the pass-through order
+#-------------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+
+proc port_names {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return $names
+}
+
+proc bus_order {valid data} {
+  set bits [lsort -integer [lmap name [port_names "$data\\\[*"] {
+    regexp {\[(\d+)\]} $name -> bit
+    set bit
+  }]]
+  return [concat $valid [lmap bit $bits {format "%s\[%d\]" $data $bit}]]
+}
+
+# Central channel between the two SRAM columns
+set channel_left  [$die xMin]
+set channel_right [$die xMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[string match *u_wire_sram* [$inst getName]]} {
+    set channel_left [expr {max($channel_left, [$box xMax])}]
+  } else {
+    set channel_right [expr {min($channel_right, [$box xMin])}]
+  }
+}
+
+# Pass-through bus in bit order over the channel, three met2 tracks apart
+set track_pitch  [expr {round(0.46 * $dbu)}]
+set track_offset [expr {round(0.23 * $dbu)}]
+set pitch        [expr {3 * $track_pitch}]
+set inputs       [bus_order bm_in_valid bm_in_data]
+set outputs      [bus_order bm_out_valid bm_out_data]
+set span         [expr {([llength $inputs] - 1) * $pitch}]
+set start        [expr {($channel_left + $channel_right - $span) / 2}]
+set start        [expr {($start - $track_offset) / $track_pitch * $track_pitch + $track_offset}]
+foreach input $inputs output $outputs {
+  set x [expr {double($start) / $dbu}]
+  place_pin -pin_name $input -layer met2 -location [list $x [expr {double([$die yMin]) / $dbu}]] \
+    -pin_size {0.28 1.0} -force_to_die_boundary
+  place_pin -pin_name $output -layer met2 -location [list $x [expr {double([$die yMax]) / $dbu}]] \
+    -pin_size {0.28 1.0} -force_to_die_boundary
+  incr start $pitch
+}
+
+# Remaining pins by edge
+set south [concat clk_core clk_shift rst_core_n test_mode scan_en test_capture_sel \
+  [port_names scan_in*]]
+set north [concat [port_names reg_*] [port_names scan_out*]]
+set west  [concat clk_evt rst_evt_n [port_names evt_*]]
+set east  [port_names out_*]
+
+set_io_pin_constraint -region bottom:* -pin_names $south
+set_io_pin_constraint -region top:*    -pin_names $north
+set_io_pin_constraint -region left:*   -pin_names $west
+set_io_pin_constraint -region right:*  -pin_names $east
