@@ -122,3 +122,29 @@ check-floorplan-cases: $(STAMPS)/place.done
 	  echo "$$name: rejected"; \
 	  grep "^FAIL:" $$log | head -3 | sed 's/^/  /'; \
 	done
+
+#===============================================================================
+# Sign-off and CI
+#===============================================================================
+
+SIGNOFF_CONFIG := signoff/mg_evb.toml
+CI_PLACED_ODB  := $(FLOW_BUILD)/results/sky130hd/mg_evb/ci/3_3_place_gp.odb
+
+.PHONY: bench function ci
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(NUM_CORES)
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(NUM_CORES)
+
+# The test command of the README: the bench, coverage and mutants, the flow
+# through global placement, the placed-design gate with its bad cases, and
+# the early sign-off run on the placed database.
+ci:
+	scripts/ci_steps.sh \
+	  "function=$(MAKE) --no-print-directory function" \
+	  "place=$(MAKE) --no-print-directory ci-place" \
+	  "gate=$(MAKE) --no-print-directory check-floorplan FLOW_CI=1" \
+	  "gate_cases=$(MAKE) --no-print-directory check-floorplan-cases FLOW_CI=1" \
+	  "early=signoff run $(SIGNOFF_CONFIG) --early $(CI_PLACED_ODB) --out build/signoff/early -j $(NUM_CORES)"
