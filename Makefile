@@ -96,6 +96,69 @@ $(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
 	touch $@
 
 #===============================================================================
+# Clock tree, routing and GDS
+#===============================================================================
+
+CTS_INPUTS    := $(STAMPS)/place.hash flow/cts.tcl flow/clock_tree.tcl flow/post_cts.tcl
+ROUTE_INPUTS  := $(STAMPS)/cts.hash flow/global_route.tcl flow/post_global_route.tcl
+FINISH_INPUTS := $(STAMPS)/route.hash
+
+REPORTS   := $(FLOW_BUILD)/reports/sky130hd/mg_evb/$(VARIANT)
+GRT_GATE  := $(REPORTS)/5_1_grt_gate.rpt
+MODES     := func shift capture
+
+.PHONY: cts route finish cts-modes final-modes
+
+cts:    $(STAMPS)/cts.done
+route:  $(STAMPS)/route.done
+finish: $(STAMPS)/finish.done
+
+$(STAMPS)/cts.hash:    $(CTS_INPUTS)
+$(STAMPS)/route.hash:  $(ROUTE_INPUTS)
+$(STAMPS)/finish.hash: $(FINISH_INPUTS)
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+	touch $@
+
+# Global routing stops on overflow by itself. Detailed routing waits for
+# the timing gate that the global-route hook writes.
+$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
+	$(ORFS) clean_route
+	$(ORFS) do-5_1_grt
+	cat $(GRT_GATE)
+	grep -q "^verdict PASS" $(GRT_GATE)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/route.done
+	$(ORFS) clean_finish
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	touch $@
+
+# Slack and clock tree of each sign-off mode, on the tree with placement
+# estimates and on the final layout with its extracted parasitics
+MODE_REPORT = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mode_report.tcl
+
+cts-modes: $(STAMPS)/cts.done
+	for mode in $(MODES); do \
+	  $(MODE_REPORT) RUN_LOG_NAME_STEM=4_mode_$$mode REPORT_NAME=4_mode_$$mode \
+	    REPORT_ODB=$(CURDIR)/$(RESULTS)/4_cts.odb REPORT_SPEF= \
+	    REPORT_SDC=$(CURDIR)/constraints/mg_evb_$$mode.sdc > /dev/null; \
+	  cat $(REPORTS)/4_mode_$$mode.rpt; \
+	done
+
+final-modes: $(STAMPS)/finish.done
+	for mode in $(MODES); do \
+	  $(MODE_REPORT) RUN_LOG_NAME_STEM=6_mode_$$mode REPORT_NAME=6_mode_$$mode \
+	    REPORT_ODB=$(CURDIR)/$(RESULTS)/6_final.odb REPORT_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef \
+	    REPORT_SDC=$(CURDIR)/constraints/mg_evb_$$mode.sdc > /dev/null; \
+	  cat $(REPORTS)/6_mode_$$mode.rpt; \
+	done
+
+#===============================================================================
 # Floorplan and scan gate
 #===============================================================================
 
@@ -148,3 +211,98 @@ ci:
 	  "gate=$(MAKE) --no-print-directory check-floorplan FLOW_CI=1" \
 	  "gate_cases=$(MAKE) --no-print-directory check-floorplan-cases FLOW_CI=1" \
 	  "early=signoff run $(SIGNOFF_CONFIG) --early $(CI_PLACED_ODB) --out build/signoff/early -j $(NUM_CORES)"
+
+#===============================================================================
+# Own checks
+#===============================================================================
+
+CHECKS        := build/checks
+CHECK_THREADS := 4
+SCAN_CHAINS   := $(RESULTS)/scan_chains.txt
+WRITE_NETLIST := openroad -exit -no_init -no_splash -threads 1 scripts/write_netlist.tcl
+
+# Databases under check. Point SCAN_ODB, CAPTURE_ODB and CLOCK_ODB at
+# 6_final.odb once the layout is finished. Without CAPTURE_ODB the capture
+# check runs on the synthesized netlist.
+SCAN_ODB    ?= $(PLACED_ODB)
+CAPTURE_ODB ?=
+CLOCK_ODB   ?= $(RESULTS)/4_cts.odb
+
+.PHONY: scan-flush scan-flush-bad-case xcheck xcheck-bad-case
+.PHONY: capture-netlist capture-sim capture-sim-bad-case clock-report clock-report-bad-case
+
+#-------------------------------------------------------------------------------
+# Scan chain flush
+#-------------------------------------------------------------------------------
+
+scan-flush:
+	mkdir -p $(CHECKS)/scan_flush
+	NETLIST_ODB=$(SCAN_ODB) NETLIST_FILE=$(CHECKS)/scan_flush/mg_evb.v \
+	  $(WRITE_NETLIST)
+	scripts/scan_flush $(CHECKS)/scan_flush/mg_evb.v $(SCAN_CHAINS) $(CHECKS)/scan_flush
+
+scan-flush-bad-case:
+	mkdir -p $(CHECKS)/scan_flush_bad
+	NETLIST_ODB=$(SCAN_ODB) NETLIST_FILE=$(CHECKS)/scan_flush_bad/mg_evb.v \
+	  NETLIST_CASE=tests/cases/scan_flush_swapped_tails.tcl SCAN_CHAINS=$(SCAN_CHAINS) \
+	  $(WRITE_NETLIST)
+	scripts/expect_rejection scan_flush $(CHECKS)/scan_flush_bad/run.log \
+	  scripts/scan_flush $(CHECKS)/scan_flush_bad/mg_evb.v $(SCAN_CHAINS) $(CHECKS)/scan_flush_bad
+
+#-------------------------------------------------------------------------------
+# Unknown control outputs after reset
+#-------------------------------------------------------------------------------
+
+XCHECK_BAD := $(CHECKS)/xcheck_bad
+
+xcheck:
+	scripts/xcheck $(CHECKS)/xcheck $(RTL_FILES)
+
+xcheck-bad-case:
+	rm -rf $(XCHECK_BAD)
+	mkdir -p $(XCHECK_BAD)/rtl
+	cp $(RTL_FILES) $(XCHECK_BAD)/rtl/
+	patch -s -p1 -d $(XCHECK_BAD) < tests/cases/xcheck_packer_valid_reset.patch
+	scripts/expect_rejection xcheck $(XCHECK_BAD)/run.log \
+	  scripts/xcheck $(XCHECK_BAD)/work $(addprefix $(XCHECK_BAD)/rtl/,$(notdir $(RTL_FILES)))
+
+#-------------------------------------------------------------------------------
+# Capture pulses
+#-------------------------------------------------------------------------------
+
+ifeq ($(CAPTURE_ODB),)
+CAPTURE_NETLIST := $(RESULTS)/1_2_yosys.v
+else
+CAPTURE_NETLIST := $(CHECKS)/capture_netlist/mg_evb.v
+endif
+
+capture-netlist:
+ifneq ($(CAPTURE_ODB),)
+	mkdir -p $(dir $(CAPTURE_NETLIST))
+	NETLIST_ODB=$(CAPTURE_ODB) NETLIST_FILE=$(CAPTURE_NETLIST) \
+	  $(WRITE_NETLIST)
+endif
+
+capture-sim: capture-netlist
+	scripts/capture_sim $(CAPTURE_NETLIST) $(CHECKS)/capture_sim
+
+capture-sim-bad-case: capture-netlist
+	mkdir -p $(CHECKS)/capture_sim_bad
+	sed -f tests/cases/capture_sim_and_gate.sed $(CAPTURE_NETLIST) > $(CHECKS)/capture_sim_bad/mg_evb.v
+	if cmp -s $(CAPTURE_NETLIST) $(CHECKS)/capture_sim_bad/mg_evb.v; then \
+	  echo "capture_sim: no core pulse gate in $(CAPTURE_NETLIST)"; exit 1; \
+	fi
+	scripts/expect_rejection capture_sim $(CHECKS)/capture_sim_bad/run.log \
+	  scripts/capture_sim $(CHECKS)/capture_sim_bad/mg_evb.v $(CHECKS)/capture_sim_bad
+
+#-------------------------------------------------------------------------------
+# Clock tree report
+#-------------------------------------------------------------------------------
+
+clock-report:
+	CHECK_THREADS=$(CHECK_THREADS) scripts/clock_report $(CLOCK_ODB) $(CHECKS)/clock_report
+
+# The placed design, with its ideal clocks propagated, misses every target.
+clock-report-bad-case:
+	CHECK_THREADS=$(CHECK_THREADS) scripts/expect_rejection clock_report \
+	  $(CHECKS)/clock_report_bad/run.log scripts/clock_report $(PLACED_ODB) $(CHECKS)/clock_report_bad

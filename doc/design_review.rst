@@ -109,7 +109,7 @@ second reading of the plan after the first twelve had been fixed.
        1.8 times at nearly the same area, so the limit is a ceiling. The
        area is held by the outline fixed at RTL freeze, and the count of the
        first synthesis sets ``WINDOW_DEPTH``.
-     - Planned: cell count of the first synthesis, in the runs table
+     - Run R01 (cell counts at depths 6, 7 and 8; depth 6 chosen)
    * - 11
      - The IR-drop analysis adds 6 mW to the power of the SRAM Liberty view
        (about 4 mW), so each SRAM is analysed at up to 10 mW instead of
@@ -117,7 +117,7 @@ second reading of the plan after the first twelve had been fixed.
      - Low
      - Not changed. The Liberty share depends on clock gating and workload,
        and adding the full 6 mW is the stricter case. The estimated drop is
-       then 10.5 mV against 54 mV.
+       then 11.3 mV against 54 mV.
      - IR-drop run (``signoff`` ir), with the SRAM power in its record
    * - 12
      - Placement in the timing-driven and routability-driven modes, with
@@ -125,7 +125,7 @@ second reading of the plan after the first twelve had been fixed.
        20 minutes of CI.
      - Low
      - CI places without those two modes, and ``make signoff`` keeps them.
-     - CI run time, recorded in the runs table
+     - Run R03 (CI on a clean clone: 555 s, placement 219 s)
    * - 13
      - An engine stopped by back-pressure holds the hits of its module at
        the router. The other engines see an empty stream, time out and

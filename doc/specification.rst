@@ -591,36 +591,31 @@ Outline
 The outline is set by a starting utilization of 45%, counted as the flow
 counts it (standard-cell area plus the area of the eight SRAMs, over the
 core area). The core has an aspect of 1.2:1, with its long sides north and
-south::
+south. The floorplan script computes it from the synthesized netlist::
 
-    A_core = (N x a + 8 x A_sram) / 0.45
+    A_core = (A_cells + 8 x A_sram) / 0.45
     H_core = sqrt(A_core / 1.2)
     W_core = 1.2 x H_core
 
-The standard-cell area has not been measured yet. It is taken as
-*N* = 34,000 cells at an average *a* = 13.5 µm². About a third of the cells
-are scan flops (12,200, section 8.1), at 26.3 µm² (``sdfxtp_1``) to
-31.3 µm² (``sdfrtp_1``), about 27 µm² on average. The other 21,800 cells are
-gates, adders, multiplexers and buffers at about 6.0 µm² on average
-(``nand2_1`` 3.8 µm², ``mux2_1`` 11.3 µm², ``fa_1`` 20.0 µm²)::
-
-    a = (12,200 x 27 + 21,800 x 6.0) / 34,000 = 13.5 µm²
-
-The resulting outline is given in the next table.
+The core is rounded to the site grid (0.46 µm by 2.72 µm), and the die adds a
+margin of 12 sites on the west and east sides and 2 rows on the north and
+south sides. The outline of the synthesis at ``WINDOW_DEPTH`` = 6 (run R04) is
+given in the next table.
 
 ========================================== ===================================
 Quantity                                   Value
 ========================================== ===================================
-Standard-cell area, 34,000 x 13.5 µm²      459,000 µm²
+Standard cells, 56,882 after synthesis     473,470 µm²
 SRAM area, 8 x 284,538 µm²                 2,276,308 µm²
-Core area at 45%                           6,078,462 µm²
-Core, width by height                      2,700 µm by 2,250 µm (45.0%)
-Die, with a 10 µm margin on each side      2,720 µm by 2,270 µm (1.198:1)
+Core, width by height                      2,708.02 µm by 2,257.60 µm
+Core area                                  6,113,626 µm² (45.0%)
+Die, width by height                       2,719.06 µm by 2,268.48 µm (1.199:1)
 ========================================== ===================================
 
-The outline is fixed at RTL freeze by the same formula from the area of the
-synthesized netlist. Each 1,000 cells at 13.5 µm² move the core area by
-30,000 µm² (0.5%).
+The plan's first estimate (34,000 cells at about 13.5 µm², a core of
+2,700 µm by 2,250 µm) lies within 0.5% of this outline, because the cells
+that synthesis adds beyond the estimate are small. The outline is fixed at
+RTL freeze (``FIXED_CORE_SIZE``) from the area then measured.
 
 SRAM field
 ----------
@@ -628,41 +623,47 @@ SRAM field
 The eight SRAMs form a field of two columns and four rows, one row for each
 engine, with engine 0 in the south. The wire SRAMs stand in the west column
 in R0, and the grid SRAMs in the east column mirrored (MY), so that the
-read-port pins of both face the central channel. The dimensions of the field
-within the core are given in the next table.
+read-port pins of both face the central channel. The floorplan script finds
+the macros by master name, takes the engine and stream from each instance
+name, and places them as follows:
+
+* the field, two macros and a central channel of 150 µm, is centred in the
+  core width;
+* the five gaps above, between and below the rows are equal, (core height -
+  4 x 416.54 µm) / 5;
+* each macro's top edge is moved to 0.8 µm above a multiple of 6.9 µm, where
+  macros of this kind route cleanly.
+
+With the outline of run R04 this gives the dimensions in the next table.
 
 =========================== ========================================== ============
 Dimension                   Composition                                Value
 =========================== ========================================== ============
 Field width                 2 x 683.10 µm + central channel 150 µm     1,516.2 µm
-West and east columns       (2,700 - 1,516.2) / 2                      591.9 µm
-Gap between rows (three)    read channel 93.46 + write channel 40 µm   133.46 µm
-South of row 0              south strip 20 + write channel 40 µm       60 µm
-North of row 3              read channel 93.46 + north strip 30 µm     123.46 µm
-Height                      4 x 416.54 + 3 x 133.46 + 60 + 123.46 µm   2,250 µm
+West and east columns       (2,708.02 - 1,516.2) / 2                   about 595 µm
+Gap between rows            (2,257.60 - 4 x 416.54) / 5                about 118 µm
 =========================== ========================================== ============
 
-The field therefore fills the core height, and the macros stand 150 µm
-apart across the central channel and 133.46 µm apart between rows, above the
-60 µm minimum. Each macro has a placement halo of 10 µm. A soft placement
-blockage covers the first 30 µm of each gap between rows where it opens into
-the west and east columns, to keep column logic out of the channel mouths.
+Every gap is above the 60 µm minimum, and the script stops with an error if
+a smaller outline would break it. Each macro has a placement halo of 10 µm.
+Soft placement blockages, 20 µm deep, cover the mouths of the central
+channel at the top and bottom of each row and the mouths of each gap between
+rows on the west and east columns, to keep column logic out of them.
 
-The macro positions are given in the next table as the lower-left corners of
-the placed macros, in die coordinates. The floorplan script snaps them to the
-placement grid.
+The macro positions of run R04 are given in the next table as the
+lower-left corners of the placed macros, in die coordinates.
 
 ======== ======== =============== ============ ============
 Engine   Stream   Orientation     x            y
 ======== ======== =============== ============ ============
-0        wire     R0              601.90 µm    70.00 µm
-0        grid     MY              1,435.00 µm  70.00 µm
-1        wire     R0              601.90 µm    620.00 µm
-1        grid     MY              1,435.00 µm  620.00 µm
-2        wire     R0              601.90 µm    1,170.00 µm
-2        grid     MY              1,435.00 µm  1,170.00 µm
-3        wire     R0              601.90 µm    1,720.00 µm
-3        grid     MY              1,435.00 µm  1,720.00 µm
+0        wire     R0              601.22 µm    122.46 µm
+0        grid     MY              1,434.32 µm  122.46 µm
+1        wire     R0              601.22 µm    660.66 µm
+1        grid     MY              1,434.32 µm  660.66 µm
+2        wire     R0              601.22 µm    1,191.96 µm
+2        grid     MY              1,434.32 µm  1,191.96 µm
+3        wire     R0              601.22 µm    1,730.16 µm
+3        grid     MY              1,434.32 µm  1,730.16 µm
 ======== ======== =============== ============ ============
 
 In these orientations the pin groups of the macros face the regions given in
@@ -679,9 +680,9 @@ Pins                                          Wire SRAM (R0)          Grid SRAM 
 ``dout1``                                     read channel above      read channel above
 ============================================= ======================= =======================
 
-In die coordinates the write data pins span x = 717.5 to 898.1 µm on the wire
-SRAMs and x = 1,821.9 to 2,002.5 µm on the grid SRAMs. The read data pins
-span x = 745.4 to 1,132.7 µm and x = 1,587.3 to 1,974.6 µm.
+In die coordinates the write data pins span x = 716.8 to 897.4 µm on the wire
+SRAMs and x = 1,821.2 to 2,001.8 µm on the grid SRAMs. The read data pins
+span x = 744.7 to 1,132.0 µm and x = 1,586.6 to 1,973.9 µm.
 
 Regions
 -------
@@ -697,36 +698,35 @@ coordinates.
      - Extent
      - Contents
    * - West column
-     - x = 10 to 601.9 µm
+     - x = 5.5 to 601.2 µm
      - Ingest, hit FIFOs, ``u_occ_evt`` by the ``clk_evt`` pin, router
    * - East column
-     - x = 2,118.1 to 2,710 µm
+     - x = 2,117.4 to 2,713.5 µm
      - Event FIFO of each engine beside its row, packer by the ``out_*``
        pins
    * - Central channel
-     - x = 1,285.0 to 1,435.0 µm
+     - x = 1,284.3 to 1,434.3 µm
      - Window controller of each engine beside the read-port pins of its
        row, pass-through bus
    * - Write channel of a row
-     - 40 µm below the row, across the field
+     - Lower part of the gap below the row, across the field
      - Write side of the engine
    * - Read channel of a row
-     - 93.46 µm above the row, across the field
+     - Upper part of the gap above the row, across the field
      - Head registers along ``dout1``, window registers, comparison trees,
        classifier, stamper
    * - South strip
-     - y = 10 to 30 µm
+     - Below row 0, shared with the write channel of engine 0
      - ``u_occ_core`` by the clock pins, pass-through stage 1 at the foot of
        the central channel, scan inputs
    * - North strip
-     - y = 2,230 to 2,260 µm
+     - Above row 3, shared with the read channel of engine 3
      - Register port, pass-through stage 2 at the head of the central
        channel, scan outputs
 
-Each engine has about 225,000 µm² in its two channels and its part of the
-central channel, for about 6,500 cells (88,000 µm²), a local density of
-about 40%. The side columns are mostly free at this utilization and take the
-buffers that hold and timing repair add. The block pins are placed as the
+Each engine's two channels and its part of the central channel hold about
+13,000 cells at depth 6. The side columns take the buffers that hold and
+timing repair add. The block pins are placed as the
 interface document gives them (mg_evb interface and register map,
 section 2.1), with the pass-through pins in bit order over the central
 channel.
@@ -744,20 +744,17 @@ The grid has three layers, listed in the next table. On each layer the
 Layer   Direction    Width     Pitch for each net   Use
 ======= ============ ========= ==================== ===================================
 met1    horizontal   0.48 µm   5.44 µm              Rails along the cell rows
-met4    vertical     1.6 µm    100 µm               Rails to met5, outside the macros
-met5    horizontal   3.2 µm    50 µm                Distribution, across the macros
+met4    vertical     1.6 µm    27.14 µm             Rails to met5, outside the macros
+met5    horizontal   1.6 µm    27.20 µm             Distribution, across the macros
 ======= ============ ========= ==================== ===================================
 
-Because met4 is also the top signal layer, its straps are kept sparse. At a pitch
-of 100 µm they take about 6% of its tracks, and each rail segment between
-two macros still meets a strap of each net, because the narrowest such
-segment is the central channel at 150 µm. Met5 carries no signals. Its straps
-are twice the minimum width, and at a pitch of 50 µm about eight straps of
-each net cross each SRAM and connect by via arrays to its met4 supply
-stripes. At least one strap of each net also lies over each gap between
-rows and over the region south of row 0. The block is fed at both ends of
-every met5 strap, on the west and east edges of the die, where the chip grid
-joins it.
+These are the kit's usual pitches. The met4 straps take about 12% of that
+layer's tracks, which the routing of run R04 will show to be affordable or
+not. Met5 carries no signals. About 15 straps of each net cross each SRAM
+and connect by via arrays to its met4 supply stripes (``vccd1``, ``vssd1``),
+through a macro grid that ends 2 µm outside the macro. The block is fed at
+both ends of every met5 strap, on the west and east edges of the die, where
+the chip grid joins it.
 
 Power estimate
 --------------
@@ -782,9 +779,9 @@ Total                                                                           
 Static drop
 -----------
 
-Each rail carries 76 mW / 1.8 V = 42 mA. With 45 met5 straps of each net,
-each 2,720 µm long and 3.2 µm wide at 0.0285 Ω per square, one strap has an
-end-to-end resistance of 24.2 Ω. A strap fed at both ends drops at most
+Each rail carries 76 mW / 1.8 V = 42 mA. With 83 met5 straps of each net,
+each 2,719 µm long and 1.6 µm wide at 0.0285 Ω per square, one strap has an
+end-to-end resistance of 48.4 Ω. A strap fed at both ends drops at most
 *I* x *R* / 4 when its whole current *I* is drawn at its middle, which bounds
 the drop for current drawn anywhere along it. The worst strap is one over a
 row of SRAMs, and its drop is given in the next table with that of the lower
@@ -793,18 +790,18 @@ layers.
 ================================================================= ============
 Part of the path                                                  Drop
 ================================================================= ============
-Met5 strap over a row, 2 x 3.33 mA / 8 from the SRAMs plus        7.1 mV
-15.6 mA / 45 from the cells, 1.18 mA at 24.2 Ω / 4
-Met4 strap, at most 25 µm to met5                                 < 0.1 mV
-Met1 rail, 100 µm between met4 straps of one net, 26 Ω,           < 0.1 mV
-10 µA
-Total (estimate)                                                  7.3 mV
+Met5 strap over a row, 2 x 3.33 mA / 15 from the SRAMs plus       7.6 mV
+15.6 mA / 83 from the cells, 0.63 mA at 48.4 Ω / 4
+Met4 strap, at most 14 µm to met5                                 < 0.1 mV
+Met1 rail, 27 µm between met4 straps of one net, 7 Ω,             < 0.1 mV
+3 µA
+Total (estimate)                                                  7.8 mV
 ================================================================= ============
 
 The estimate is 0.4% of the supply against the limit of 3% per rail (54 mV).
 If the analysis adds the 6 mW of each SRAM to the power of its Liberty view,
 each SRAM draws up to 10 mW, and the drop on the worst strap rises to
-10.5 mV. The IR-drop run on the routed layout has not been made.
+11.3 mV. The IR-drop run on the routed layout has not been made.
 
 Scan and test
 =============

@@ -96,8 +96,26 @@ endif
 # Clock tree and repair
 #-------------------------------------------------------------------------------
 
-export PRE_CTS_TCL            = $(FLOW_DIR)/placement_padding.tcl
+# Repair waits for the port budgets, which need the built tree, so it runs
+# in the post-CTS hook after the balance steps.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05
-export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/placement_padding.tcl
+
+#-------------------------------------------------------------------------------
+# Routing
+#-------------------------------------------------------------------------------
+
+# Layer capacities are set in the global-route hook, where the placer does
+# not see them. The hook also repairs antennas with a ratio margin, in place
+# of the stock repair.
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/post_global_route.tcl
+export SKIP_ANTENNA_REPAIR    = 1
+
+#-------------------------------------------------------------------------------
+# Finishing
+#-------------------------------------------------------------------------------
+
+export USE_FILL               = 1

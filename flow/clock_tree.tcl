@@ -1,0 +1,458 @@
+#-------------------------------------------------------------------------------
+# clock_tree.tcl : clock tree queries, arrivals and delay cells
+#-------------------------------------------------------------------------------
+
+# Cells that pass a clock on to the tree below them
+set ::tree_cells {*__clkbuf_* *__buf_* *__clkinv_* *__inv_* *__clkdlybuf4s*
+                  *__dlygate4sd* *__dlclkp_* *__sdlclkp_* *__mux2_*}
+
+set ::delay_count 0
+
+#-------------------------------------------------------------------------------
+# Tree queries
+#-------------------------------------------------------------------------------
+
+proc is_tree_cell {inst} {
+  set master_name [[$inst getMaster] getName]
+  foreach pattern $::tree_cells {
+    if {[string match $pattern $master_name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc driven_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Register, latch and SRAM clock pins below a net. The tree builder's dummy
+# loads are neither.
+proc tree_sinks {net} {
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [input_loads $net] {
+      set inst [$iterm getInst]
+      if {[is_tree_cell $inst]} {
+        lappend queue {*}[driven_net $inst]
+      } elseif {[[$inst getMaster] isBlock]
+                || [[$iterm getMTerm] getName] in {CLK CLK_N GATE GATE_N}} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+# Nets of a tree that feed registers directly, above every clock gate
+proc tree_leaves {net} {
+  set leaves {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set feeds_sink 0
+    foreach iterm [input_loads $net] {
+      set inst [$iterm getInst]
+      if {[string match *__clkbuf_* [[$inst getMaster] getName]]} {
+        lappend queue {*}[driven_net $inst]
+      } elseif {![is_tree_cell $inst] && [[$iterm getMTerm] getName] in {CLK CLK_N GATE GATE_N}} {
+        set feeds_sink 1
+      }
+    }
+    if {$feeds_sink} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Groups of sinks that can be delayed as one, each as {entry sinks}: a leaf
+# buffer with the registers on its net, or a clock gate with every sink
+# below it. Nets that mix sinks and buffers form no group.
+proc clock_units {net} {
+  set units {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set sinks   {}
+    set buffers 0
+    foreach iterm [input_loads $net] {
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[string match *dlclkp_* $master_name]} {
+        lappend units [list $iterm [tree_sinks [driven_net $inst]]]
+      } elseif {[is_tree_cell $inst]} {
+        lappend queue {*}[driven_net $inst]
+        incr buffers
+      } elseif {[[$inst getMaster] isBlock]
+                || [[$iterm getMTerm] getName] in {CLK CLK_N GATE GATE_N}} {
+        lappend sinks $iterm
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {[llength $sinks] && !$buffers && $driver ne "NULL"
+        && [string match *__clkbuf_* [[[$driver getInst] getMaster] getName]]} {
+      lappend units [list [[$driver getInst] findITerm A] $sinks]
+    }
+  }
+  return $units
+}
+
+# Moves a clock pin one level up the tree, onto the input net of the buffer
+# that drives it now
+proc lift_pin {iterm} {
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match *__clkbuf_* [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  set upper [[[$driver getInst] findITerm A] getNet]
+  set lower [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $upper
+  estimate_net $upper
+  estimate_net $lower
+  return 1
+}
+
+# Clock net of the gate that clocks a register, through the gate's own tree
+proc gate_input_net {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match *dlclkp_* $master_name]} {
+      return [[$inst findITerm CLK] getNet]
+    }
+    if {![string match *__clkbuf_* $master_name]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Registers whose data pins a net reaches through buffers
+proc data_registers {net} {
+  set registers {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [input_loads $net] {
+      set inst [$iterm getInst]
+      if {[string match *__buf_* [[$inst getMaster] getName]]} {
+        lappend queue {*}[driven_net $inst]
+      } elseif {[$inst findITerm CLK] ne "NULL"} {
+        lappend registers $inst
+      }
+    }
+  }
+  return $registers
+}
+
+# Location of a net's driver, for a port the nearest point of the core
+proc driver_location {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    return [[$driver getInst] getLocation]
+  }
+  set core [[ord::get_db_block] getCoreArea]
+  set box  [[lindex [$net getBTerms] 0] getBBox]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 10000)}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 10000)}]
+  return [list $x $y]
+}
+
+# Clock pins of the head registers, loaded from an SRAM's read port
+proc head_clock_pins {sram} {
+  set registers {}
+  for {set bit 0} {$bit < 32} {incr bit} {
+    set net [[$sram findITerm "dout1\[$bit\]"] getNet]
+    lappend registers {*}[data_registers $net]
+  }
+  return [lmap register [lsort -unique $registers] {$register findITerm CLK}]
+}
+
+proc sram_insts {} {
+  set srams {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend srams $inst
+    }
+  }
+  return $srams
+}
+
+proc register_sinks {net} {
+  set registers {}
+  foreach iterm [tree_sinks $net] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      lappend registers $iterm
+    }
+  }
+  return $registers
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc nearest_net {nets iterm} {
+  lassign [pin_center $iterm] x y
+  set best ""
+  set best_distance inf
+  foreach net $nets {
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+#-------------------------------------------------------------------------------
+# Arrivals
+#-------------------------------------------------------------------------------
+
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Rising arrival of a clock at each pin, midway between early and late, in ns
+# and per scene: {scene {iterm arrival ...}}
+proc arrivals {iterms clock} {
+  sta::worst_slack_cmd max
+  set vertices [lmap iterm $iterms {lindex [[sta_pin $iterm] vertices] 0}]
+  set result {}
+  foreach iterm $iterms vertex $vertices {
+    set found {}
+    foreach side {min max} {
+      set paths [$vertex path_iterator rise $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> scene name]
+            && $name eq $clock} {
+          dict lappend found $scene [$path arrival]
+        }
+      }
+      $paths finish
+    }
+    dict for {scene times} $found {
+      dict set result $scene $iterm \
+        [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2e-9}]
+    }
+  }
+  return $result
+}
+
+# {scene {mean min max}}
+proc spread {iterms clock} {
+  set result {}
+  dict for {scene pins} [arrivals $iterms $clock] {
+    set values [dict values $pins]
+    dict set result $scene [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+  return $result
+}
+
+proc mean_arrival {iterms clock scene} {
+  return [lindex [dict get [spread $iterms $clock] $scene] 0]
+}
+
+proc arrival_at {iterm clock scene} {
+  return [dict get [arrivals [list $iterm] $clock] $scene $iterm]
+}
+
+# Lead of the head registers on clk1 of their SRAM, {scene {earliest latest}}
+proc head_lead {sram} {
+  set clk1  [$sram findITerm clk1]
+  set heads [head_clock_pins $sram]
+  set lead  {}
+  dict for {scene pins} [arrivals [concat $heads [list $clk1]] clk_core] {
+    set edge   [dict get $pins $clk1]
+    set values [lmap head $heads {dict get $pins $head}]
+    dict set lead $scene [list [expr {[tcl::mathfunc::min {*}$values] - $edge}] \
+      [expr {[tcl::mathfunc::max {*}$values] - $edge}]]
+  }
+  return $lead
+}
+
+#-------------------------------------------------------------------------------
+# Report
+#-------------------------------------------------------------------------------
+
+# Latency and skew of each domain, the controller outputs, shift across both
+# domains and the head registers against clk1
+proc report_clock_tree {file_name} {
+  set block [ord::get_db_block]
+  set core_root [driven_net [$block findInst u_occ_core.u_mode_mux]]
+  set evt_root  [driven_net [$block findInst u_occ_evt.u_mode_mux]]
+  set core_registers [register_sinks $core_root]
+  set evt_registers  [register_sinks $evt_root]
+
+  set lines {}
+  lappend lines [format "%-34s %-6s %8s %8s %8s %8s" Group Scene Mean Min Max Skew]
+  foreach {label pins clock} [list \
+      "clk_core registers and SRAMs" [tree_sinks $core_root] clk_core \
+      "clk_evt registers"            $evt_registers          clk_evt \
+      "clk_shift registers"          [concat $core_registers $evt_registers] clk_shift] {
+    dict for {scene values} [spread $pins $clock] {
+      lassign $values mean low high
+      lappend lines [format "%-34s %-6s %8.3f %8.3f %8.3f %8.3f" $label $scene $mean $low $high \
+        [expr {$high - $low}]]
+    }
+  }
+
+  foreach {label registers root clock} [list \
+      "u_occ_core output to registers" $core_registers $core_root clk_core \
+      "u_occ_evt output to registers"  $evt_registers  $evt_root  clk_evt] {
+    set output [[[$root getFirstOutput] getInst] findITerm X]
+    dict for {scene values} [spread $registers $clock] {
+      set start [arrival_at $output $clock $scene]
+      lappend lines [format "%-34s %-6s %8.3f" $label $scene [expr {[lindex $values 0] - $start}]]
+    }
+  }
+
+  lappend lines [format "%-50s %-6s %8s %8s" "Head registers less clk1" Scene Earliest Latest]
+  foreach sram [sram_insts] {
+    dict for {scene lead} [head_lead $sram] {
+      lappend lines [format "%-50s %-6s %8.3f %8.3f" [$sram getName] $scene {*}$lead]
+    }
+  }
+
+  set channel [open $file_name w]
+  foreach line $lines {
+    puts $line
+    puts $channel $line
+  }
+  close $channel
+}
+
+#-------------------------------------------------------------------------------
+# Delay cells
+#-------------------------------------------------------------------------------
+
+# Only the nets that an edit touches get new estimates, so that the timer
+# updates incrementally. A full estimate costs ten times as much.
+proc estimate_net {net} {
+  est::estimate_parasitic_net [get_nets [$net getName]]
+}
+
+# Without loads the cell goes between the driver and every load of the net.
+# With loads it goes in front of them, on the net that they are on.
+proc add_delay_cell {master_name net {loads {}}} {
+  if {[llength $loads]} {
+    set net [[lindex $loads 0] getNet]
+  } else {
+    set loads [input_loads $net]
+  }
+  set block [ord::get_db_block]
+  set name  clock_delay_$::delay_count
+  incr ::delay_count
+
+  set inst   [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $output
+  $inst setLocation {*}[driver_location $net]
+  $inst setPlacementStatus PLACED
+  estimate_net $net
+  estimate_net $output
+  return $inst
+}
+
+proc remove_delay_cell {inst} {
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  set loads  [input_loads $output]
+  odb::dbInst_destroy $inst
+  foreach load $loads {
+    $load disconnect
+    $load connect $input
+  }
+  odb::dbNet_destroy $output
+  estimate_net $input
+}
+
+# Adds cells of each master in turn while the cost falls, and returns the
+# cells kept. The cost is a command that returns a number in ns, and is
+# taken to fall by the same step for each cell of one master, so the first
+# cell sets the size of the batch that follows.
+proc pad_clock {net loads masters cost} {
+  set kept {}
+  set best [{*}$cost]
+  foreach master_name $masters {
+    set inst  [add_delay_cell $master_name $net $loads]
+    set value [{*}$cost]
+    if {$value >= $best - 0.005} {
+      remove_delay_cell $inst
+      continue
+    }
+    set step [expr {$best - $value}]
+    set best $value
+    set run  [list $inst]
+
+    set batch [expr {min(20, int($best / $step))}]
+    if {$batch > 0} {
+      for {set index 0} {$index < $batch} {incr index} {
+        lappend run [add_delay_cell $master_name $net $loads]
+      }
+      set best [{*}$cost]
+    }
+
+    # Back off an overshoot, or else take single cells while they help
+    set backed 0
+    while {[llength $run] > 1} {
+      remove_delay_cell [lindex $run end]
+      set value [{*}$cost]
+      if {$value >= $best - 0.005} {
+        lset run end [add_delay_cell $master_name $net $loads]
+        break
+      }
+      set run    [lrange $run 0 end-1]
+      set best   $value
+      set backed 1
+    }
+    while {!$backed} {
+      set inst  [add_delay_cell $master_name $net $loads]
+      set value [{*}$cost]
+      if {$value >= $best - 0.005} {
+        remove_delay_cell $inst
+        break
+      }
+      set best $value
+      lappend run $inst
+    }
+    lappend kept {*}$run
+  }
+  return $kept
+}

@@ -1,0 +1,23 @@
+==========================================
+Runs
+==========================================
+
+Each run of the flow that decided something is listed in the next table,
+with its record. Slack is the worst of the mode SDCs at the slow corner,
+setup first. Area is the placed utilization of the core, SRAMs and taps
+included.
+
+===== ============================= ========== ============ ======== ========== ========== ====== ============
+Run   Content                       Stage      WNS          TNS      Hold       Overflow   DRC    Area
+===== ============================= ========== ============ ======== ========== ========== ====== ============
+R01   Cell count at depths 6 to 8   synthesis  not timed    --       --         --         --     56,882 to
+                                                                                                  62,896 cells
+R02   Trial at depth 8              placement  +2.34 ns     0        not timed  not routed --     48.3%
+R03   CI on a clean clone           global     not timed    --       --         --         --     47.3%
+                                    placement
+R04   Placement at depth 6          placement  +2.06 ns     0        +0.10 ns   not routed --     48.1%
+                                                                     (ideal)
+===== ============================= ========== ============ ======== ========== ========== ====== ============
+
+The records are titled by run number (for example "R04: placement at
+depth 6") and lie beside this table.

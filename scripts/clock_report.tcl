@@ -1,0 +1,228 @@
+#-------------------------------------------------------------------------------
+# clock_report.tcl : clock tree insertion, skew and utilization
+#-------------------------------------------------------------------------------
+
+set mode    $::env(CLOCK_MODE)
+set corner  $::env(CLOCK_CORNER)
+set project [file dirname [file dirname [file normalize [info script]]]]
+
+set failures 0
+proc fail {message} {
+  incr ::failures
+  puts "FAIL: $message"
+}
+
+#-------------------------------------------------------------------------------
+# Targets
+#-------------------------------------------------------------------------------
+
+set insertion_target  {clk_core 3.5 clk_evt 4.0}
+set insertion_margin  0.15
+set domain_skew_limit 0.6
+set shift_skew_limit  0.8
+
+#-------------------------------------------------------------------------------
+# Design and views
+#-------------------------------------------------------------------------------
+
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set cell_libs [dict create \
+  ss $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  ff $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib]
+set sram_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+
+if {![dict exists $cell_libs $corner] || $mode ni {func capture shift}} {
+  puts "ERROR: no corner '$corner' or mode '$mode'"
+  exit 2
+}
+
+read_liberty [dict get $cell_libs $corner]
+read_liberty $sram_lib
+read_db $::env(CLOCK_ODB)
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+read_sdc $project/constraints/mg_evb_$mode.sdc
+
+set_propagated_clock [all_clocks]
+
+# The targets are the tree's own delays, so the mode's derates come off.
+unset_timing_derate
+estimate_parasitics -placement
+
+puts "clock_report: $mode mode, $corner corner, [file tail $::env(CLOCK_ODB)]"
+
+#-------------------------------------------------------------------------------
+# Sinks
+#-------------------------------------------------------------------------------
+
+# The controllers' sequencers run ahead of the controllers and are no sinks
+# of the domain trees.
+set flop_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {![string match u_occ_* [get_full_name $pin]]} {
+    lappend flop_pins $pin
+  }
+}
+
+set sram_pins {}
+foreach sram [get_cells -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8" *] {
+  foreach pin [get_pins -of_objects $sram] {
+    if {[get_property $pin name] in {clk0 clk1}} {
+      lappend sram_pins $pin
+    }
+  }
+}
+
+if {[llength $flop_pins] == 0 || [llength $sram_pins] != 16} {
+  puts "ERROR: [llength $flop_pins] flop clock pins and [llength $sram_pins] SRAM clock pins found"
+  exit 2
+}
+
+proc clock_names {pin} {
+  set names {}
+  foreach clock [get_property $pin clocks] {
+    lappend names [get_name $clock]
+  }
+  return [lsort $names]
+}
+
+proc arrival {pin} {
+  set time [get_property $pin arrival_max_rise]
+  if {![string is double -strict $time] || abs($time) > 1e6} {
+    fail "no clock arrival at [get_full_name $pin]"
+    return ""
+  }
+  return $time
+}
+
+# Arrivals grouped by the one fast clock that reaches each pin
+proc group_by_domain {pins} {
+  set groups {}
+  foreach pin $pins {
+    set clocks [clock_names $pin]
+    if {$clocks ni {clk_core clk_evt}} {
+      fail "[get_full_name $pin] is clocked by '$clocks'"
+      continue
+    }
+    set time [arrival $pin]
+    if {$time ne ""} {
+      dict lappend groups $clocks [list $time [get_full_name $pin]]
+    }
+  }
+  return $groups
+}
+
+#-------------------------------------------------------------------------------
+# Report
+#-------------------------------------------------------------------------------
+
+proc spread {entries} {
+  set sorted [lsort -real -index 0 $entries]
+  set total 0.0
+  foreach entry $sorted {
+    set total [expr {$total + [lindex $entry 0]}]
+  }
+  return [list [llength $sorted] [lindex $sorted 0] [expr {$total / [llength $sorted]}] [lindex $sorted end]]
+}
+
+proc report_group {name entries limit} {
+  lassign [spread $entries] count earliest mean latest
+  set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+  puts [format "%-10s %6d %8.3f %8.3f %8.3f %8.3f %8.3f" $name $count \
+          [lindex $earliest 0] $mean [lindex $latest 0] $skew $limit]
+  puts "           earliest [lindex $earliest 1]"
+  puts "           latest   [lindex $latest 1]"
+  if {$skew > $limit} {
+    fail [format "%s skew %.3f ns over %.3f ns" $name $skew $limit]
+  }
+  return $mean
+}
+
+puts ""
+puts [format "%-10s %6s %8s %8s %8s %8s %8s" sinks count min mean max skew limit]
+
+if {$mode eq "shift"} {
+  set entries {}
+  foreach pin $flop_pins {
+    if {"clk_shift" ni [clock_names $pin]} {
+      fail "[get_full_name $pin] gets no clk_shift"
+      continue
+    }
+    set time [arrival $pin]
+    if {$time ne ""} {
+      lappend entries [list $time [get_full_name $pin]]
+    }
+  }
+  report_group all_flops $entries $shift_skew_limit
+} else {
+  set groups [group_by_domain [concat $flop_pins $sram_pins]]
+  set means  {}
+  foreach domain {clk_core clk_evt} {
+    if {![dict exists $groups $domain]} {
+      fail "no sink of $domain"
+      continue
+    }
+    dict set means $domain [report_group $domain [dict get $groups $domain] $domain_skew_limit]
+  }
+}
+
+#-------------------------------------------------------------------------------
+# Insertion delay
+#-------------------------------------------------------------------------------
+
+# The target applies to the mean arrival, and the spread around it is held
+# by the skew limit. Only the slow corner has a target.
+if {$mode eq "func"} {
+  puts ""
+  puts [format "%-10s %8s %8s %8s  %s" insertion mean at_occ below target]
+  set misses {}
+  foreach {domain controller} {clk_core u_occ_core clk_evt u_occ_evt} {
+    if {![dict exists $means $domain]} {
+      continue
+    }
+    set mean   [dict get $means $domain]
+    set output [arrival [get_pins $controller.u_mode_mux.u_cell/X]]
+    set target [dict get $insertion_target $domain]
+    if {$corner eq "ss"} {
+      set target_text [format "%.3f +- %.3f" $target $insertion_margin]
+      if {abs($mean - $target) > $insertion_margin} {
+        lappend misses [format "%s insertion %.3f ns, target %.3f +- %.3f ns" $domain $mean $target $insertion_margin]
+      }
+    } else {
+      set target_text "none at $corner"
+    }
+    puts [format "%-10s %8.3f %8.3f %8.3f  %s" $domain $mean $output [expr {$mean - $output}] $target_text]
+  }
+  foreach miss $misses {
+    fail $miss
+  }
+}
+
+#-------------------------------------------------------------------------------
+# Utilization
+#-------------------------------------------------------------------------------
+
+if {$mode eq "func"} {
+  set block      [ord::get_db_block]
+  set dbu        [$block getDbUnitsPerMicron]
+  set core_area  [expr {double([[$block getCoreArea] dx]) * [[$block getCoreArea] dy] / $dbu / $dbu}]
+  set macro_area 0.0
+  set cell_area  0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area   [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {![$master isFiller]} {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set free_area [expr {$core_area - $macro_area}]
+  puts ""
+  puts [format "utilization %5.1f%% of the core with the SRAMs" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  puts [format "utilization %5.1f%% of the core outside them (%.0f of %.0f um2)" \
+          [expr {100.0 * $cell_area / $free_area}] $cell_area $free_area]
+}
+
+puts ""
+puts "clock_report: $failures failures"
+exit [expr {$failures > 0}]

@@ -1,0 +1,29 @@
+#------------------------------------------------------------------------------
+# layout_picture_view.tcl : display settings and image of the layout view
+#------------------------------------------------------------------------------
+
+set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
+
+gui::clear_highlights -1
+gui::clear_selections
+gui::fit
+
+# Cells, macros and pins
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+
+# Cells are below a pixel at this size, so their density is drawn instead
+gui::set_heatmap Placement rebuild
+gui::set_display_controls "Heat Maps/Placement Density" visible true
+
+# About 700 pixels high
+save_image -resolution [expr {$height / 700.0}] $::env(PICTURE)
+exit
