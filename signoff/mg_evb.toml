@@ -46,3 +46,64 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after synthesis"
+
+#------------------------------------------------------------------------------
+# Structure
+#------------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock controller's tree to the other"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the widest writable field is 21 bits (MODULE_BASE), so the upper write-data bits have no register"
+
+#------------------------------------------------------------------------------
+# Crossings
+#------------------------------------------------------------------------------
+
+# The reset entries hold in func only: in shift and capture the reset pins are
+# held high by case analysis and test_mode routes them past the synchronizers.
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_evt_n"]
+to     = ["u_rst_evt.u_sync.data_out", "u_rst_evt.u_sync.stage1", "u_rst_pointer_core.u_sync.data_out", "u_rst_pointer_core.u_sync.stage1", "u_rst_pointer_evt.u_sync.data_out", "u_rst_pointer_evt.u_sync.stage1"]
+reason = "evt reset pin: asserted asynchronously, released through a synchronizer in each clock; the pointer resets take both pins"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_core_n"]
+to     = ["u_rst_core.u_sync.data_out", "u_rst_core.u_sync.stage1", "u_rst_pointer_core.u_sync.data_out", "u_rst_pointer_core.u_sync.stage1", "u_rst_pointer_evt.u_sync.data_out", "u_rst_pointer_evt.u_sync.stage1"]
+reason = "core reset pin: asserted asynchronously, released through a synchronizer in each clock; the pointer resets take both pins"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_rst_core.u_sync.data_out"]
+reason = "the core domain's reset state reaches the FIFO write sides only through a synchronizer, so ready falls on a clk_evt edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["reg_req"]
+to     = ["u_regport.u_req_sync.stage1"]
+reason = "register request from an asynchronous requester"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo_grid.read_gray", "u_fifo_grid.write_gray", "u_fifo_wire.read_gray", "u_fifo_wire.write_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes per step"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["reg_write", "reg_wdata", "reg_addr"]
+reason = "held by the requester from the rise of reg_req until reg_ack, and taken only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo_grid.g_entry[*].word", "u_fifo_wire.g_entry[*].word"]
+reason = "FIFO entries are read only after the write pointer step that covers them has crossed through its synchronizer"
