@@ -306,3 +306,22 @@ clock-report:
 clock-report-bad-case:
 	CHECK_THREADS=$(CHECK_THREADS) scripts/expect_rejection clock_report \
 	  $(CHECKS)/clock_report_bad/run.log scripts/clock_report $(PLACED_ODB) $(CHECKS)/clock_report_bad
+
+#===============================================================================
+# Full sign-off
+#===============================================================================
+
+FINAL_ODB := $(RESULTS)/6_final.odb
+
+.PHONY: signoff
+
+# The whole sign-off run on the finished layout, then the own checks on the
+# same layout. Misses that are listed in signoff/pending leave the verdict
+# OPEN; anything else fails.
+signoff: finish
+	scripts/ci_steps.sh \
+	  "signoff=signoff run $(SIGNOFF_CONFIG) --out build/signoff/mg_evb -j $(NUM_CORES)" \
+	  "scan_flush=$(MAKE) --no-print-directory scan-flush SCAN_ODB=$(FINAL_ODB)" \
+	  "xcheck=$(MAKE) --no-print-directory xcheck" \
+	  "capture_sim=$(MAKE) --no-print-directory capture-sim CAPTURE_ODB=$(FINAL_ODB)" \
+	  "clock_report=$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(FINAL_ODB)"
