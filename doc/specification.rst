@@ -809,39 +809,21 @@ Scan and test
 Scan chains
 -----------
 
-Every flop except those of the two clock controllers is a scan flop. The
-count is estimated per unit in the next table, at ``WINDOW_DEPTH`` = 8.
-
-======================================== =========== ==============
-Unit                                     Domain      Scan flops
-======================================== =========== ==============
-``evb_ingest``                           clk_evt     300
-``evb_hit_fifo``, write sides            clk_evt     1,780
-``evb_hit_fifo``, read sides             clk_core    40
-``evb_router``                           clk_core    120
-``evb_engine`` (4)                       clk_core    9,200
-``evb_packer``                           clk_core    70
-``evb_regport``                          clk_core    500
-``evb_passthrough``                      clk_core    194
-Total                                                about 12,200
-======================================== =========== ==============
-
-Each engine holds about 980 flops in its window registers (two buffers of
-eight wire and eight grid hits), 600 in the comparison trees and classifier,
-260 in the event FIFO, 330 in the write and read sides with the head
-registers and 130 in the stamper, wait counters and configuration copies.
+Every flop except the 18 sequencer flops of the two clock controllers is a
+scan flop. At depth 6 the placed block has 13,274 scan flops (run R04), most
+of them in the engines' window registers, comparison trees and event FIFOs.
 
 The flops are stitched by location into 16 balanced chains, from
 ``scan_in[i]`` at the south edge to ``scan_out[i]`` at the north edge. Each
-chain holds about 763 flops, and one load at 25 MHz takes 30.5 µs. The
+chain holds 828 to 831 flops, and one load at 25 MHz takes 33.2 µs. The
 stitching follows these rules:
 
 * Where a chain passes from the tree of one controller to the other, a
   lockup latch (``sky130_fd_sc_hd__dlxtn_1``, open while its clock is low) is
   placed after the last flop of the first tree and clocked by it. The latch
   holds the data for half a shift period. The ``clk_evt`` flops lie in the
-  west column and fill about three chains, and only a few such crossings are
-  expected.
+  west column and fill about three chains, and run R04 placed 20 such
+  latches.
 * A chain that enters the first stage of a synchronizer continues straight
   to its second stage, and the first stage drives no other cell. No chain
   ends on a first stage.
@@ -1043,10 +1025,22 @@ on the typical view. The check of *D* runs on the final layout at ss and ff.
 Window depth
 ------------
 
-``WINDOW_DEPTH`` is 8 in the plan and may lie between 6 and 12. Each step of
-depth changes each engine by 122 window flops (a wire hit of 42 bits and a
-grid hit of 19 bits in each of two buffers) and about 100 cells of loading
-and comparison, which is about 900 cells for the block. The range therefore
-spans about 32,200 to 37,600 cells. The first synthesis at depth 8 measures
-the count, and the depth is then set to the value whose count lies nearest
-34,000 cells. A depth above 8 needs a fourth stage in each comparison tree.
+``WINDOW_DEPTH`` may lie between 6 and 12, and is set to the depth whose
+cell count at the first synthesis lies nearest the planned 34,000 cells. The
+counts measured with the flow's synthesis settings are given in the next
+table (run R01).
+
+=========== ============ ============
+Depth       Cells        Registers
+=========== ============ ============
+6           56,882       13,292
+7           59,878       14,032
+8           62,896       14,680
+=========== ============ ============
+
+Each step of depth moves the block by about 3,000 cells, because every
+window entry is held in the front and back window registers and again in
+the first stage of the comparison trees. The depth is therefore 6. A 2+2
+cluster needs two entries a stream, so a window takes four further hits a
+stream before it overflows. A depth above 8 needs a fourth stage in each
+comparison tree.
