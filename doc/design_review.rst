@@ -68,8 +68,9 @@ second reading of the plan after the first twelve had been fixed.
      - High
      - The controller flops are cleared asynchronously while ``test_mode``
        is low.
-     - ``signoff`` gatesim from random and all-ones controller states,
-       testbench run ``capture``
+     - ``signoff`` gatesim from random and all-ones starts, run R06 on the
+       placed netlist (to be repeated on the final one), and testbench run
+       ``capture``
    * - 6
      - Pulse times compared as plain numbers make a hit just after the
        27-bit timestamp wrap look late, and it is lost.
