@@ -18,7 +18,7 @@ R03   CI on a clean clone           global     not timed    --       --         
 R04   Placement at depth 6          placement  +2.06 ns     0        +0.10 ns   not routed --     48.1%
                                                                      (ideal)
 R05   Mutants and coverage          RTL        --           --       --         --         --     --
-R06   Gate-level runs               placement  --           --       --         --         --     --
+R06   Logic checks, gate level      placement  --           --       --         --         --     --
 ===== ============================= ========== ============ ======== ========== ========== ====== ============
 
 The records are titled by run number (for example "R04: placement at
