@@ -70,6 +70,8 @@ figures in the next table.
 | SRAM area | >= 2,276,000 µm² | 2,276,308 µm² | R04 |
 | Cells | at most 102,000 (1.5 x 68,000) | 56,882 after synthesis | R01 |
 | Gate-level bench from random and all-ones starts | every run passes | passes on the synthesized and placed netlists | R06 |
+| Equivalence, netlist to synthesis and to RTL | proved | proved on the placed netlist (functional mode) | R06 |
+| Crossings and structure | every crossing listed with its scheme | pass on the placed netlist | R06 |
 | Coverage | 90% lines and branches | 99.6% lines, 99.4% branches | signoff, RTL |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | signoff, RTL |
 
