@@ -22,6 +22,8 @@ covering 992 endpoints and the longest bound at 11.356 ns. It passed lock,
 placement, sdc, constrained and exceptions, which is the most an early run
 can give (SIGNOFF PARTIAL).
 
+The same steps on later commits took 605 s (01908e0) and 667 s (43fb9a5).
+
 Global placement in CI runs without the timing-driven and routability-driven
 modes. The full flow keeps them, and took 32 minutes for that step alone in
 run R02.
