@@ -2,9 +2,9 @@
 # clock_tree.tcl : clock tree queries, arrivals and delay cells
 #-------------------------------------------------------------------------------
 
-# Cells that pass a clock on to the tree below them
-set ::tree_cells {*__clkbuf_* *__buf_* *__clkinv_* *__inv_* *__clkdlybuf4s*
-                  *__dlygate4sd* *__dlclkp_* *__sdlclkp_* *__mux2_*}
+# Cells that pass a clock on to the tree below them: buffers, inverters and
+# delay cells of any name, clock gates and the controllers' multiplexers
+set ::tree_cells {*__dlclkp_* *__sdlclkp_* *__mux2_*}
 
 set ::delay_count 0
 
@@ -13,13 +13,30 @@ set ::delay_count 0
 #-------------------------------------------------------------------------------
 
 proc is_tree_cell {inst} {
-  set master_name [[$inst getMaster] getName]
+  set master [$inst getMaster]
   foreach pattern $::tree_cells {
-    if {[string match $pattern $master_name]} {
+    if {[string match $pattern [$master getName]]} {
       return 1
     }
   }
-  return 0
+  set inputs  0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    switch [$mterm getSigType] {
+      POWER - GROUND {}
+      default {
+        switch [$mterm getIoType] {
+          INPUT  { incr inputs }
+          OUTPUT { incr outputs }
+        }
+      }
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+proc is_buffer {inst} {
+  return [expr {[is_tree_cell $inst] && [$inst findITerm A] ne "NULL" && [$inst findITerm X] ne "NULL"}]
 }
 
 proc driven_net {inst} {
@@ -70,7 +87,7 @@ proc tree_leaves {net} {
     set feeds_sink 0
     foreach iterm [input_loads $net] {
       set inst [$iterm getInst]
-      if {[string match *__clkbuf_* [[$inst getMaster] getName]]} {
+      if {[is_buffer $inst]} {
         lappend queue {*}[driven_net $inst]
       } elseif {![is_tree_cell $inst] && [[$iterm getMTerm] getName] in {CLK CLK_N GATE GATE_N}} {
         set feeds_sink 1
@@ -83,9 +100,9 @@ proc tree_leaves {net} {
   return $leaves
 }
 
-# Groups of sinks that can be delayed as one, each as {entry sinks}: a leaf
-# buffer with the registers on its net, or a clock gate with every sink
-# below it. Nets that mix sinks and buffers form no group.
+# Groups of sinks that can be delayed as one, each as {entry sinks}: the
+# registers of a net that feeds no buffer, entered at the input of the leaf
+# buffer or clock gate that drives it, or else a single sink.
 proc clock_units {net} {
   set units {}
   set queue [list $net]
@@ -95,31 +112,86 @@ proc clock_units {net} {
     set buffers 0
     foreach iterm [input_loads $net] {
       set inst [$iterm getInst]
-      set master_name [[$inst getMaster] getName]
-      if {[string match *dlclkp_* $master_name]} {
-        lappend units [list $iterm [tree_sinks [driven_net $inst]]]
-      } elseif {[is_tree_cell $inst]} {
-        lappend queue {*}[driven_net $inst]
-        incr buffers
+      if {[is_tree_cell $inst]} {
+        set below [driven_net $inst]
+        if {$below ne ""} {
+          lappend queue $below
+          incr buffers
+        }
       } elseif {[[$inst getMaster] isBlock]
                 || [[$iterm getMTerm] getName] in {CLK CLK_N GATE GATE_N}} {
         lappend sinks $iterm
       }
     }
+    set entry  ""
     set driver [$net getFirstOutput]
-    if {[llength $sinks] && !$buffers && $driver ne "NULL"
-        && [string match *__clkbuf_* [[[$driver getInst] getMaster] getName]]} {
-      lappend units [list [[$driver getInst] findITerm A] $sinks]
+    if {!$buffers && $driver ne "NULL"} {
+      set master_name [[[$driver getInst] getMaster] getName]
+      if {[is_buffer [$driver getInst]]} {
+        set entry [[$driver getInst] findITerm A]
+      } elseif {[string match *dlclkp_* $master_name]} {
+        set entry [[$driver getInst] findITerm CLK]
+      }
+    }
+    if {$entry ne "" && [llength $sinks]} {
+      lappend units [list $entry $sinks]
+    } else {
+      foreach sink $sinks {
+        lappend units [list $sink [list $sink]]
+      }
     }
   }
   return $units
+}
+
+# Buffers of a tree, through its clock gates
+proc tree_buffers {net} {
+  set buffers {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [input_loads $net] {
+      set inst [$iterm getInst]
+      if {[is_tree_cell $inst]} {
+        lappend queue {*}[driven_net $inst]
+        if {[is_buffer $inst]} {
+          lappend buffers $inst
+        }
+      }
+    }
+  }
+  return $buffers
+}
+
+# Clock pins of the clock gates in a tree, each with every sink below it
+proc clock_gates {net} {
+  set gates {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [input_loads $net] {
+      set inst [$iterm getInst]
+      if {![is_tree_cell $inst]} {
+        continue
+      }
+      set below [driven_net $inst]
+      if {$below eq ""} {
+        continue
+      }
+      if {[string match *dlclkp_* [[$inst getMaster] getName]]} {
+        lappend gates [list $iterm [tree_sinks $below]]
+      }
+      lappend queue $below
+    }
+  }
+  return $gates
 }
 
 # Moves a clock pin one level up the tree, onto the input net of the buffer
 # that drives it now
 proc lift_pin {iterm} {
   set driver [[$iterm getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![string match *__clkbuf_* [[[$driver getInst] getMaster] getName]]} {
+  if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
     return 0
   }
   set upper [[[$driver getInst] findITerm A] getNet]
@@ -127,8 +199,24 @@ proc lift_pin {iterm} {
   $iterm disconnect
   $iterm connect $upper
   estimate_net $upper
-  estimate_net $lower
+  prune_net $lower
   return 1
+}
+
+# Removes the buffers left without loads above a net
+proc prune_net {net} {
+  while {![llength [input_loads $net]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      estimate_net $net
+      return
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+    set net $upper
+  }
+  estimate_net $net
 }
 
 # Clock net of the gate that clocks a register, through the gate's own tree
@@ -144,7 +232,7 @@ proc gate_input_net {iterm} {
     if {[string match *dlclkp_* $master_name]} {
       return [[$inst findITerm CLK] getNet]
     }
-    if {![string match *__clkbuf_* $master_name]} {
+    if {![is_buffer $inst]} {
       return ""
     }
     set net [[$inst findITerm A] getNet]
@@ -152,7 +240,7 @@ proc gate_input_net {iterm} {
   return ""
 }
 
-# Registers whose data pins a net reaches through buffers
+# Registers whose data pins a net reaches through buffers and delay cells
 proc data_registers {net} {
   set registers {}
   set queue [list $net]
@@ -160,7 +248,9 @@ proc data_registers {net} {
     set queue [lassign $queue net]
     foreach iterm [input_loads $net] {
       set inst [$iterm getInst]
-      if {[string match *__buf_* [[$inst getMaster] getName]]} {
+      set master_name [[$inst getMaster] getName]
+      if {[string match *__buf_* $master_name] || [string match *__dly* $master_name]
+          || [string match *__clkdlybuf* $master_name]} {
         lappend queue {*}[driven_net $inst]
       } elseif {[$inst findITerm CLK] ne "NULL"} {
         lappend registers $inst
@@ -309,8 +399,8 @@ proc head_lead {sram} {
 # domains and the head registers against clk1
 proc report_clock_tree {file_name} {
   set block [ord::get_db_block]
-  set core_root [driven_net [$block findInst u_occ_core.u_mode_mux]]
-  set evt_root  [driven_net [$block findInst u_occ_evt.u_mode_mux]]
+  set core_root [driven_net [$block findInst u_occ_core.u_mode_mux.u_cell]]
+  set evt_root  [driven_net [$block findInst u_occ_evt.u_mode_mux.u_cell]]
   set core_registers [register_sinks $core_root]
   set evt_registers  [register_sinks $evt_root]
 
@@ -362,13 +452,16 @@ proc estimate_net {net} {
   est::estimate_parasitic_net [get_nets [$net getName]]
 }
 
-# Without loads the cell goes between the driver and every load of the net.
-# With loads it goes in front of them, on the net that they are on.
+# Without loads the cell goes between the driver and every load of the net,
+# beside the driver. With loads it goes in front of them, on the net that
+# they are on, beside the first load.
 proc add_delay_cell {master_name net {loads {}}} {
   if {[llength $loads]} {
-    set net [[lindex $loads 0] getNet]
+    set net      [[lindex $loads 0] getNet]
+    set location [[[lindex $loads 0] getInst] getLocation]
   } else {
-    set loads [input_loads $net]
+    set loads    [input_loads $net]
+    set location [driver_location $net]
   }
   set block [ord::get_db_block]
   set name  clock_delay_$::delay_count
@@ -383,7 +476,7 @@ proc add_delay_cell {master_name net {loads {}}} {
   }
   [$inst findITerm A] connect $net
   [$inst findITerm X] connect $output
-  $inst setLocation {*}[driver_location $net]
+  $inst setLocation {*}$location
   $inst setPlacementStatus PLACED
   estimate_net $net
   estimate_net $output

@@ -19,6 +19,7 @@ R04   Placement at depth 6          placement  +2.06 ns     0        +0.10 ns   
                                                                      (ideal)
 R05   Mutants and coverage          RTL        --           --       --         --         --     --
 R06   Logic checks, gate level      placement  --           --       --         --         --     --
+R07   First clock tree              CTS        not read     --       -0.461 ns  not routed --     --
 ===== ============================= ========== ============ ======== ========== ========== ====== ============
 
 The records are titled by run number (for example "R04: placement at

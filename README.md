@@ -21,8 +21,9 @@ the engines' logic in the channels between them.
 ## Status
 
 The design is **not signed off**. The RTL, the testbench and the flow
-through placement are complete at full size. The clock trees, routing, GDS
-and a full sign-off run have not been made yet. The figures below come from
+through placement are complete at full size. The clock-tree stage has run
+once (R07) and misses its insertion-delay, skew and hold targets. Routing,
+GDS and a full sign-off run have not been made yet. The figures below come from
 commit b98bb69 (RTL, bench, synthesis and placement) and faa006e (CI).
 
 Closed:
@@ -39,9 +40,9 @@ Closed:
   netlists).
 
 Open:
-- Clock trees with the insertion-delay padding, timing repair after the
-  tree, routing, GDS and the hand-off views (`make cts`, `make route` and
-  `make finish` exist but have not been run to the end).
+- Clock trees that meet the insertion-delay and skew targets, hold repair
+  after the tree, routing, GDS and the hand-off views (`make cts` has run
+  once, `make route` and `make finish` have not been run).
 - The full sign-off run (`make signoff`) and every layout, timing and deck
   check that it holds.
 - The hold check of SRAM read data at the head registers on the final layout.
@@ -57,9 +58,9 @@ figures in the next table.
 | Setup, func and capture, ss, clk_core | slack >= 0 | +2.06 ns, placed, ideal clocks | R04 |
 | Setup, func and capture, ss, clk_evt | slack >= 0 | +3.735 ns, placed, ideal clocks | R04 |
 | Setup, shift, ss | slack >= 0 | +8.51 ns, placed, ideal clocks | R04 |
-| Hold, every mode, ss and ff | slack >= 0 | not measured (no clock tree) | |
-| Insertion delay through each controller | 3.5 ns core, 4.0 ns evt, within 0.15 ns | not measured | |
-| Skew | 0.6 ns per fast domain, 0.8 ns in shift | not measured | |
+| Hold, every mode, ss and ff | slack >= 0 | -0.461 ns after the first tree and repair (missed) | R07 |
+| Insertion delay through each controller | 3.5 ns core, 4.0 ns evt, within 0.15 ns | 6.195 ns core, 6.657 ns evt at ss (missed) | R07 |
+| Skew | 0.6 ns per fast domain, 0.8 ns in shift | 0.924 ns core, 0.508 ns evt, 0.924 ns in shift at ss (core and shift missed) | R07 |
 | Static IR drop | 3% per rail | 0.4% by hand estimate, not measured | specification, Power grid and IR drop |
 | Sustained rate, stall cycles | 0 | 0 | bench, RTL |
 | Sustained rate, dropped hits | 0 | 0 | bench, RTL |
