@@ -43,3 +43,21 @@ early groups), the SRAM clock pins hung too late on the tree, and the
 removal paths of the reset nets at the fast corner. The head-register
 arrival against each SRAM's clk1 was not yet reported. Routing was not
 started, since the tree misses its targets.
+
+The mode reports on the same database (placement parasitics) gave setup
+WNS of -3.86 ns in func and -4.27 ns in capture at ss (TNS -148 ns and
+-138 ns), and hold WNS of -0.54 ns in shift at ss. Register-to-register
+paths had +1.50 ns of setup slack at ss. The setup misses lie on paths
+from ports that ``set_max_delay -ignore_clock_latency`` bounds (``reg_*``,
+the reset pins, and ``scan_en`` into 14,700 scan-enable pins in the flow
+SDC), which still carry the capturing register's latency in OpenSTA, and on
+``test_capture_sel`` into the controllers' own flops. The shift hold misses
+are on ``evt_*`` inputs, which the flow SDC gives no ``clk_shift`` input
+delay. These are constraint faults to fix before the next tree run.
+
+Global routing was tried twice on this database and stopped after 12 and
+10 minutes without converging (over 62,000 overflowing edges with layer
+adjustments of 0.45, 0.35, 0.15 and 0.15, and 24,000 to 43,000 with 0.30,
+0.20, 0.10 and 0.10). The worst spots were the west end of row 0's read
+channel and the central channel at row 3, which need floorplan or
+placement changes rather than layer settings.
