@@ -33,9 +33,9 @@ SRAM     := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_REF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
 SYNTH_INPUTS     := $(RTL_FILES) flow/config.mk flow/synth_keep.tcl constraints/mg_evb_flow.sdc
-FLOORPLAN_INPUTS := $(STAMPS)/synth.hash flow/floorplan.tcl flow/scan_replace.tcl \
+FLOORPLAN_INPUTS := $(STAMPS)/synth.hash flow/floorplan.mk flow/floorplan.tcl flow/scan_replace.tcl \
                     flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS     := $(STAMPS)/floorplan.hash flow/scan_stitch.tcl flow/io_pins.tcl \
+PLACE_INPUTS     := $(STAMPS)/floorplan.hash flow/place.mk flow/scan_stitch.tcl flow/io_pins.tcl \
                     flow/placement_padding.tcl flow/global_connect.tcl
 
 ifeq ($(FLOW_CI),1)
@@ -99,8 +99,8 @@ $(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
 # Clock tree, routing and GDS
 #===============================================================================
 
-CTS_INPUTS    := $(STAMPS)/place.hash flow/cts.tcl flow/clock_tree.tcl flow/post_cts.tcl
-ROUTE_INPUTS  := $(STAMPS)/cts.hash flow/global_route.tcl flow/post_global_route.tcl
+CTS_INPUTS    := $(STAMPS)/place.hash flow/cts.mk flow/cts.tcl flow/clock_tree.tcl flow/post_cts.tcl
+ROUTE_INPUTS  := $(STAMPS)/cts.hash flow/route.mk flow/global_route.tcl flow/post_global_route.tcl
 FINISH_INPUTS := $(STAMPS)/route.hash
 
 REPORTS   := $(FLOW_BUILD)/reports/sky130hd/mg_evb/$(VARIANT)

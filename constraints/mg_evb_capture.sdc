@@ -94,11 +94,17 @@ set_input_delay  {*}$core_clock -min 0.0   [get_ports scan_in[*]]
 set_output_delay {*}$core_clock -max 6.667 [get_ports scan_out[*]]
 set_output_delay {*}$core_clock -min 0.0   [get_ports scan_out[*]]
 
-# test_capture_sel reaches the sequencers of both controllers.
-set_input_delay  {*}$core_clock -max 6.667 [get_ports test_capture_sel]
-set_input_delay  {*}$core_clock -min 0.0   [get_ports test_capture_sel]
-set_input_delay  {*}$evt_clock  -max 5.678 -add_delay [get_ports test_capture_sel]
-set_input_delay  {*}$evt_clock  -min 0.0   -add_delay [get_ports test_capture_sel]
+# test_capture_sel reaches the sequencers of both controllers, which read it
+# in their wait state, three or more functional cycles after scan_en falls.
+# The tester sets it before the shift and holds it through the capture, so it
+# is asynchronous to both clocks and bounded like the register port, without
+# a hold requirement.
+set_input_delay  {*}$core_clock -max 0.0 [get_ports test_capture_sel]
+set_input_delay  {*}$core_clock -min 0.0 [get_ports test_capture_sel]
+set_input_delay  {*}$evt_clock  -max 0.0 -add_delay [get_ports test_capture_sel]
+set_input_delay  {*}$evt_clock  -min 0.0 -add_delay [get_ports test_capture_sel]
+set_max_delay 11.356 -ignore_clock_latency -from [get_ports test_capture_sel]
+set_false_path -hold -from [get_ports test_capture_sel]
 
 #-------------------------------------------------------------------------------
 # clk_core: register port, north edge
@@ -108,13 +114,14 @@ set register_inputs  [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*]}]
 
 # The register port is a four-phase handshake synchronized in clk_core, with
-# address and data held until acknowledge. Its pins are timed against
-# clk_core at half the period and bounded to one clk_evt period, without a
-# hold requirement.
-set_input_delay  {*}$core_clock -max 6.667 $register_inputs
-set_input_delay  {*}$core_clock -min 0.0   $register_inputs
-set_output_delay {*}$core_clock -max 6.667 $register_outputs
-set_output_delay {*}$core_clock -min 0.0   $register_outputs
+# address and data held until acknowledge. Its pins are asynchronous, so each
+# path is bounded to one clk_evt period from the pin, without a hold
+# requirement. The zero delays only name the clock. A half-period delay at
+# the mean arrival would also charge the tree's latency against the bound.
+set_input_delay  {*}$core_clock -max 0.0 $register_inputs
+set_input_delay  {*}$core_clock -min 0.0 $register_inputs
+set_output_delay {*}$core_clock -max 0.0 $register_outputs
+set_output_delay {*}$core_clock -min 0.0 $register_outputs
 set_max_delay 11.356 -ignore_clock_latency -from $register_inputs
 set_max_delay 11.356 -ignore_clock_latency -to   $register_outputs
 set_false_path -hold -from $register_inputs

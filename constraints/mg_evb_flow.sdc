@@ -95,16 +95,43 @@ set_input_delay  {*}$shift_clock -min 0.0  [get_ports scan_in[*]]
 set_output_delay {*}$shift_clock -max 20.0 [get_ports scan_out[*]]
 set_output_delay {*}$shift_clock -min 0.0  [get_ports scan_out[*]]
 
-# scan_en and test_mode also reach the controllers' sequencers, and
-# test_capture_sel reaches only those.
+# scan_en and test_mode are timed against clk_shift for the scan enables and
+# the clock multiplexers, and against each functional clock for its own
+# controller's sequencer. A delay against one functional clock says nothing
+# about the other clock's registers, so those pairings are cut.
 set test_inputs [get_ports {scan_en test_mode}]
 
 set_input_delay {*}$shift_clock -max 20.0 $test_inputs
 set_input_delay {*}$shift_clock -min 0.0  $test_inputs
-set_input_delay {*}$core_clock  -max 6.667 -add_delay [get_ports {scan_en test_mode test_capture_sel}]
-set_input_delay {*}$core_clock  -min 0.0   -add_delay [get_ports {scan_en test_mode test_capture_sel}]
-set_input_delay {*}$evt_clock   -max 5.678 -add_delay [get_ports {scan_en test_mode test_capture_sel}]
-set_input_delay {*}$evt_clock   -min 0.0   -add_delay [get_ports {scan_en test_mode test_capture_sel}]
+set_input_delay {*}$core_clock  -max 6.667 -add_delay $test_inputs
+set_input_delay {*}$core_clock  -min 0.0   -add_delay $test_inputs
+set_input_delay {*}$evt_clock   -max 5.678 -add_delay $test_inputs
+set_input_delay {*}$evt_clock   -min 0.0   -add_delay $test_inputs
+set_false_path -from [get_clocks clk_evt]  -through $test_inputs -to [get_clocks clk_core]
+set_false_path -from [get_clocks clk_core] -through $test_inputs -to [get_clocks clk_evt]
+
+# test_capture_sel is set before the shift and held through the capture, so
+# it is asynchronous to both clocks and bounded without a hold requirement,
+# as in capture mode.
+set_input_delay  {*}$core_clock -max 0.0 [get_ports test_capture_sel]
+set_input_delay  {*}$core_clock -min 0.0 [get_ports test_capture_sel]
+set_input_delay  {*}$evt_clock  -max 0.0 -add_delay [get_ports test_capture_sel]
+set_input_delay  {*}$evt_clock  -min 0.0 -add_delay [get_ports test_capture_sel]
+set_max_delay 11.356 -ignore_clock_latency -from [get_ports test_capture_sel]
+set_false_path -hold -from [get_ports test_capture_sel]
+
+# In shift every clocked port is budgeted at half the shift period, as in the
+# shift mode constraints, so that hold repair sees the shift paths at the
+# ports. The register port is left out, since its bound covers every clock.
+set shift_inputs  [get_ports {evt_wire_valid evt_wire_data[*] evt_grid_valid evt_grid_data[*]
+                              evt_t0_strobe evt_pulse_time[*] out_ready bm_in_valid bm_in_data[*]}]
+set shift_outputs [get_ports {evt_wire_ready evt_grid_ready out_valid out_data[*]
+                              bm_out_valid bm_out_data[*]}]
+
+set_input_delay  {*}$shift_clock -max 20.0 -add_delay $shift_inputs
+set_input_delay  {*}$shift_clock -min 0.0  -add_delay $shift_inputs
+set_output_delay {*}$shift_clock -max 20.0 -add_delay $shift_outputs
+set_output_delay {*}$shift_clock -min 0.0  -add_delay $shift_outputs
 
 #-------------------------------------------------------------------------------
 # clk_core: register port, north edge
@@ -114,13 +141,14 @@ set register_inputs  [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*]}]
 
 # The register port is a four-phase handshake synchronized in clk_core, with
-# address and data held until acknowledge. Its pins are timed against
-# clk_core at half the period and bounded to one clk_evt period, without a
-# hold requirement.
-set_input_delay  {*}$core_clock -max 6.667 $register_inputs
-set_input_delay  {*}$core_clock -min 0.0   $register_inputs
-set_output_delay {*}$core_clock -max 6.667 $register_outputs
-set_output_delay {*}$core_clock -min 0.0   $register_outputs
+# address and data held until acknowledge. Its pins are asynchronous, so each
+# path is bounded to one clk_evt period from the pin, without a hold
+# requirement. The zero delays only name the clock. A half-period delay at
+# the mean arrival would also charge the tree's latency against the bound.
+set_input_delay  {*}$core_clock -max 0.0 $register_inputs
+set_input_delay  {*}$core_clock -min 0.0 $register_inputs
+set_output_delay {*}$core_clock -max 0.0 $register_outputs
+set_output_delay {*}$core_clock -min 0.0 $register_outputs
 set_max_delay 11.356 -ignore_clock_latency -from $register_inputs
 set_max_delay 11.356 -ignore_clock_latency -to   $register_outputs
 set_false_path -hold -from $register_inputs
@@ -133,12 +161,12 @@ set_false_path -hold -to   $register_outputs
 set reset_inputs [get_ports {rst_core_n rst_evt_n}]
 
 # The reset pins assert asynchronously and are released through the
-# synchronizers. Each is timed against its own clock at half the period and
-# bounded without a hold requirement.
-set_input_delay {*}$core_clock -max 6.667 [get_ports rst_core_n]
-set_input_delay {*}$core_clock -min 0.0   [get_ports rst_core_n]
-set_input_delay {*}$evt_clock  -max 5.678 [get_ports rst_evt_n]
-set_input_delay {*}$evt_clock  -min 0.0   [get_ports rst_evt_n]
+# synchronizers. Each path is bounded to one clk_evt period from the pin,
+# without a hold requirement, and the zero delays only name the clock.
+set_input_delay {*}$core_clock -max 0.0 [get_ports rst_core_n]
+set_input_delay {*}$core_clock -min 0.0 [get_ports rst_core_n]
+set_input_delay {*}$evt_clock  -max 0.0 [get_ports rst_evt_n]
+set_input_delay {*}$evt_clock  -min 0.0 [get_ports rst_evt_n]
 set_max_delay 11.356 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 

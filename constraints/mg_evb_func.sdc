@@ -19,6 +19,10 @@ set_clock_uncertainty -hold  0.05 [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# test_capture_sel reaches only the controllers' sequencers, which test_mode
+# holds cleared in functional mode, so its value has no effect here.
+set_case_analysis 0 [get_ports test_capture_sel]
+
 #-------------------------------------------------------------------------------
 # Environment
 #-------------------------------------------------------------------------------
@@ -85,11 +89,6 @@ set_input_delay  {*}$core_clock -min 0.0   [get_ports scan_in[*]]
 set_output_delay {*}$core_clock -max 6.667 [get_ports scan_out[*]]
 set_output_delay {*}$core_clock -min 0.0   [get_ports scan_out[*]]
 
-# test_capture_sel reaches the sequencers of both controllers.
-set_input_delay  {*}$core_clock -max 6.667 [get_ports test_capture_sel]
-set_input_delay  {*}$core_clock -min 0.0   [get_ports test_capture_sel]
-set_input_delay  {*}$evt_clock  -max 5.678 -add_delay [get_ports test_capture_sel]
-set_input_delay  {*}$evt_clock  -min 0.0   -add_delay [get_ports test_capture_sel]
 
 #-------------------------------------------------------------------------------
 # clk_core: register port, north edge
@@ -99,13 +98,14 @@ set register_inputs  [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*]}]
 
 # The register port is a four-phase handshake synchronized in clk_core, with
-# address and data held until acknowledge. Its pins are timed against
-# clk_core at half the period and bounded to one clk_evt period, without a
-# hold requirement.
-set_input_delay  {*}$core_clock -max 6.667 $register_inputs
-set_input_delay  {*}$core_clock -min 0.0   $register_inputs
-set_output_delay {*}$core_clock -max 6.667 $register_outputs
-set_output_delay {*}$core_clock -min 0.0   $register_outputs
+# address and data held until acknowledge. Its pins are asynchronous, so each
+# path is bounded to one clk_evt period from the pin, without a hold
+# requirement. The zero delays only name the clock. A half-period delay at
+# the mean arrival would also charge the tree's latency against the bound.
+set_input_delay  {*}$core_clock -max 0.0 $register_inputs
+set_input_delay  {*}$core_clock -min 0.0 $register_inputs
+set_output_delay {*}$core_clock -max 0.0 $register_outputs
+set_output_delay {*}$core_clock -min 0.0 $register_outputs
 set_max_delay 11.356 -ignore_clock_latency -from $register_inputs
 set_max_delay 11.356 -ignore_clock_latency -to   $register_outputs
 set_false_path -hold -from $register_inputs
@@ -118,12 +118,12 @@ set_false_path -hold -to   $register_outputs
 set reset_inputs [get_ports {rst_core_n rst_evt_n}]
 
 # The reset pins assert asynchronously and are released through the
-# synchronizers. Each is timed against its own clock at half the period and
-# bounded without a hold requirement.
-set_input_delay {*}$core_clock -max 6.667 [get_ports rst_core_n]
-set_input_delay {*}$core_clock -min 0.0   [get_ports rst_core_n]
-set_input_delay {*}$evt_clock  -max 5.678 [get_ports rst_evt_n]
-set_input_delay {*}$evt_clock  -min 0.0   [get_ports rst_evt_n]
+# synchronizers. Each path is bounded to one clk_evt period from the pin,
+# without a hold requirement, and the zero delays only name the clock.
+set_input_delay {*}$core_clock -max 0.0 [get_ports rst_core_n]
+set_input_delay {*}$core_clock -min 0.0 [get_ports rst_core_n]
+set_input_delay {*}$evt_clock  -max 0.0 [get_ports rst_evt_n]
+set_input_delay {*}$evt_clock  -min 0.0 [get_ports rst_evt_n]
 set_max_delay 11.356 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 

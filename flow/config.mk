@@ -12,7 +12,7 @@ SRAM_REF     = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
 #-------------------------------------------------------------------------------
-# Design
+# # Design
 #-------------------------------------------------------------------------------
 
 export DESIGN_NAME          = mg_evb
@@ -36,7 +36,7 @@ export SLOW_LIB_FILES       = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib 
 export FAST_LIB_FILES       = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
 #-------------------------------------------------------------------------------
-# Synthesis
+# # Synthesis
 #-------------------------------------------------------------------------------
 
 export SYNTH_HDL_FRONTEND     = slang
@@ -51,71 +51,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 11356
 export DONT_USE_CELLS        += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 
 #-------------------------------------------------------------------------------
-# Floorplan
+# Later stages
 #-------------------------------------------------------------------------------
 
-# Set at RTL freeze to the core width and height in um; until then the
-# outline follows the synthesized area.
-export FIXED_CORE_SIZE       ?=
-
-# Synthesis buffers are dropped at the floorplan, since sizing there cannot
-# fix unbuffered high-fanout nets (the core reset reaches over a thousand
-# pins). repair_design rebuilds them from the placement.
-export REMOVE_ABC_BUFFERS     = 1
-
-export PRE_FLOORPLAN_TCL      = $(FLOW_DIR)/floorplan.tcl
-export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/scan_replace.tcl
-export MACRO_PLACEMENT_TCL    = $(FLOW_DIR)/macro_place.tcl
-export MACRO_PLACE_HALO       = 10 10
-export TAPCELL_TCL            = $(FLOW_DIR)/tapcell.tcl
-export PDN_TCL                = $(FLOW_DIR)/pdn.tcl
-export MAX_ROUTING_LAYER      = met4
-export PWR_NETS_VOLTAGES      = VPWR 1.8
-export GND_NETS_VOLTAGES      = VGND 0.0
-
-#-------------------------------------------------------------------------------
-# Placement
-#-------------------------------------------------------------------------------
-
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/io_pins.tcl
-export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/global_connect.tcl
-export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/placement_padding.tcl
-export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/global_connect.tcl
-export PLACE_DENSITY                 = 0.55
-
-# The CI variant stops after global placement, without the timing-driven
-# and routability-driven modes.
-ifeq ($(FLOW_CI),1)
-export FLOW_VARIANT           = ci
-export GPL_TIMING_DRIVEN      = 0
-export GPL_ROUTABILITY_DRIVEN = 0
-endif
-
-#-------------------------------------------------------------------------------
-# Clock tree and repair
-#-------------------------------------------------------------------------------
-
-# Repair waits for the port budgets, which need the built tree, so it runs
-# in the post-CTS hook after the balance steps.
-export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 0.05
-
-#-------------------------------------------------------------------------------
-# Routing
-#-------------------------------------------------------------------------------
-
-# Layer capacities are set in the global-route hook, where the placer does
-# not see them. The hook also repairs antennas with a ratio margin, in place
-# of the stock repair.
-export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/post_global_route.tcl
-export SKIP_ANTENNA_REPAIR    = 1
-
-#-------------------------------------------------------------------------------
-# Finishing
-#-------------------------------------------------------------------------------
-
-export USE_FILL               = 1
+# Each stage has its own file, so that a change there reruns only that stage.
+include $(FLOW_DIR)/floorplan.mk
+include $(FLOW_DIR)/place.mk
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk

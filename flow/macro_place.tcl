@@ -33,7 +33,12 @@ set core_left   [microns [$core xMin]]
 set core_bottom [microns [$core yMin]]
 set core_width  [microns [$core dx]]
 set core_height [microns [$core dy]]
-set channel     150.0
+
+# The central channel holds each engine's window controller, trees and
+# classifier beside its row, as well as the pass-through. At 150 um the
+# engines packed into the row gaps and global routing overflowed on 3,292
+# edges before the tree (run R08); at 400 um it overflowed on 178.
+set channel     400.0
 set min_gap     60.0
 set field_width [expr {2 * $sram_width + $channel}]
 set row_gap     [expr {($core_height - 4 * $sram_height) / 5}]

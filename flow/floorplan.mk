@@ -1,0 +1,26 @@
+#-------------------------------------------------------------------------------
+# floorplan.mk : ORFS floorplan settings for mg_evb
+#-------------------------------------------------------------------------------
+
+#-------------------------------------------------------------------------------
+# Floorplan
+#-------------------------------------------------------------------------------
+
+# Set at RTL freeze to the core width and height in um; until then the
+# outline follows the synthesized area.
+export FIXED_CORE_SIZE       ?=
+
+# Synthesis buffers are dropped at the floorplan, since sizing there cannot
+# fix unbuffered high-fanout nets (the core reset reaches over a thousand
+# pins). repair_design rebuilds them from the placement.
+export REMOVE_ABC_BUFFERS     = 1
+
+export PRE_FLOORPLAN_TCL      = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL    = $(FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO       = 10 10
+export TAPCELL_TCL            = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL                = $(FLOW_DIR)/pdn.tcl
+export MAX_ROUTING_LAYER      = met4
+export PWR_NETS_VOLTAGES      = VPWR 1.8
+export GND_NETS_VOLTAGES      = VGND 0.0
