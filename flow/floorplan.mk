@@ -6,9 +6,10 @@
 # Floorplan
 #-------------------------------------------------------------------------------
 
-# Set at RTL freeze to the core width and height in um; until then the
-# outline follows the synthesized area.
-export FIXED_CORE_SIZE       ?=
+# Core width and height in um, fixed at RTL freeze from 45% starting
+# utilization and a 1.2:1 aspect (473,470 um2 of cells and 2,276,308 um2 of
+# SRAMs). The floorplan script rounds them to the site and row grid.
+export FIXED_CORE_SIZE        = 2708.02 2257.60
 
 # Synthesis buffers are dropped at the floorplan, since sizing there cannot
 # fix unbuffered high-fanout nets (the core reset reaches over a thousand
