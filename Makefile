@@ -227,6 +227,7 @@ WRITE_NETLIST := openroad -exit -no_init -no_splash -threads 1 scripts/write_net
 SCAN_ODB    ?= $(PLACED_ODB)
 CAPTURE_ODB ?=
 CLOCK_ODB   ?= $(RESULTS)/4_cts.odb
+CLOCK_SPEF  ?=
 
 .PHONY: scan-flush scan-flush-bad-case xcheck xcheck-bad-case
 .PHONY: capture-netlist capture-sim capture-sim-bad-case clock-report clock-report-bad-case
@@ -300,7 +301,8 @@ capture-sim-bad-case: capture-netlist
 #-------------------------------------------------------------------------------
 
 clock-report:
-	CHECK_THREADS=$(CHECK_THREADS) scripts/clock_report $(CLOCK_ODB) $(CHECKS)/clock_report
+	CHECK_THREADS=$(CHECK_THREADS) CLOCK_SPEF=$(CLOCK_SPEF) \
+	  scripts/clock_report $(CLOCK_ODB) $(CHECKS)/clock_report
 
 # The placed design, with its ideal clocks propagated, misses every target.
 clock-report-bad-case:
@@ -324,4 +326,4 @@ signoff: finish
 	  "scan_flush=$(MAKE) --no-print-directory scan-flush SCAN_ODB=$(FINAL_ODB)" \
 	  "xcheck=$(MAKE) --no-print-directory xcheck" \
 	  "capture_sim=$(MAKE) --no-print-directory capture-sim CAPTURE_ODB=$(FINAL_ODB)" \
-	  "clock_report=$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(FINAL_ODB)"
+	  "clock_report=$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(RESULTS)/6_final.spef"

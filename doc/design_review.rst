@@ -12,7 +12,8 @@ Faults and their cover
 ======================
 
 The faults found are listed in the next table. Rows 13 to 17 come from a
-second reading of the plan after the first twelve had been fixed.
+second reading of the plan after the first twelve had been fixed, and row 18
+from the first routing attempts.
 
 .. list-table::
    :header-rows: 1
@@ -161,8 +162,10 @@ second reading of the plan after the first twelve had been fixed.
        slack.
      - High
      - A check on the final layout compares the clock arrival at the head
-       registers with ``clk1`` of their macro at ss and ff.
-     - Planned: that check, not built yet, for the first full layout run
+       registers with ``clk1`` of their macro at ss and ff, and fails
+       outside -0.6 to -0.1 ns.
+     - ``scripts/clock_report`` in ``make signoff``. On the tree of run R07
+       it rejected the grid SRAM of engine 2 (-0.755 ns at ss).
    * - 17
      - Hits accepted before the first T0 after a reset got a time of flight
        from a pulse time that was never loaded.
@@ -171,3 +174,14 @@ second reading of the plan after the first twelve had been fixed.
        invalid pulse are discarded and counted in ``NO_PULSE_WIRE`` or
        ``NO_PULSE_GRID``.
      - Testbench run ``pulses``
+   * - 18
+     - Found in layout, not in the plan. The plan's 150 µm central channel
+       leaves the engines about 118 µm high row gaps, 13,000 cells each at
+       depth 6. The placer packed them there at its density limit, and
+       global routing of that placement overflowed on 3,292 edges before
+       any clock tree, and on 24,000 to 62,000 after it.
+     - High
+     - The central channel is widened to 400 µm, and each engine's window
+       controller, trees and classifier sit in it beside their row. The
+       side columns shrink from about 595 to 471 µm.
+     - Run R08 (global-route probes of both floorplans) and the routed run

@@ -627,20 +627,21 @@ read-port pins of both face the central channel. The floorplan script finds
 the macros by master name, takes the engine and stream from each instance
 name, and places them as follows:
 
-* the field, two macros and a central channel of 150 µm, is centred in the
+* the field, two macros and a central channel of 400 µm, is centred in the
   core width;
 * the five gaps above, between and below the rows are equal, (core height -
   4 x 416.54 µm) / 5;
 * each macro's top edge is moved to 0.8 µm above a multiple of 6.9 µm, where
   macros of this kind route cleanly.
 
-With the outline of run R04 this gives the dimensions in the next table.
+With the outline fixed at RTL freeze this gives the dimensions in the next
+table.
 
 =========================== ========================================== ============
 Dimension                   Composition                                Value
 =========================== ========================================== ============
-Field width                 2 x 683.10 µm + central channel 150 µm     1,516.2 µm
-West and east columns       (2,708.02 - 1,516.2) / 2                   about 595 µm
+Field width                 2 x 683.10 µm + central channel 400 µm     1,766.2 µm
+West and east columns       (2,708.02 - 1,766.2) / 2                   about 471 µm
 Gap between rows            (2,257.60 - 4 x 416.54) / 5                about 118 µm
 =========================== ========================================== ============
 
@@ -650,20 +651,20 @@ Soft placement blockages, 20 µm deep, cover the mouths of the central
 channel at the top and bottom of each row and the mouths of each gap between
 rows on the west and east columns, to keep column logic out of them.
 
-The macro positions of run R04 are given in the next table as the
-lower-left corners of the placed macros, in die coordinates.
+The macro positions are given in the next table as the lower-left corners
+of the placed macros, in die coordinates.
 
 ======== ======== =============== ============ ============
 Engine   Stream   Orientation     x            y
 ======== ======== =============== ============ ============
-0        wire     R0              601.22 µm    122.46 µm
-0        grid     MY              1,434.32 µm  122.46 µm
-1        wire     R0              601.22 µm    660.66 µm
-1        grid     MY              1,434.32 µm  660.66 µm
-2        wire     R0              601.22 µm    1,191.96 µm
-2        grid     MY              1,434.32 µm  1,191.96 µm
-3        wire     R0              601.22 µm    1,730.16 µm
-3        grid     MY              1,434.32 µm  1,730.16 µm
+0        wire     R0              476.56 µm    122.46 µm
+0        grid     MY              1,559.66 µm  122.46 µm
+1        wire     R0              476.56 µm    660.66 µm
+1        grid     MY              1,559.66 µm  660.66 µm
+2        wire     R0              476.56 µm    1,191.96 µm
+2        grid     MY              1,559.66 µm  1,191.96 µm
+3        wire     R0              476.56 µm    1,730.16 µm
+3        grid     MY              1,559.66 µm  1,730.16 µm
 ======== ======== =============== ============ ============
 
 In these orientations the pin groups of the macros face the regions given in
@@ -680,9 +681,9 @@ Pins                                          Wire SRAM (R0)          Grid SRAM 
 ``dout1``                                     read channel above      read channel above
 ============================================= ======================= =======================
 
-In die coordinates the write data pins span x = 716.8 to 897.4 µm on the wire
-SRAMs and x = 1,821.2 to 2,001.8 µm on the grid SRAMs. The read data pins
-span x = 744.7 to 1,132.0 µm and x = 1,586.6 to 1,973.9 µm.
+In die coordinates the write data pins span x = 592.1 to 772.7 µm on the wire
+SRAMs and x = 1,946.5 to 2,127.1 µm on the grid SRAMs. The read data pins
+span x = 620.0 to 1,007.3 µm and x = 1,711.9 to 2,099.2 µm.
 
 Regions
 -------
@@ -698,16 +699,16 @@ coordinates.
      - Extent
      - Contents
    * - West column
-     - x = 5.5 to 601.2 µm
+     - x = 5.5 to 476.6 µm
      - Ingest, hit FIFOs, ``u_occ_evt`` by the ``clk_evt`` pin, router
    * - East column
-     - x = 2,117.4 to 2,713.5 µm
+     - x = 2,242.8 to 2,713.5 µm
      - Event FIFO of each engine beside its row, packer by the ``out_*``
        pins
    * - Central channel
-     - x = 1,284.3 to 1,434.3 µm
-     - Window controller of each engine beside the read-port pins of its
-       row, pass-through bus
+     - x = 1,159.7 to 1,559.7 µm
+     - Window controller, comparison trees and classifier of each engine
+       beside the read-port pins of its row, pass-through bus
    * - Write channel of a row
      - Lower part of the gap below the row, across the field
      - Write side of the engine
@@ -725,7 +726,10 @@ coordinates.
        channel, scan outputs
 
 Each engine's two channels and its part of the central channel hold about
-13,000 cells at depth 6. The side columns take the buffers that hold and
+13,000 cells at depth 6. The central channel is as wide as it is for those
+cells. With a 150 µm channel they packed into the row gaps at the placer's
+density limit, and global routing of that placement overflowed on 3,292
+edges before any clock tree, against 178 at 400 µm (run R08). The side columns take the buffers that hold and
 timing repair add. The block pins are placed as the
 interface document gives them (mg_evb interface and register map,
 section 2.1), with the pass-through pins in bit order over the central

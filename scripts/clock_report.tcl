@@ -46,9 +46,22 @@ set_propagated_clock [all_clocks]
 
 # The targets are the tree's own delays, so the mode's derates come off.
 unset_timing_derate
-estimate_parasitics -placement
 
-puts "clock_report: $mode mode, $corner corner, [file tail $::env(CLOCK_ODB)]"
+# A routed layout is read with its extracted parasitics, a placed one with
+# estimates.
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  if {![file exists $::env(CLOCK_SPEF)]} {
+    puts "ERROR: no parasitics at $::env(CLOCK_SPEF)"
+    exit 2
+  }
+  read_spef $::env(CLOCK_SPEF)
+  set parasitics [file tail $::env(CLOCK_SPEF)]
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement estimates"
+}
+
+puts "clock_report: $mode mode, $corner corner, [file tail $::env(CLOCK_ODB)], $parasitics"
 
 #-------------------------------------------------------------------------------
 # Sinks
@@ -194,6 +207,75 @@ if {$mode eq "func"} {
   }
   foreach miss $misses {
     fail $miss
+  }
+}
+
+#-------------------------------------------------------------------------------
+# Head registers against clk1
+#-------------------------------------------------------------------------------
+
+# The read data of port 1 is valid only until shortly after clk1 rises, so
+# every register loaded from dout1 must be clocked 0.1 to 0.6 ns before its
+# macro's clk1, at both corners.
+set lead_limits {-0.6 -0.1}
+
+# Registers whose data pins dout1 reaches through buffers
+proc head_registers {sram} {
+  set registers {}
+  set queue {}
+  for {set bit 0} {$bit < 32} {incr bit} {
+    lappend queue [[$sram findITerm "dout1\[$bit\]"] getNet]
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[regexp {__(buf|dly|clkbuf|clkdlybuf)} $master_name]} {
+        lappend queue [[$inst findITerm X] getNet]
+      } elseif {[$inst findITerm CLK] ne "NULL"} {
+        lappend registers $inst
+      }
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+if {$mode eq "func"} {
+  puts ""
+  puts [format "%-34s %6s %8s %8s  %s" "head registers less clk1" count earliest latest window]
+  foreach sram [get_cells -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8" *] {
+    set name  [get_full_name $sram]
+    set edge  [arrival [get_pins $name/clk1]]
+    set heads {}
+    foreach register [head_registers [[ord::get_db_block] findInst $name]] {
+      lappend heads [get_pins [$register getName]/CLK]
+    }
+    if {$edge eq "" || [llength $heads] < 32} {
+      fail "$name: [llength $heads] head registers found on dout1"
+      continue
+    }
+    set leads {}
+    foreach head $heads {
+      set time [arrival $head]
+      if {$time ne ""} {
+        lappend leads [expr {$time - $edge}]
+      }
+    }
+    set earliest [tcl::mathfunc::min {*}$leads]
+    set latest   [tcl::mathfunc::max {*}$leads]
+    lassign $lead_limits low high
+    puts [format "%-34s %6d %8.3f %8.3f  %.1f to %.1f" $name [llength $leads] $earliest $latest $low $high]
+    if {$earliest < $low || $latest > $high} {
+      fail [format "%s: head registers lead clk1 by %.3f to %.3f ns, outside %.1f to %.1f ns" \
+              $name $earliest $latest $low $high]
+    }
   }
 }
 

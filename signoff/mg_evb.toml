@@ -21,6 +21,36 @@ gds   = "build/flow/results/sky130hd/mg_evb/base/6_final.gds"
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef  = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
+# The SRAM view limits the address and mask pins to a 0.04 ns transition,
+# which no cell of the kit drives over the distances of the field. These pins
+# are held to the SDC's limit instead.
+[[timing.macro_pin]]
+name   = ["u_engine_0/u_wire_sram.u_macro/addr0[*]",
+        "u_engine_0/u_wire_sram.u_macro/addr1[*]",
+        "u_engine_0/u_wire_sram.u_macro/wmask0[*]",
+        "u_engine_0/u_grid_sram.u_macro/addr0[*]",
+        "u_engine_0/u_grid_sram.u_macro/addr1[*]",
+        "u_engine_0/u_grid_sram.u_macro/wmask0[*]",
+        "u_engine_1/u_wire_sram.u_macro/addr0[*]",
+        "u_engine_1/u_wire_sram.u_macro/addr1[*]",
+        "u_engine_1/u_wire_sram.u_macro/wmask0[*]",
+        "u_engine_1/u_grid_sram.u_macro/addr0[*]",
+        "u_engine_1/u_grid_sram.u_macro/addr1[*]",
+        "u_engine_1/u_grid_sram.u_macro/wmask0[*]",
+        "u_engine_2/u_wire_sram.u_macro/addr0[*]",
+        "u_engine_2/u_wire_sram.u_macro/addr1[*]",
+        "u_engine_2/u_wire_sram.u_macro/wmask0[*]",
+        "u_engine_2/u_grid_sram.u_macro/addr0[*]",
+        "u_engine_2/u_grid_sram.u_macro/addr1[*]",
+        "u_engine_2/u_grid_sram.u_macro/wmask0[*]",
+        "u_engine_3/u_wire_sram.u_macro/addr0[*]",
+        "u_engine_3/u_wire_sram.u_macro/addr1[*]",
+        "u_engine_3/u_wire_sram.u_macro/wmask0[*]",
+        "u_engine_3/u_grid_sram.u_macro/addr0[*]",
+        "u_engine_3/u_grid_sram.u_macro/addr1[*]",
+        "u_engine_3/u_grid_sram.u_macro/wmask0[*]"]
+reason = "the 0.04 ns input transition limit of the SRAM's address and mask pins is met by no cell of the kit"
+
 #------------------------------------------------------------------------------
 # Modes
 #------------------------------------------------------------------------------
