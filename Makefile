@@ -107,7 +107,7 @@ REPORTS   := $(FLOW_BUILD)/reports/sky130hd/mg_evb/$(VARIANT)
 GRT_GATE  := $(REPORTS)/5_1_grt_gate.rpt
 MODES     := func shift capture
 
-.PHONY: cts route finish cts-modes final-modes
+.PHONY: cts route finish cts-modes final-modes power-sources
 
 cts:    $(STAMPS)/cts.done
 route:  $(STAMPS)/route.done
@@ -157,6 +157,13 @@ final-modes: $(STAMPS)/finish.done
 	    REPORT_SDC=$(CURDIR)/constraints/mg_evb_$$mode.sdc > /dev/null; \
 	  cat $(REPORTS)/6_mode_$$mode.rpt; \
 	done
+
+# Feed points of the IR-drop check, written from the power grid. The grid is
+# fixed with the outline, so the file is committed and rewritten only when
+# the grid changes.
+power-sources: $(STAMPS)/floorplan.done
+	SOURCES_ODB=$(RESULTS)/2_floorplan.odb SOURCES_FILE=signoff/mg_evb.sources.toml \
+	  openroad -exit -no_init -no_splash scripts/power_sources.tcl
 
 #===============================================================================
 # Floorplan and scan gate

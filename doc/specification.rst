@@ -614,8 +614,28 @@ Die, width by height                       2,719.06 µm by 2,268.48 µm (1.199:1
 
 The plan's first estimate (34,000 cells at about 13.5 µm², a core of
 2,700 µm by 2,250 µm) lies within 0.5% of this outline, because the cells
-that synthesis adds beyond the estimate are small. The outline is fixed at
-RTL freeze (``FIXED_CORE_SIZE``) from the area then measured.
+that synthesis adds beyond the estimate are small.
+
+RTL freeze
+----------
+
+The RTL is frozen at the content of commit b98bb69 (``rtl/``, unchanged
+since), and the outline is fixed from it at commit a5c30d4. The frozen
+figures are given in the next table. The flow now takes the core size from
+``FIXED_CORE_SIZE`` instead of computing it, and the die outline is a limit
+of the block from here on. After the freeze an RTL change needs a reason
+from a report, a review or a failing test.
+
+========================================== ===================================
+Frozen figure                              Value
+========================================== ===================================
+Synthesized standard-cell area             473,470 µm² (56,882 cells)
+SRAM area                                  2,276,308 µm² (8 macros)
+Core                                       2,708.02 µm by 2,257.60 µm
+Die width                                  2,719.06 µm
+Die height                                 2,268.48 µm
+Die area                                   6,168,133 µm² (aspect 1.199:1)
+========================================== ===================================
 
 SRAM field
 ----------

@@ -2,7 +2,7 @@
 # mg_evb.toml : sign-off configuration of the flat block
 #------------------------------------------------------------------------------
 
-include = "signoff/mg_evb.limits.toml"
+include = ["signoff/mg_evb.limits.toml", "signoff/mg_evb.sources.toml"]
 design  = "design.json"
 patience = 3
 
