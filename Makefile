@@ -107,7 +107,7 @@ REPORTS   := $(FLOW_BUILD)/reports/sky130hd/mg_evb/$(VARIANT)
 GRT_GATE  := $(REPORTS)/5_1_grt_gate.rpt
 MODES     := func shift capture
 
-.PHONY: cts route finish cts-modes final-modes power-sources
+.PHONY: cts route finish cts-modes final-modes power-sources handoff
 
 cts:    $(STAMPS)/cts.done
 route:  $(STAMPS)/route.done
@@ -164,6 +164,26 @@ final-modes: $(STAMPS)/finish.done
 power-sources: $(STAMPS)/floorplan.done
 	SOURCES_ODB=$(RESULTS)/2_floorplan.odb SOURCES_FILE=signoff/mg_evb.sources.toml \
 	  openroad -exit -no_init -no_splash scripts/power_sources.tcl
+
+# Hand-off views of the finished layout: GDS, abstract LEF, a timing model
+# at each corner from the functional constraints, netlist, parasitics and
+# the constraints of every mode.
+HANDOFF := build/handoff
+
+handoff: $(STAMPS)/finish.done
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/constraints
+	for corner in ss ff; do \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_ODB=$(RESULTS)/6_final.odb \
+	    HANDOFF_SPEF=$(RESULTS)/6_final.spef HANDOFF_SRAM_LIB=$(VIEWS)/$(SRAM)_TT_1p8V_25C.lib \
+	    openroad -exit -no_init -no_splash -threads 1 scripts/handoff_views.tcl \
+	    > $(HANDOFF)/views_$$corner.log; \
+	done
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/mg_evb.gds
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/mg_evb.spef
+	cp constraints/mg_evb_func.sdc constraints/mg_evb_shift.sdc constraints/mg_evb_capture.sdc \
+	  $(HANDOFF)/constraints/
+	ls -l $(HANDOFF)
 
 #===============================================================================
 # Floorplan and scan gate
