@@ -651,8 +651,10 @@ name, and places them as follows:
   core width;
 * the five gaps above, between and below the rows are equal, (core height -
   4 x 416.54 µm) / 5;
-* each macro's top edge is moved to 0.8 µm above a multiple of 6.9 µm, where
-  macros of this kind route cleanly.
+* each macro's top edge is moved to 0.4 µm above a multiple of 6.9 µm, the
+  global router's cell pitch. The macro's obstructions end 0.62 µm inside
+  its outline, so none reaches the row of routing cells above the macro. At
+  0.8 µm they did, and global routing did not converge (run R09).
 
 With the outline fixed at RTL freeze this gives the dimensions in the next
 table.
@@ -677,14 +679,14 @@ of the placed macros, in die coordinates.
 ======== ======== =============== ============ ============
 Engine   Stream   Orientation     x            y
 ======== ======== =============== ============ ============
-0        wire     R0              476.56 µm    122.46 µm
-0        grid     MY              1,559.66 µm  122.46 µm
-1        wire     R0              476.56 µm    660.66 µm
-1        grid     MY              1,559.66 µm  660.66 µm
-2        wire     R0              476.56 µm    1,191.96 µm
-2        grid     MY              1,559.66 µm  1,191.96 µm
-3        wire     R0              476.56 µm    1,730.16 µm
-3        grid     MY              1,559.66 µm  1,730.16 µm
+0        wire     R0              476.56 µm    122.06 µm
+0        grid     MY              1,559.66 µm  122.06 µm
+1        wire     R0              476.56 µm    660.26 µm
+1        grid     MY              1,559.66 µm  660.26 µm
+2        wire     R0              476.56 µm    1,191.56 µm
+2        grid     MY              1,559.66 µm  1,191.56 µm
+3        wire     R0              476.56 µm    1,729.76 µm
+3        grid     MY              1,559.66 µm  1,729.76 µm
 ======== ======== =============== ============ ============
 
 In these orientations the pin groups of the macros face the regions given in

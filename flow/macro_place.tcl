@@ -50,11 +50,15 @@ if {$row_gap < $min_gap || $west_x - $core_left < $min_gap} {
     $core_width $core_height]
 }
 
-# Each row is moved so that its top edge lies 0.8 um above a multiple of
-# 6.9 um, an offset at which these macros route without overflow at their pins.
+# Each row is moved so that its top edge lies 0.4 um above a multiple of
+# 6.9 um, the global router's cell pitch. The macro's obstructions end
+# 0.62 um inside its outline, so none reaches into the row of routing cells
+# above it. At 0.8 um they reached 0.18 um into that row and closed its
+# vertical tracks along each macro, where global routing then kept 40
+# overflowing edges; at 0.4 um it converged (run R09).
 foreach engine $engines {
   set bottom [expr {$core_bottom + $row_gap + $engine * ($sram_height + $row_gap)}]
-  set top    [expr {round(($bottom + $sram_height - 0.8) / 6.9) * 6.9 + 0.8}]
+  set top    [expr {round(($bottom + $sram_height - 0.4) / 6.9) * 6.9 + 0.4}]
   set bottom [expr {$top - $sram_height}]
   foreach {stream x orient} [list wire $west_x R0 grid $east_x MY] {
     set inst [dict get $srams $engine $stream]
