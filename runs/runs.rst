@@ -20,6 +20,11 @@ R04   Placement at depth 6          placement  +2.06 ns     0        +0.10 ns   
 R05   Mutants and coverage          RTL        --           --       --         --         --     --
 R06   Logic checks, gate level      placement  --           --       --         --         --     --
 R07   First clock tree              CTS        not read     --       -0.461 ns  not routed --     --
+R08   Central channel 150 to 400 µm global      --           --       --         3,292      --     --
+                                    route                                        to 178
+                                    probe
+R09   Placement at 400 µm, first    global     +0.741 ns    0        +0.060 ns  40         --     47%
+      route attempt                 route      (CTS)                 (CTS)      (stopped)
 ===== ============================= ========== ============ ======== ========== ========== ====== ============
 
 The records are titled by run number (for example "R04: placement at
