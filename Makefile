@@ -349,7 +349,7 @@ FINAL_ODB := $(RESULTS)/6_final.odb
 # OPEN; anything else fails.
 signoff: finish
 	scripts/ci_steps.sh \
-	  "signoff=signoff run $(SIGNOFF_CONFIG) --out build/signoff/mg_evb -j $(NUM_CORES)" \
+	  "signoff=signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/mg_evb -j $(NUM_CORES)" \
 	  "scan_flush=$(MAKE) --no-print-directory scan-flush SCAN_ODB=$(FINAL_ODB)" \
 	  "xcheck=$(MAKE) --no-print-directory xcheck" \
 	  "capture_sim=$(MAKE) --no-print-directory capture-sim CAPTURE_ODB=$(FINAL_ODB)" \
