@@ -99,7 +99,8 @@ $(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
 # Clock tree, routing and GDS
 #===============================================================================
 
-CTS_INPUTS    := $(STAMPS)/place.hash flow/cts.mk flow/cts.tcl flow/clock_tree.tcl flow/post_cts.tcl
+CTS_INPUTS    := $(STAMPS)/place.hash flow/cts.mk flow/cts.tcl flow/clock_tree.tcl flow/clock_trunk.tcl \
+                 flow/post_cts.tcl
 ROUTE_INPUTS  := $(STAMPS)/cts.hash flow/route.mk flow/global_route.tcl flow/post_global_route.tcl
 FINISH_INPUTS := $(STAMPS)/route.hash
 

@@ -96,19 +96,21 @@ set_output_delay {*}$shift_clock -max 20.0 [get_ports scan_out[*]]
 set_output_delay {*}$shift_clock -min 0.0  [get_ports scan_out[*]]
 
 # scan_en and test_mode are timed against clk_shift for the scan enables and
-# the clock multiplexers, and against each functional clock for its own
-# controller's sequencer. A delay against one functional clock says nothing
-# about the other clock's registers, so those pairings are cut.
+# the clock multiplexers. Toward the functional clocks' registers (the
+# controllers' sequencers, and every flop while the clock multiplexers are
+# left free) they change only between patterns, so they are bounded like
+# the other asynchronous pins. The mode constraints hold both pins constant,
+# so these paths exist only in the flow, and none of them needs hold repair.
 set test_inputs [get_ports {scan_en test_mode}]
 
 set_input_delay {*}$shift_clock -max 20.0 $test_inputs
 set_input_delay {*}$shift_clock -min 0.0  $test_inputs
-set_input_delay {*}$core_clock  -max 6.667 -add_delay $test_inputs
-set_input_delay {*}$core_clock  -min 0.0   -add_delay $test_inputs
-set_input_delay {*}$evt_clock   -max 5.678 -add_delay $test_inputs
-set_input_delay {*}$evt_clock   -min 0.0   -add_delay $test_inputs
-set_false_path -from [get_clocks clk_evt]  -through $test_inputs -to [get_clocks clk_core]
-set_false_path -from [get_clocks clk_core] -through $test_inputs -to [get_clocks clk_evt]
+set_input_delay {*}$core_clock  -max 0.0 -add_delay $test_inputs
+set_input_delay {*}$core_clock  -min 0.0 -add_delay $test_inputs
+set_input_delay {*}$evt_clock   -max 0.0 -add_delay $test_inputs
+set_input_delay {*}$evt_clock   -min 0.0 -add_delay $test_inputs
+set_max_delay 11.356 -ignore_clock_latency -from $test_inputs -to [get_clocks {clk_core clk_evt}]
+set_false_path -hold -from $test_inputs
 
 # test_capture_sel is set before the shift and held through the capture, so
 # it is asynchronous to both clocks and bounded without a hold requirement,

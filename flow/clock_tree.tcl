@@ -100,9 +100,10 @@ proc tree_leaves {net} {
   return $leaves
 }
 
-# Groups of sinks that can be delayed as one, each as {entry sinks}: the
-# registers of a net that feeds no buffer, entered at the input of the leaf
-# buffer or clock gate that drives it, or else a single sink.
+# Groups of sinks that are delayed as one, each as {loads sinks}. A clock
+# gate takes its whole subtree, entered at its clock pin. Registers alone on
+# a leaf net are entered at the leaf buffer's input. Registers that share a
+# net with gates or buffers get a delay cell in front of them alone.
 proc clock_units {net} {
   set units {}
   set queue [list $net]
@@ -112,7 +113,13 @@ proc clock_units {net} {
     set buffers 0
     foreach iterm [input_loads $net] {
       set inst [$iterm getInst]
-      if {[is_tree_cell $inst]} {
+      if {[string match *dlclkp_* [[$inst getMaster] getName]]} {
+        set below [driven_net $inst]
+        if {$below ne ""} {
+          lappend units [list [list $iterm] [tree_sinks $below]]
+        }
+        incr buffers
+      } elseif {[is_tree_cell $inst]} {
         set below [driven_net $inst]
         if {$below ne ""} {
           lappend queue $below
@@ -123,104 +130,41 @@ proc clock_units {net} {
         lappend sinks $iterm
       }
     }
-    set entry  ""
-    set driver [$net getFirstOutput]
-    if {!$buffers && $driver ne "NULL"} {
-      set master_name [[[$driver getInst] getMaster] getName]
-      if {[is_buffer [$driver getInst]]} {
-        set entry [[$driver getInst] findITerm A]
-      } elseif {[string match *dlclkp_* $master_name]} {
-        set entry [[$driver getInst] findITerm CLK]
-      }
+    if {![llength $sinks]} {
+      continue
     }
-    if {$entry ne "" && [llength $sinks]} {
-      lappend units [list $entry $sinks]
+    set driver [$net getFirstOutput]
+    if {!$buffers && $driver ne "NULL" && [is_buffer [$driver getInst]]} {
+      lappend units [list [list [[$driver getInst] findITerm A]] $sinks]
     } else {
-      foreach sink $sinks {
-        lappend units [list $sink [list $sink]]
-      }
+      lappend units [list $sinks $sinks]
     }
   }
   return $units
 }
 
-# Buffers of a tree, through its clock gates
-proc tree_buffers {net} {
-  set buffers {}
+# Buffers, delay cells and clock gates of a tree
+proc tree_cells_below {net} {
+  set cells {}
   set queue [list $net]
   while {[llength $queue]} {
     set queue [lassign $queue net]
     foreach iterm [input_loads $net] {
       set inst [$iterm getInst]
       if {[is_tree_cell $inst]} {
-        lappend queue {*}[driven_net $inst]
-        if {[is_buffer $inst]} {
-          lappend buffers $inst
+        set below [driven_net $inst]
+        if {$below ne ""} {
+          lappend queue $below
+          lappend cells $inst
         }
       }
     }
   }
-  return $buffers
+  return $cells
 }
 
-# Clock pins of the clock gates in a tree, each with every sink below it
-proc clock_gates {net} {
-  set gates {}
-  set queue [list $net]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    foreach iterm [input_loads $net] {
-      set inst [$iterm getInst]
-      if {![is_tree_cell $inst]} {
-        continue
-      }
-      set below [driven_net $inst]
-      if {$below eq ""} {
-        continue
-      }
-      if {[string match *dlclkp_* [[$inst getMaster] getName]]} {
-        lappend gates [list $iterm [tree_sinks $below]]
-      }
-      lappend queue $below
-    }
-  }
-  return $gates
-}
-
-# Moves a clock pin one level up the tree, onto the input net of the buffer
-# that drives it now
-proc lift_pin {iterm} {
-  set driver [[$iterm getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
-    return 0
-  }
-  set upper [[[$driver getInst] findITerm A] getNet]
-  set lower [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $upper
-  estimate_net $upper
-  prune_net $lower
-  return 1
-}
-
-# Removes the buffers left without loads above a net
-proc prune_net {net} {
-  while {![llength [input_loads $net]]} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
-      estimate_net $net
-      return
-    }
-    set upper [[[$driver getInst] findITerm A] getNet]
-    odb::dbInst_destroy [$driver getInst]
-    odb::dbNet_destroy $net
-    set net $upper
-  }
-  estimate_net $net
-}
-
-# Clock net of the gate that clocks a register, through the gate's own tree
-proc gate_input_net {iterm} {
+# Clock gate above a register's clock pin, through buffers
+proc clock_gate_of {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
@@ -228,9 +172,8 @@ proc gate_input_net {iterm} {
       return ""
     }
     set inst [$driver getInst]
-    set master_name [[$inst getMaster] getName]
-    if {[string match *dlclkp_* $master_name]} {
-      return [[$inst findITerm CLK] getNet]
+    if {[string match *dlclkp_* [[$inst getMaster] getName]]} {
+      return $inst
     }
     if {![is_buffer $inst]} {
       return ""
@@ -238,6 +181,27 @@ proc gate_input_net {iterm} {
     set net [[$inst findITerm A] getNet]
   }
   return ""
+}
+
+# Moves a clock pin one level up the tree, onto the input net of the buffer
+# that drives it now. A buffer left without loads goes.
+proc lift_pin {iterm} {
+  set lower  [$iterm getNet]
+  set driver [$lower getFirstOutput]
+  if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+    return 0
+  }
+  set upper [[[$driver getInst] findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $upper
+  if {![llength [input_loads $lower]]} {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $lower
+  } else {
+    estimate_net $lower
+  }
+  estimate_net $upper
+  return 1
 }
 
 # Registers whose data pins a net reaches through buffers and delay cells
@@ -427,6 +391,21 @@ proc report_clock_tree {file_name} {
     }
   }
 
+  lappend lines [format "%-34s %8s %8s %8s" "Cells below the controller" Tree Added Gates]
+  foreach {label root} [list u_occ_core $core_root u_occ_evt $evt_root] {
+    set counts {tree 0 added 0 gates 0}
+    foreach cell [tree_cells_below $root] {
+      if {[string match *dlclkp_* [[$cell getMaster] getName]]} {
+        dict incr counts gates
+      } elseif {[string match clock_delay_* [$cell getName]]} {
+        dict incr counts added
+      } else {
+        dict incr counts tree
+      }
+    }
+    lappend lines [format "%-34s %8d %8d %8d" $label {*}[dict values $counts]]
+  }
+
   lappend lines [format "%-50s %-6s %8s %8s" "Head registers less clk1" Scene Earliest Latest]
   foreach sram [sram_insts] {
     dict for {scene lead} [head_lead $sram] {
@@ -452,13 +431,56 @@ proc estimate_net {net} {
   est::estimate_parasitic_net [get_nets [$net getName]]
 }
 
+proc load_center {loads} {
+  set x 0
+  set y 0
+  foreach load $loads {
+    lassign [pin_center $load] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  return [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
+}
+
+# Replaces the buffers below a net by the net itself
+proc flatten_buffers {net} {
+  set loads   {}
+  set buffers {}
+  set queue   [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue upper]
+    foreach iterm [input_loads $upper] {
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        lappend buffers $inst
+        lappend queue [driven_net $inst]
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  foreach load $loads {
+    $load disconnect
+  }
+  foreach inst $buffers {
+    set output [driven_net $inst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  foreach load $loads {
+    $load connect $net
+  }
+  estimate_net $net
+  return [llength $buffers]
+}
+
 # Without loads the cell goes between the driver and every load of the net,
 # beside the driver. With loads it goes in front of them, on the net that
-# they are on, beside the first load.
+# they are on, at their centre.
 proc add_delay_cell {master_name net {loads {}}} {
   if {[llength $loads]} {
     set net      [[lindex $loads 0] getNet]
-    set location [[[lindex $loads 0] getInst] getLocation]
+    set location [load_center $loads]
   } else {
     set loads    [input_loads $net]
     set location [driver_location $net]

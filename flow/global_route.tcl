@@ -10,6 +10,16 @@ source [file join [file dirname [info script]] placement_padding.tcl]
 # crowded those layers across the SRAM field (run R07).
 set_routing_layers -signal met1-met4 -clock met2-met4
 
+# Clock net rules
+# The tree builder gives its root nets double spacing. After antenna repair
+# the incremental router stopped on them with GRT-0183 (heap underflow,
+# run R10), so the clock nets are routed with the default rule.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Capacity held back per layer, set here where the placer does not read it.
 # East-west traffic crosses the SRAM field only through the row gaps, so the
 # horizontal layers keep as much capacity as detailed routing allows.
@@ -17,7 +27,3 @@ set_global_routing_layer_adjustment met1 0.30
 set_global_routing_layer_adjustment met2 0.20
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
-
-# The repair after global routing would run a setup pass on the same
-# unrecoverable port paths as after the tree, so it is left out.
-set ::env(SKIP_INCREMENTAL_REPAIR) 1

@@ -3,6 +3,7 @@
 #-------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] clock_tree.tcl]
+source [file join [file dirname [info script]] clock_trunk.tcl]
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -19,79 +20,166 @@ foreach controller {u_occ_core u_occ_evt} {
   }
 }
 
+# Cells that delay a group of sinks. Registers that share a net first get a
+# buffer of their own, so that the delay cells ahead of it drive one pin and
+# keep their nominal delays (about 0.9, 0.55 and 0.22 ns at ss).
+proc delay_unit {loads need} {
+  set count 0
+  if {[llength $loads] > 1} {
+    set buffer [add_delay_cell sky130_fd_sc_hd__clkbuf_8 "" $loads]
+    set loads  [list [$buffer findITerm A]]
+    set need   [expr {$need - 0.3}]
+    incr count
+  }
+  foreach {master_name step least} {sky130_fd_sc_hd__clkdlybuf4s50_1 0.9  0.85
+                                    sky130_fd_sc_hd__clkdlybuf4s25_1 0.55 0.5
+                                    sky130_fd_sc_hd__clkbuf_2        0.22 0.1} {
+    while {$need >= $least} {
+      add_delay_cell $master_name "" $loads
+      set need [expr {$need - $step}]
+      incr count
+    }
+  }
+  return $count
+}
+
 #===============================================================================
-# Root drivers
+# Port and root drivers
 #===============================================================================
 
-# Each multiplexer stays by the clock pins, and the tree builder puts the
-# root buffer at the middle of the domain, up to a millimetre away. A strong
-# buffer beside the multiplexer takes that wire.
-add_delay_cell sky130_fd_sc_hd__clkbuf_16 $::core_root
-add_delay_cell sky130_fd_sc_hd__clkbuf_16 $::evt_root
+# The tree builder gives each port net, which carries only the controller
+# and its sequencer, two buffer levels ahead of every register. One strong
+# buffer by the pin drives the 0.3 to 0.6 mm to the controller instead.
+foreach port {clk_core clk_evt clk_shift} {
+  set net [[$block findBTerm $port] getNet]
+  flatten_buffers $net
+  add_delay_cell sky130_fd_sc_hd__clkbuf_16 $net
+}
+
+#===============================================================================
+# Trunk lines
+#===============================================================================
+
+# Each line is delayed at its head until its latest register arrives with
+# the latest of the domain, so that the balance below needs few cells.
+proc balance_lines {heads clock} {
+  set groups {}
+  set sinks  {}
+  foreach head $heads {
+    set members [register_sinks [driven_net [$head getInst]]]
+    lappend groups $head $members
+    lappend sinks {*}$members
+  }
+  set times  [dict get [arrivals $sinks $clock] slow]
+  set latest [tcl::mathfunc::max {*}[dict values $times]]
+  set count  0
+  foreach {head members} $groups {
+    set high [tcl::mathfunc::max {*}[lmap member $members {dict get $times $member}]]
+    set need [expr {$latest - $high}]
+    if {$need > 0.13} {
+      incr count [delay_unit [list $head] $need]
+    }
+  }
+  utl::info FLW 943 "$clock: $count delay cells on early trunk lines"
+}
+
+foreach {root name} [list $::core_root clk_core $::evt_root clk_evt] {
+  set heads [build_trunk $root $name]
+  if {[llength $heads]} {
+    balance_lines $heads $name
+  } else {
+    add_delay_cell sky130_fd_sc_hd__clkbuf_16 $root
+  }
+}
 
 #===============================================================================
 # Skew within each domain
 #===============================================================================
 
-# Most registers sit behind clock gates, whose subtrees the tree builder
-# leaves up to 3 ns later than the free branches at ss. Gates whose
-# registers reach 0.2 ns past the median move up the tree by as many levels
-# as that excess allows. Every group that then starts more than 0.5 ns
-# before the latest sink gets delay cells, a 0.9 ns cell for each whole
-# 0.9 ns and 0.22 ns cells for the rest.
+# Gate levels
+# The tree builder treats each clock gate as a register, so its subtree of
+# two buffer levels comes on top of a leaf and its registers are the latest
+# of the domain by 0.9 ns at ss. Every gate moves one level up the tree, and
+# the gates of the head registers one more, since the heads must lead clk1,
+# which is itself a sink of the domain.
+set head_gates {}
+foreach sram [sram_insts] {
+  foreach pin [head_clock_pins $sram] {
+    set gate [clock_gate_of $pin]
+    if {$gate ne "" && $gate ni $head_gates} {
+      lappend head_gates $gate
+    }
+  }
+}
+set gates {}
+foreach root [list $::core_root $::evt_root] {
+  foreach cell [tree_cells_below $root] {
+    if {[string match *dlclkp_* [[$cell getMaster] getName]]} {
+      lappend gates $cell
+    }
+  }
+}
+set lifted 0
+foreach gate $gates {
+  incr lifted [lift_pin [$gate findITerm CLK]]
+}
+foreach gate $head_gates {
+  lift_pin [$gate findITerm CLK]
+}
+utl::info FLW 944 "Clock gates lifted: $lifted, head register gates twice: [llength $head_gates]"
+
+# Below each gate the tree builder puts one buffer that feeds two to four
+# leaf buffers a few tens of microns away. The gate drives those leaves
+# itself, 0.1 ns sooner at ss.
+set flattened 0
+foreach gate $gates {
+  set loads [input_loads [driven_net $gate]]
+  if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
+    continue
+  }
+  set below [input_loads [driven_net [[lindex $loads 0] getInst]]]
+  if {[llength $below] > 4} {
+    continue
+  }
+  foreach load $below {
+    lift_pin $load
+  }
+  incr flattened
+}
+utl::info FLW 945 "Buffers under clock gates removed: $flattened"
+
+# The trunk cells stand where they were put, several on one site. They are
+# legalized first, so that the balance below sees their final wires.
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Every unit (a clock gate with its subtree, or the registers of one leaf)
+# that starts more than the window before the latest sink of its domain is
+# delayed, as close to its sinks as the unit allows. The steps of the delay
+# cells leave up to 0.1 ns more, and legalization some more again. The head
+# registers are aimed 0.2 ns lower, so that clk1, 0.3 to 0.45 ns after them,
+# still lands in the window.
+set ::balance_window 0.2
+set ::head_pins      {}
+foreach sram [sram_insts] {
+  foreach pin [head_clock_pins $sram] {
+    dict set ::head_pins $pin 1
+  }
+}
+
 proc balance_domain {root clock} {
-  set sinks   [register_sinks $root]
-  set times   [dict get [arrivals $sinks $clock] slow]
-  set sorted  [lsort -real [dict values $times]]
-  set ceiling [expr {[lindex $sorted [expr {[llength $sorted] / 2}]] + 0.2}]
-
-  # The gain of each level is read from one timing update, since every
-  # change to the tree invalidates all the arrivals below it. Lifting leaf
-  # buffers as well was tried and made the latest sink later, through the
-  # load that it adds to the upper nets.
-  set pins {}
-  foreach buffer [tree_buffers $root] {
-    lappend pins [$buffer findITerm A] [$buffer findITerm X]
-  }
-  set pin_times [dict get [arrivals $pins $clock] slow]
-
-  set lifted 0
-  foreach gate [clock_gates $root] {
-    lassign $gate entry members
-    set values [lmap member $members {
-      if {![dict exists $times $member]} continue
-      dict get $times $member
-    }]
-    if {![llength $values]} {
-      continue
-    }
-    set excess [expr {[tcl::mathfunc::max {*}$values] - $ceiling}]
-    while {$excess > 0.1} {
-      set driver [[$entry getNet] getFirstOutput]
-      if {$driver eq "NULL" || ![is_buffer [$driver getInst]]
-          || ![dict exists $pin_times [[$driver getInst] findITerm X]]} {
-        break
-      }
-      set buffer [$driver getInst]
-      set gain [expr {[dict get $pin_times [$buffer findITerm X]]
-                      - [dict get $pin_times [$buffer findITerm A]]}]
-      if {$gain > $excess + 0.15} {
-        break
-      }
-      lift_pin $entry
-      set excess [expr {$excess - $gain}]
-      incr lifted
-    }
-  }
-
+  set sinks  [register_sinks $root]
   set padded 0
-  for {set pass 0} {$pass < 3} {incr pass} {
+  for {set pass 0} {$pass < 4} {incr pass} {
     set times  [dict get [arrivals $sinks $clock] slow]
     set latest [tcl::mathfunc::max {*}[dict values $times]]
-    set floor  [expr {$latest - 0.5}]
+    set floor  [expr {$latest - $::balance_window}]
     set count  0
-    foreach unit [clock_units $root] {
-      lassign $unit entry members
+    set units [clock_units $root]
+    while {[llength $units]} {
+      set units [lassign $units unit]
+      lassign $unit loads members
       set values [lmap member $members {
         if {![dict exists $times $member]} continue
         dict get $times $member
@@ -101,16 +189,25 @@ proc balance_domain {root clock} {
       }
       set low  [tcl::mathfunc::min {*}$values]
       set high [tcl::mathfunc::max {*}$values]
-      set need [expr {min($floor - $low, $latest - $high)}]
-      while {$need > 0.9} {
-        add_delay_cell sky130_fd_sc_hd__clkdlybuf4s50_1 "" [list $entry]
-        set need [expr {$need - 0.9}]
-        incr count
+
+      # A gate whose own subtree spreads over half the window is balanced
+      # leaf by leaf below it.
+      set gate [[lindex $loads 0] getInst]
+      if {[llength $loads] == 1 && [string match *dlclkp_* [[$gate getMaster] getName]]
+          && $high - $low > $::balance_window / 2} {
+        lappend units {*}[clock_units [driven_net $gate]]
+        continue
       }
-      while {$need > 0.11} {
-        add_delay_cell sky130_fd_sc_hd__clkbuf_2 "" [list $entry]
-        set need [expr {$need - 0.22}]
-        incr count
+      set bottom $floor
+      foreach member $members {
+        if {[dict exists $::head_pins $member]} {
+          set bottom [expr {$floor - 0.2}]
+          break
+        }
+      }
+      set need [expr {min($bottom - $low, $latest - $high)}]
+      if {$need > 0.1} {
+        incr count [delay_unit $loads $need]
       }
     }
     incr padded $count
@@ -118,7 +215,7 @@ proc balance_domain {root clock} {
       break
     }
   }
-  utl::info FLW 942 "$clock: $lifted gate levels lifted, $padded delay cells on early groups"
+  utl::info FLW 942 "$clock: $padded delay cells on early units"
 }
 
 balance_domain $::core_root clk_core
@@ -128,38 +225,43 @@ balance_domain $::evt_root clk_evt
 # SRAM clock pins
 #===============================================================================
 
-# clk0 goes on the nearest leaf of the register tree. clk1 goes on the net
-# that feeds the clock gates of its head registers, so that both follow the
-# same branch.
+# clk0 goes on the nearest leaf of the register tree. clk1 goes on the clock
+# net of a head register, so that both start together.
 set leaves [tree_leaves $::core_root]
 foreach sram [sram_insts] {
   set clk0 [$sram findITerm clk0]
   $clk0 connect [nearest_net $leaves $clk0]
   estimate_net [$clk0 getNet]
 
-  set gate_net [gate_input_net [lindex [head_clock_pins $sram] 0]]
-  if {$gate_net eq ""} {
-    utl::error FLW 941 "no clock gate above the head registers of [$sram getName]"
+  set heads [head_clock_pins $sram]
+  if {![llength $heads]} {
+    utl::error FLW 941 "no head register on the read port of [$sram getName]"
   }
-  [$sram findITerm clk1] connect $gate_net
-  estimate_net $gate_net
+  set head_net [[lindex $heads 0] getNet]
+  [$sram findITerm clk1] connect $head_net
+  estimate_net $head_net
 }
 
 # The read data is valid only until shortly after the rising edge of clk1,
 # so clk1 is delayed until the heads lead it by 0.1 to 0.6 ns at both
-# corners. The cells aim at the middle of that window.
+# corners. The cells aim at a lead of 0.3 ns at ss, which leaves clk1 near
+# the latest register. A lead under 0.13 ns at ff or over 0.55 ns at ss
+# counts heavily, since the sign-off session, one corner without derates,
+# reads it up to 0.05 ns apart.
 proc head_lead_error {sram} {
-  set error 0.0
-  dict for {scene lead} [head_lead $sram] {
-    set middle [expr {([lindex $lead 0] + [lindex $lead 1]) / 2}]
-    set error  [expr {max($error, abs($middle + 0.35))}]
-  }
-  return $error
+  set lead   [head_lead $sram]
+  lassign [dict get $lead slow] earliest latest
+  set error  [expr {abs(($earliest + $latest) / 2 + 0.3) + 10 * max(0.0, -0.55 - $earliest)}]
+  set latest [lindex [dict get $lead fast] 1]
+  return [expr {$error + 10 * max(0.0, $latest + 0.13)}]
 }
 
+# A clkbuf_2 into the macro's clock pin takes 0.45 ns at ss, too much for
+# one step, so the strongest size comes first.
 foreach sram [sram_insts] {
   pad_clock "" [list [$sram findITerm clk1]] \
-    {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1} [list head_lead_error $sram]
+    {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_2} \
+    [list head_lead_error $sram]
 }
 
 #===============================================================================
