@@ -25,6 +25,8 @@ R08   Central channel 150 to 400 µm global      --           --       --       
                                     probe
 R09   Placement at 400 µm, first    global     +0.741 ns    0        +0.060 ns  40         --     47%
       route attempt                 route      (CTS)                 (CTS)      (stopped)
+R10   Second clock tree             CTS        not read     --       +0.050 ns  not routed --     --
+                                                                     (flow)
 ===== ============================= ========== ============ ======== ========== ========== ====== ============
 
 The records are titled by run number (for example "R04: placement at
