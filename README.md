@@ -20,33 +20,37 @@ the engines' logic in the channels between them.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench and the flow
-through placement are complete at full size. The clock-tree stage has run
-once (R07) and misses its insertion-delay, skew and hold targets. Routing,
-GDS and a full sign-off run have not been made yet. The figures below come from
-commit b98bb69 (RTL, bench, synthesis and placement) and faa006e (CI).
+The design is **not signed off**. The RTL is frozen (commit b98bb69), and the
+outline is fixed from it: core 2,708.02 x 2,257.60 µm, die 2,719.06 x
+2,268.48 µm (6,168,133 µm², aspect 1.199), from 473,470 µm² of synthesized
+cells and 2,276,308 µm² of SRAMs at 45% starting utilization. The flow
+through placement and the clock tree is complete at full size on the
+designed floorplan. The first full `make signoff` run from an empty build
+(commit 648f059) has not finished yet, so routing, GDS and the sign-off
+report have no figures here. The figures below name their run.
 
 Closed:
 - Specification, interface and register map, design review table (doc/).
-- The whole RTL at `WINDOW_DEPTH` = 6, chosen from the cell counts of the
-  first synthesis (run R01).
+- The whole RTL at `WINDOW_DEPTH` = 6 (run R01), frozen with the outline.
 - Reference model and self-checking testbench, ten runs; `signoff run
-  --only lock,design,bench,coverage,mutants` passes.
-- Constraints for the three modes, the flow through placement on the
-  designed floorplan, scan replacement and 16 stitched chains, the
-  placed-design gate, CI (run R03).
-- Own checks: scan flush through all 16 chains (placed netlist), four-state
-  reset check (RTL), capture pattern of each domain (synthesized and placed
-  netlists).
+  --only lock,design,bench,coverage,mutants` passes, and CI runs it, coverage
+  included.
+- Constraints for the three modes and a flow constraint file; the floorplan
+  with a 400 µm central channel (run R08) and SRAM rows placed for global
+  routing (run R09); scan replacement and 16 stitched chains; the
+  placed-design gate; CI (run R03).
+- Clock trees from both controllers with trunk lines and gate clones
+  (run R10).
+- Own checks: scan flush through all 16 chains, four-state reset check,
+  capture pattern of each domain, and the clock report (insertion, skew in
+  each mode at ss and ff, head registers against `clk1`, utilization), each
+  rejecting its bad case.
 
 Open:
-- Clock trees that meet the insertion-delay and skew targets, hold repair
-  after the tree, routing, GDS and the hand-off views (`make cts` has run
-  once, `make route` and `make finish` have not been run).
-- The full sign-off run (`make signoff`) and every layout, timing and deck
-  check that it holds.
-- The hold check of SRAM read data at the head registers on the final layout.
-- RTL freeze and the locked outline.
+- Insertion delay (3.98 ns on `clk_core`, 4.53 ns on `clk_evt` at ss against
+  3.5 and 4.0 ns) and `clk_core` skew (0.624 ns against 0.6 ns), run R10.
+- Routing, GDS, the full sign-off run and the hand-off views (`make
+  handoff`), which wait for the routed layout.
 
 ## Targets and results
 
@@ -55,20 +59,19 @@ figures in the next table.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup, func and capture, ss, clk_core | slack >= 0 | +2.06 ns, placed, ideal clocks | R04 |
-| Setup, func and capture, ss, clk_evt | slack >= 0 | +3.735 ns, placed, ideal clocks | R04 |
-| Setup, shift, ss | slack >= 0 | +8.51 ns, placed, ideal clocks | R04 |
-| Hold, every mode, ss and ff | slack >= 0 | -0.461 ns after the first tree and repair (missed) | R07 |
-| Insertion delay through each controller | 3.5 ns core, 4.0 ns evt, within 0.15 ns | 6.195 ns core, 6.657 ns evt at ss (missed) | R07 |
-| Skew | 0.6 ns per fast domain, 0.8 ns in shift | 0.924 ns core, 0.508 ns evt, 0.924 ns in shift at ss (core and shift missed) | R07 |
-| Static IR drop | 3% per rail | 0.4% by hand estimate, not measured | specification, Power grid and IR drop |
+| Setup, every mode, ss | slack >= 0 | +0.741 ns (capture), +0.797 ns (func), +8.38 ns (shift), tree of R07 with placement parasitics | R09 |
+| Hold, every mode, ss and ff | slack >= 0 | +0.049 ns or more in every mode, tree of R07 with placement parasitics | R09 |
+| Insertion delay through each controller | 3.5 ns core, 4.0 ns evt, within 0.15 ns | 3.976 ns core, 4.528 ns evt at ss (missed) | R10 |
+| Skew | 0.6 ns per fast domain, 0.8 ns in shift | 0.624 ns core (missed), 0.300 ns evt, 0.624 ns in shift at ss | R10 |
+| Head registers against `clk1` | lead 0.1 to 0.6 ns at ss and ff | 0.284 to 0.553 ns at ss, 0.111 to 0.224 ns at ff | R10 |
+| Static IR drop | 3% per rail | not measured yet | -- |
 | Sustained rate, stall cycles | 0 | 0 | bench, RTL |
 | Sustained rate, dropped hits | 0 | 0 | bench, RTL |
 | Capacity | >= 1,000 hits per 1,000 core cycles | 1,980 | bench, RTL |
 | Capture pattern, each domain | two pulses, none in the other, no runt | passes | capture-sim, placed netlist |
-| Scan | 16 balanced chains | 16 chains of 828 to 831 flops, flush passes | R04 |
-| Aspect ratio | 1.15 to 1.25 | 1.199 | R04 |
-| SRAM area | >= 2,276,000 µm² | 2,276,308 µm² | R04 |
+| Scan | 16 balanced chains | 16 chains of 831 to 832 flops | R09 |
+| Aspect ratio | 1.15 to 1.25 | 1.199 | RTL freeze |
+| SRAM area | >= 2,276,000 µm² | 2,276,308 µm² | RTL freeze |
 | Cells | at most 102,000 (1.5 x 68,000) | 56,882 after synthesis | R01 |
 | Gate-level bench from random and all-ones starts | every run passes | passes on the synthesized and placed netlists | R06 |
 | Equivalence, netlist to synthesis and to RTL | proved | proved on the placed netlist (functional mode) | R06 |
@@ -93,7 +96,10 @@ The project needs these installed tools:
 | `make ci` | The test command: bench, coverage and mutants, the flow through global placement, the placed-design gate and its bad cases, and `signoff --early` |
 | `make bench` | The testbench on the RTL through `signoff` |
 | `make place` | Synthesis, floorplan, power grid, scan and placement at both corners |
-| `make scan-flush`, `make xcheck`, `make capture-sim` | Own checks (each has a `-bad-case` target that must be rejected) |
+| `make cts`, `make route`, `make finish` | Clock trees and repair, global and detailed routing, fill and GDS |
+| `make signoff` | The whole flow to GDS, `signoff run` on it (recorded in runs/signoff.csv) and the own checks |
+| `make handoff` | GDS, abstract LEF, timing models at ss and ff, netlist, SPEF and mode constraints in build/handoff |
+| `make scan-flush`, `make xcheck`, `make capture-sim`, `make clock-report` | Own checks (each has a `-bad-case` target that must be rejected) |
 
 Builds go to `build/`, which may be a link to a cache folder. Every stage is
 rebuilt when the content of its inputs changes.
