@@ -20,10 +20,14 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
-# Cells are below a pixel at this size, so their density is drawn instead
-gui::set_heatmap Placement rebuild
-gui::set_display_controls "Heat Maps/Placement Density" visible true
+# Cells are below a pixel at this size, so their density is drawn instead.
+# PICTURE_MAP selects another map, for example the estimated routing demand.
+set map [expr {[info exists ::env(PICTURE_MAP)] ? $::env(PICTURE_MAP) : "Placement"}]
+set map_controls {Placement "Placement Density" RUDY "Estimated Congestion (RUDY)"}
+gui::set_heatmap $map rebuild
+gui::set_display_controls "Heat Maps/[dict get $map_controls $map]" visible true
 
-# About 700 pixels high
-save_image -resolution [expr {$height / 700.0}] $::env(PICTURE)
+# About 500 pixels high, unless PICTURE_HEIGHT says otherwise
+set pixels [expr {[info exists ::env(PICTURE_HEIGHT)] ? $::env(PICTURE_HEIGHT) : 500}]
+save_image -resolution [expr {$height / double($pixels)}] $::env(PICTURE)
 exit
