@@ -453,7 +453,7 @@ proc flatten_buffers {net} {
       set inst [$iterm getInst]
       if {[is_buffer $inst]} {
         lappend buffers $inst
-        lappend queue [driven_net $inst]
+        lappend queue {*}[driven_net $inst]
       } else {
         lappend loads $iterm
       }
@@ -465,7 +465,9 @@ proc flatten_buffers {net} {
   foreach inst $buffers {
     set output [driven_net $inst]
     odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
+    if {$output ne ""} {
+      odb::dbNet_destroy $output
+    }
   }
   foreach load $loads {
     $load connect $net
