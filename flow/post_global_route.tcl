@@ -4,18 +4,20 @@
 
 # Antenna repair
 repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
 
 # Hold after the diodes
 # Diodes on the long clock trunk nets moved their arrivals, and registers
 # that met hold by 0.05 ns after the repair above missed it by 0.34 ns at
 # ss (run R11). Hold is repaired again on the routed estimates, and the
-# new buffers are routed incrementally.
+# new buffers are routed incrementally. A second antenna repair here
+# stopped with EST-0104, so the new buffers' short nets are left to the
+# antenna repair after detailed routing.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antenna_hold.rpt
-repair_antennas -iterations 5 -ratio_margin 30
 
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
