@@ -3,15 +3,17 @@
 #-------------------------------------------------------------------------------
 
 # Antenna repair
+# The antenna check after the repair also brings the routing estimates up
+# to date. Without it the next estimate_parasitics stops with EST-0104.
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_repaired.log
 
 # Hold after the diodes
 # Diodes on the long clock trunk nets moved their arrivals, and registers
 # that met hold by 0.05 ns after the repair above missed it by 0.34 ns at
 # ss (run R11). Hold is repaired again on the routed estimates, and the
-# new buffers are routed incrementally. A second antenna repair here
-# stopped with EST-0104, so the new buffers' short nets are left to the
+# new buffers are routed incrementally. Their short nets are left to the
 # antenna repair after detailed routing.
 estimate_parasitics -global_routing
 global_route -start_incremental
