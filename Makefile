@@ -123,13 +123,17 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
 	$(ORFS) do-cts
 	touch $@
 
-# Global routing stops on overflow by itself. Detailed routing waits for
-# the timing gate that the global-route hook writes.
+# Global routing stops on overflow by itself. The timing gate that the
+# global-route hook writes stops detailed routing unless ROUTE_GATE is
+# report, which make signoff sets so that a full run reaches the GDS and
+# its sign-off report whatever the misses.
+ROUTE_GATE ?= strict
+
 $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 	$(ORFS) clean_route
 	$(ORFS) do-5_1_grt
 	cat $(GRT_GATE)
-	grep -q "^verdict PASS" $(GRT_GATE)
+	grep -q "^verdict PASS" $(GRT_GATE) || [ "$(ROUTE_GATE)" = report ]
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
@@ -348,6 +352,7 @@ FINAL_ODB := $(RESULTS)/6_final.odb
 # The whole sign-off run on the finished layout, then the own checks on the
 # same layout. Misses that are listed in signoff/pending leave the verdict
 # OPEN; anything else fails.
+signoff: ROUTE_GATE = report
 signoff: finish
 	scripts/ci_steps.sh \
 	  "signoff=signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/mg_evb -j $(NUM_CORES)" \

@@ -12,14 +12,21 @@ check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_repaired.log
 # Hold after the diodes
 # Diodes on the long clock trunk nets moved their arrivals, and registers
 # that met hold by 0.05 ns after the repair above missed it by 0.34 ns at
-# ss (run R11). Hold is repaired again on the routed estimates, and the
-# new buffers are routed incrementally. Their short nets are left to the
-# antenna repair after detailed routing.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antenna_hold.rpt
+# ss (run R11). Hold is repaired again on the routed estimates, in the order
+# of the flow's own repair, and the new buffers are routed incrementally.
+# Their short nets are left to the antenna repair after detailed routing.
+# Where this step stops, the gate report says so and the misses stand.
+set hold_repair "done"
+if {[catch {
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antenna_hold.rpt
+} message]} {
+  set hold_repair "stopped: $message"
+  utl::warn FLW 953 "hold repair after antenna repair $hold_repair"
+}
 
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
@@ -45,19 +52,24 @@ proc register_slack {scene side} {
   return $worst
 }
 
-estimate_parasitics -global_routing
 set verdict PASS
 set channel [open $::env(REPORTS_DIR)/5_1_grt_gate.rpt w]
-puts $channel [format "%-5s %14s %14s %12s %12s" Scene "Register setup" "Register hold" "All setup" "All hold"]
-foreach scene_name {slow fast} {
-  set scene [sta::find_scene $scene_name]
-  set setup [register_slack $scene_name max]
-  set hold  [register_slack $scene_name min]
-  if {$setup < -0.2 || $hold < -0.02} {
-    set verdict FAIL
+if {[catch {estimate_parasitics -global_routing} message]} {
+  puts $channel "no estimate of the routed parasitics: $message"
+  set verdict FAIL
+} else {
+  puts $channel [format "%-5s %14s %14s %12s %12s" Scene "Register setup" "Register hold" "All setup" "All hold"]
+  foreach scene_name {slow fast} {
+    set scene [sta::find_scene $scene_name]
+    set setup [register_slack $scene_name max]
+    set hold  [register_slack $scene_name min]
+    if {$setup < -0.2 || $hold < -0.02} {
+      set verdict FAIL
+    }
+    puts $channel [format "%-5s %14.3f %14.3f %12.3f %12.3f" $scene_name $setup $hold \
+      [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
   }
-  puts $channel [format "%-5s %14.3f %14.3f %12.3f %12.3f" $scene_name $setup $hold \
-    [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
 }
+puts $channel "hold repair after antenna repair: $hold_repair"
 puts $channel "verdict $verdict"
 close $channel
