@@ -16,9 +16,15 @@ check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_repaired.log
 # of the flow's own repair, and the new buffers are routed incrementally.
 # Their short nets are left to the antenna repair after detailed routing.
 # Where this step stops, the gate report says so and the misses stand.
+#
+# The diodes also load long nets. Without a repair here 4,105 pins broke
+# the 1 ns transition limit at ss on the layout of run R11, so slew and
+# capacitance are repaired first, with a 50% slew margin for the diodes
+# that the antenna repair after detailed routing adds later.
 set hold_repair "done"
 if {[catch {
   estimate_parasitics -global_routing
+  repair_design -slew_margin 50 -cap_margin 20 -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   global_route -start_incremental
   detailed_placement
