@@ -118,6 +118,12 @@ from   = ["u_rst_core.u_sync.data_out"]
 reason = "the core domain's reset state reaches the FIFO write sides only through a synchronizer, so ready falls on a clk_evt edge"
 
 [[crossing]]
+scheme = "static"
+modes  = ["capture"]
+from   = ["test_capture_sel"]
+reason = "set by the tester before the last shift cycle and held through the capture; the controllers' sequencers read it in their wait state, three or more functional cycles after scan_en falls"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["reg_req"]
 to     = ["u_regport.u_req_sync.stage1"]
