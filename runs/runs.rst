@@ -27,6 +27,10 @@ R09   Placement at 400 µm, first    global     +0.741 ns    0        +0.060 ns 
       route attempt                 route      (CTS)                 (CTS)      (stopped)
 R10   Second clock tree             CTS        not read     --       +0.050 ns  not routed --     --
                                                                      (flow)
+R11   First routed layouts          GDS        -0.400 ns    --       -0.130 ns  0          --     --
+                                                                                 (DRT)
+R12   Third clock tree attempt      CTS        not read     --       +0.050 ns  not routed --     --
+                                                                     (flow)
 ===== ============================= ========== ============ ======== ========== ========== ====== ============
 
 The records are titled by run number (for example "R04: placement at
