@@ -60,8 +60,8 @@ from the first routing attempts.
      - With ``test_mode`` high the synchronizer wrapper passes the reset pin
        through a multiplexer. The reset pins are held high in shift and
        capture.
-     - Planned: scan flush simulation through every chain on the final
-       netlist with random data (script not yet written)
+     - ``scripts/scan_flush`` in ``make signoff``. On the routed netlist of
+       run R11 all 16 chains shift random data with no mismatch.
    * - 5
      - The flops of the clock controllers are neither scanned nor reset.
        From a random or all-ones start a controller can hold ``clk_shift``,
@@ -69,9 +69,9 @@ from the first routing attempts.
      - High
      - The controller flops are cleared asynchronously while ``test_mode``
        is low.
-     - ``signoff`` gatesim from random and all-ones starts, run R06 on the
-       placed netlist (to be repeated on the final one), and testbench run
-       ``capture``
+     - ``signoff`` gatesim from random and all-ones starts (run R06, placed
+       netlist), testbench run ``capture``, and ``scripts/capture_sim`` on
+       the routed netlist of run R11 (both domains, no failure)
    * - 6
      - Pulse times compared as plain numbers make a hit just after the
        27-bit timestamp wrap look late, and it is lost.
@@ -93,8 +93,10 @@ from the first routing attempts.
      - Medium
      - The flow constraints leave ``test_mode`` and ``scan_en`` free for
        hold repair, and the two trees are balanced at ff as well as at ss.
-     - Planned: hold at ff in shift after the clock tree, in the full flow
-       run (not yet done), with the delay-cell count in its record
+     - Hold in shift after the tree: +0.006 ns at ff with 10 hold buffers
+       between the domains (run R13, placement parasitics; 2 in run R10,
+       8 in run R09). On the routed layout of run R11 shift hold missed by
+       0.036 ns at ss on an input and by 0.110 ns at ff on SRAM ``addr1``
    * - 9
      - A throughput goal on lost hits alone passes while every window drops
        a hit to overflow, because a counted drop is not a lost hit.
@@ -127,7 +129,8 @@ from the first routing attempts.
        20 minutes of CI.
      - Low
      - CI places without those two modes, and ``make signoff`` keeps them.
-     - Run R03 (CI on a clean clone: 555 s, placement 219 s)
+     - Run R03 (CI on a clean clone: 555 s, placement 219 s); 545 s and
+       614 s on clean clones of the commits of runs R08 to R10
    * - 13
      - An engine stopped by back-pressure holds the hits of its module at
        the router. The other engines see an empty stream, time out and
