@@ -17,4 +17,8 @@ export SKIP_ANTENNA_REPAIR    = 1
 # Finishing
 #-------------------------------------------------------------------------------
 
-export USE_FILL               = 1
+# No metal fill. The flow writes fill on datatype 28 of the drawing layers,
+# not on the kit's fill layers (36/28 for met1 and so on), so the GDS and the
+# database disagreed (run R11). The kit's DRC deck has no density rule, and
+# the chip's fill is added at the top level.
+export USE_FILL               = 0
