@@ -13,6 +13,11 @@ export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR    = 1
 
+# One round of antenna repair and rerouting after detailed routing. On the
+# first routed layout each further round took about 8 minutes for a few nets
+# and five rounds still left two (run R11).
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+
 #-------------------------------------------------------------------------------
 # Finishing
 #-------------------------------------------------------------------------------
