@@ -20,10 +20,11 @@ read_spef $::env(HANDOFF_SPEF)
 read_sdc $project/constraints/mg_evb_func.sdc
 set_propagated_clock [all_clocks]
 
-# The model counts from the clock ports, so the ports' source latency and
-# driving cell stay out of it.
+# The model counts from the pins, so the ports' source latency comes out, and
+# a sharp input edge takes the place of the driving cell, which the model
+# would otherwise add into every arc.
 set_clock_latency -source 0 [all_clocks]
-remove_driving_cell [all_inputs]
+set_input_transition 0.0 [all_inputs]
 
 write_timing_model -library_name mg_evb_$corner $output/mg_evb_$corner.lib
 if {$corner eq "ss"} {
