@@ -58,9 +58,10 @@ Open (figures and causes in signoff/pending and the run records):
 - Hold on the SRAM read-address pins at tt and ff, since `clk1` runs after
   the head registers; clock-pin transition at tt; slew after antenna
   diodes; two antenna violations at SRAM `din0` pins (run R11).
-- The ECO stage on the routed database, the hand-off views (`make
-  handoff`, not yet run) and power and IR drop, which the full sign-off run
-  measures.
+- The ECO stage on the routed database, and power and IR drop, which the
+  full sign-off run measures. The hand-off views (`make handoff`) were
+  written once, at ss, from the layout of run R11 (abstract LEF, timing
+  model and netlist), not yet from a signed-off layout.
 
 ## Targets and results
 
