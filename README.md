@@ -13,9 +13,9 @@ design is SystemVerilog, implemented flat in sky130 (sky130hd cells and
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros) with OpenROAD-flow-scripts and
 the project's own hooks.
 
-![Routed layout of run R11](runs/r11_layout.png)
+![Routed layout of run R13](runs/r13_layout.png)
 
-Routed layout of run R11 (placement density drawn): eight SRAMs in two
+Routed layout of run R13 (placement density drawn): eight SRAMs in two
 columns and four rows with a 400 µm central channel, the engines' logic in
 the channel and the row gaps, ingest on the west edge.
 
