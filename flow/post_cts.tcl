@@ -226,7 +226,9 @@ balance_domain $::evt_root clk_evt
 #===============================================================================
 
 # clk0 goes on the nearest leaf of the register tree. clk1 goes on the clock
-# net of a head register, so that both start together.
+# input of the gate above a head register, since the head registers' own
+# net stops between reads. On that gated net the read port missed its reads,
+# and the bench failed on the final netlist of run R13.
 set leaves [tree_leaves $::core_root]
 foreach sram [sram_insts] {
   set clk0 [$sram findITerm clk0]
@@ -237,9 +239,13 @@ foreach sram [sram_insts] {
   if {![llength $heads]} {
     utl::error FLW 941 "no head register on the read port of [$sram getName]"
   }
-  set head_net [[lindex $heads 0] getNet]
-  [$sram findITerm clk1] connect $head_net
-  estimate_net $head_net
+  set gate [clock_gate_of [lindex $heads 0]]
+  if {$gate eq ""} {
+    utl::error FLW 946 "no clock gate above the head registers of [$sram getName]"
+  }
+  set free_net [[$gate findITerm CLK] getNet]
+  [$sram findITerm clk1] connect $free_net
+  estimate_net $free_net
 }
 
 # The read data is valid only until shortly after the rising edge of clk1,
