@@ -57,3 +57,75 @@ then inserted about 10,000 diodes, and the hold repair after the diodes
 stopped with ``EST-0104`` again, so the gate read register hold of +0.195 ns
 at ss and -0.201 ns at ff and failed. ``make signoff`` goes on past a failed
 gate, so detailed routing started from that database.
+
+Detailed routing, GDS and sign-off
+----------------------------------
+
+Detailed routing with 14 threads reached zero violations and, with one
+round of antenna repair and rerouting, took 38.5 minutes; 22 antenna
+violations remained. The layout picture and the map of estimated routing
+demand (RUDY, from the global-route database) are ``r13_layout.png`` and
+``r13_congestion.png`` beside this record.
+
+``signoff run`` (14 cores) gave the results in the next table. The checks
+that had not ended when this record was written are marked.
+
+============ ========= ==========================================================
+Check        Result    Finding
+============ ========= ==========================================================
+lock         pass
+design       pass
+size         pass
+bench        pass      RTL, 15 items
+coverage     pass
+mutants      pass
+structure    pass
+crossings    pass      12 items, ``test_capture_sel`` as a static input
+placement    pass
+grid         pass
+macros       pass
+parasitics   pass
+corners      pass
+constrained  pass
+exceptions   pass
+sdc          pass
+routing      pass      no router violation, open or short
+lvs          pass      without metal fill
+gatesim      fail      every run fails on the final netlist: the SRAMs' clk1
+                       hangs on the head registers' gated clock
+equiv        fail      clk1 of the 8 SRAMs, same cause
+rtl          fail      clk1, and ``u_packer.out_data[44:45]`` and
+                       ``skid_data[44:45]`` in random cycles
+antenna      fail      22 nets, most into SRAM ``din0`` on met4
+electrical   fail      1,636 pins over 1 ns at ss (antenna diodes), 11 over
+                       capacitance (worst the shift multiplexer of u_occ_evt)
+slack        fail      shift hold -0.456 ns at ss between the domains
+                       (Gray pointer to its synchronizer); capture setup
+                       -0.245 ns from ``test_capture_sel``; func setup and
+                       hold met at every corner
+clocks       fail      9 clock pins over 150 ps at tt; port registers in
+                       shift up to 1.514 ns from the mean
+drc          running
+power, ir    running
+============ ========= ==========================================================
+
+The own checks on the final layout gave: scan flush passes on all 16
+chains (829 to 830 flops), the capture simulation passes in both domains,
+and the clock report fails 7 items. With the extracted parasitics it reads
+insertion of 4.246 ns on ``clk_core`` and 4.907 ns on ``clk_evt`` at ss,
+skew 0.691 ns on ``clk_core``, shift skew 2.303 ns at ss and 0.844 ns at
+ff, and one head register 0.608 ns ahead of ``clk1``.
+
+Two faults stand out. The tree hooks of run R10 hung each SRAM's ``clk1``
+on the clock net of its head registers, which a clock gate stops between
+reads, so the read ports missed their reads and every gate-level run lost
+events. The clock-tree figures could not show it, and the hooks now take
+the gate's clock input. The ``clk_shift`` path into ``u_occ_evt`` runs
+through the controller's ``mux2_1`` shift multiplexer on a long wire
+(1.93 ns at ss, 313.6 fF), since that controller now sits near its
+registers, 1.6 mm from the ``clk_shift`` pin. This splits the trees in
+shift, and it sets the shift skew, the shift hold misses between the
+domains and the port skew. Sizing that multiplexer up with the mode
+multiplexer, and padding ``clk_shift`` ahead of the nearer controller
+instead, is the next step, together with the ECO stage for hold and slew
+on the routed database and a way past ``EST-0104`` after the diodes.
