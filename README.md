@@ -25,73 +25,73 @@ The design is **not signed off**. The RTL is frozen (content of commit
 b98bb69), and the outline is fixed from it: core 2,708.02 x 2,257.60 µm,
 die 2,719.06 x 2,268.48 µm (6,168,133 µm², aspect 1.199), from 473,470 µm²
 of synthesized cells and 2,276,308 µm² of SRAMs at 45% starting
-utilization. The flow runs at full size to a routed GDS (run R11). The
-first `make signoff` from an empty build (run R13) is described in its
-record. Sign-off checks on the routed layout of run R11 found the misses
-listed in signoff/pending, and the flow was changed for the ones that it
-can mend.
+utilization. The first `make signoff` from an empty build (run R13) reached
+the GDS and the sign-off report. Its misses stand in signoff/pending with
+their figures, and the hooks were mended after it for the largest one (the
+SRAM read clock), without a new run yet.
 
 Closed:
 - Specification, interface and register map, design review table (doc/),
   the review rows that this pass covers naming their runs.
 - The whole RTL at `WINDOW_DEPTH` = 6 (run R01), frozen with the outline.
-- Reference model and self-checking testbench, ten runs; `signoff run
-  --only lock,design,bench,coverage,mutants` passes, and CI runs it with
-  coverage (99.6% lines, 99.4% branches against 90%).
-- Constraints for the three modes and a flow constraint file; the floorplan
-  with a 400 µm central channel (run R08) and SRAM rows placed for global
-  routing (run R09); scan replacement and 16 stitched chains; the
-  placed-design gate; CI (run R03 and later).
-- Clock trees from both controllers with trunk lines and gate clones (runs
-  R10 and R12), global and detailed routing without overflow or router
-  violations, antenna repair, GDS (run R11).
+- Reference model and self-checking testbench, ten runs; bench, coverage
+  and mutants pass in `signoff` and in CI (99.6% of lines, 99.4% of
+  branches against 90%).
+- Constraints for the three modes and a flow constraint file (sdc,
+  constrained and exceptions pass); the floorplan with a 400 µm central
+  channel (run R08) and SRAM rows placed for global routing (run R09);
+  scan replacement and 16 stitched chains; the placed-design gate; CI.
+- Clock trees from both controllers with trunk lines and gate clones,
+  global and detailed routing without overflow or router violations, LVS
+  clean, GDS (runs R10 to R13).
 - Own checks, each rejecting its bad case and each run by `make signoff`:
-  scan flush through all 16 chains and the capture pattern of each domain
-  (both pass on the routed netlist of run R11), four-state reset check of
-  the RTL, and the clock report (insertion, skew in each mode at ss and ff,
-  head registers against `clk1`, utilization).
+  scan flush and capture pattern (both pass on the final netlist of run
+  R13), four-state reset check of the RTL, clock report.
 
 Open (figures and causes in signoff/pending and the run records):
-- Insertion delay through each controller, missed by three attempts (runs
-  R07, R10, R12): best 3.976 ns on `clk_core` and 4.470 ns on `clk_evt`
-  at ss against 3.5 and 4.0 ns.
-- Hold on the SRAM read-address pins at tt and ff, since `clk1` runs after
-  the head registers; clock-pin transition at tt; slew after antenna
-  diodes; two antenna violations at SRAM `din0` pins (run R11).
-- The ECO stage on the routed database, and power and IR drop, which the
-  full sign-off run measures. The hand-off views (`make handoff`) were
-  written once, at ss, from the layout of run R11 (abstract LEF, timing
-  model and netlist), not yet from a signed-off layout.
+- The gate-level bench and equivalence on the final netlist, which fail at
+  the SRAMs' `clk1`; the hooks now take an ungated clock (not yet rerun).
+- Insertion delay, missed by three attempts (best 3.976 ns and 4.470 ns
+  against 3.5 and 4.0 ns); `clk_core` skew; the `clk_shift` path into
+  `u_occ_evt`, which sets the shift skew, shift hold between the domains
+  and port skew in shift.
+- Slew after the antenna diodes and 22 antenna nets, where the repair after
+  the diodes stops with `EST-0104`, and the ECO stage for them.
+- DRC, power and IR drop of run R13; the hand-off views (`make handoff`,
+  tried once at ss on the layout of run R11).
 
 ## Targets and results
 
 The targets of the requirements are compared with the latest measured
-figures in the next table. Figures on a routed layout come from run R11
-(the clock tree of run R09, commit 2a2249e for the sign-off checks), the
-others from the run they name.
+figures in the next table. Figures on the routed layout come from run R13,
+the first `make signoff` from an empty build (commits 648f059 to 6c61b1f,
+listed in its record); its sign-off report was still being completed for
+DRC, power and IR drop when these figures were written.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup, every mode, ss, tt and ff | slack >= 0 | func and shift met; capture -0.400 ns from `test_capture_sel` at ss (routed) | R11 |
-| Hold, every mode, ss, tt and ff | slack >= 0 | -0.130 ns at tt and -0.110 ns at ff on SRAM `addr1`; -0.036 ns in shift at ss (routed) | R11 |
-| Setup and hold after the final tree | slack >= 0 | setup +0.889 ns (capture, ss), hold +0.006 ns (shift, ff), placement parasitics | R13 |
-| Insertion delay through each controller | 3.5 ns core, 4.0 ns evt, within 0.15 ns | best 3.976 ns core (R10), 4.470 ns evt (R12); 4.362 and 4.797 ns in the full run (missed) | R10, R12, R13 |
-| Skew | 0.6 ns per fast domain, 0.8 ns in shift | 0.596 ns core, 0.299 ns evt, 0.596 ns shift (R12); 0.658 ns core in the full run | R12, R13 |
-| Head registers against `clk1` | lead 0.1 to 0.6 ns at ss and ff | 0.267 to 0.562 ns at ss, 0.105 to 0.227 ns at ff | R13 |
-| Global routing | no overflow | 0 overflowing edges | R11 |
-| Detailed routing, DRC | no violation | 0 router violations; the kit's deck found none apart from the fill layers | R11 |
-| LVS | clean | pins and ports match; database fill missing from the GDS (fixed: no fill) | R11 |
+| Setup, every mode, ss, tt and ff | slack >= 0 | func and shift met; capture -0.245 ns at ss from `test_capture_sel` | R13 |
+| Hold, every mode, ss, tt and ff | slack >= 0 | func and capture met; shift -0.456 ns at ss, -0.041 ns at ff between the domains | R13 |
+| Insertion delay through each controller | 3.5 ns core, 4.0 ns evt, within 0.15 ns | 4.246 ns core, 4.907 ns evt at ss; best 3.976 ns (R10) and 4.470 ns (R12); missed by three attempts | R13 |
+| Skew | 0.6 ns per fast domain, 0.8 ns in shift | 0.691 ns core, 0.270 ns evt; shift 2.303 ns at ss, 0.844 ns at ff (missed) | R13 |
+| Head registers against `clk1` | lead 0.1 to 0.6 ns at ss and ff | one register 0.608 ns at ss, the rest inside | R13 |
+| Global routing | no overflow | 0 overflowing edges | R13 |
+| Routing, antennas | no violation | 0 router violations, opens or shorts; 22 antenna nets | R13 |
+| LVS | clean | passes | R13 |
+| DRC | clean | the kit's deck found nothing on the layout of run R11 apart from the fill layers, now off | R11 |
 | Static IR drop | 3% per rail | not measured yet | -- |
+| Gate-level bench on the final netlist | every run passes | every run fails: SRAM `clk1` on a gated clock (hooks mended, not rerun) | R13 |
+| Equivalence, final netlist to synthesis and RTL | proved | fails at the SRAMs' `clk1`, same cause | R13 |
+| Crossings and structure | every crossing listed with its scheme | pass | R13 |
 | Sustained rate, stall cycles | 0 | 0 | bench, RTL |
 | Sustained rate, dropped hits | 0 | 0 | bench, RTL |
 | Capacity | >= 1,000 hits per 1,000 core cycles | 1,980 | bench, RTL |
-| Capture pattern, each domain | two pulses, none in the other, no runt | passes | capture-sim, routed netlist R11 |
-| Scan | 16 balanced chains | 16 chains of 829 to 830 flops, flush passes | routed netlist R11 |
+| Capture pattern, each domain | two pulses, none in the other, no runt | passes | capture-sim, routed netlist R13 |
+| Scan | 16 balanced chains | 16 chains of 829 to 830 flops, flush passes | routed netlist R13 |
+| Utilization | 45% at the start | 50.1% with the SRAMs on the routed layout | R13 |
 | Aspect ratio | 1.15 to 1.25 | 1.199 | RTL freeze |
 | SRAM area | >= 2,276,000 µm² | 2,276,308 µm² | RTL freeze |
-| Cells | at most 102,000 (1.5 x 68,000) | 56,882 after synthesis | R01 |
-| Equivalence, final netlist to synthesis | proved | proved on the routed netlist | R11 |
-| Crossings and structure | every crossing listed with its scheme | structure passes; `test_capture_sel` entry added after R11 | R11 |
+| Cells | at most 102,000 (1.5 x 68,000) | 56,882 after synthesis | R01, R13 |
 | Coverage | 90% lines and branches | 99.6% lines, 99.4% branches | signoff, RTL |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | signoff, RTL |
 
