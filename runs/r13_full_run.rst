@@ -67,8 +67,8 @@ violations remained. The layout picture and the map of estimated routing
 demand (RUDY, from the global-route database) are ``r13_layout.png`` and
 ``r13_congestion.png`` beside this record.
 
-``signoff run`` (14 cores) gave the results in the next table. The checks
-that had not ended when this record was written are marked.
+``signoff run`` (14 cores) gave the results in the next table, and wrote
+its figures to ``runs/signoff.csv``.
 
 ============ ========= ==========================================================
 Check        Result    Finding
@@ -105,9 +105,14 @@ slack        fail      shift hold -0.456 ns at ss between the domains
                        hold met at every corner
 clocks       fail      9 clock pins over 150 ps at tt; port registers in
                        shift up to 1.514 ns from the mean
-drc          running
-power, ir    running
+drc          pass      the kit's deck, 35 minutes
+power, ir    error     the workload run fails on the final netlist (clk1)
+goals        pass
+record       written   ``runs/signoff.csv``
 ============ ========= ==========================================================
+
+The verdict was ``SIGNOFF FAIL``, with 20 checks passed and gatesim,
+equiv, rtl, antenna, power, ir, slack, clocks and electrical failed.
 
 The own checks on the final layout gave: scan flush passes on all 16
 chains (829 to 830 flops), the capture simulation passes in both domains,

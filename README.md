@@ -42,8 +42,8 @@ Closed:
   channel (run R08) and SRAM rows placed for global routing (run R09);
   scan replacement and 16 stitched chains; the placed-design gate; CI.
 - Clock trees from both controllers with trunk lines and gate clones,
-  global and detailed routing without overflow or router violations, LVS
-  clean, GDS (runs R10 to R13).
+  global and detailed routing without overflow or router violations, DRC
+  and LVS clean, GDS (runs R10 to R13).
 - Own checks, each rejecting its bad case and each run by `make signoff`:
   scan flush and capture pattern (both pass on the final netlist of run
   R13), four-state reset check of the RTL, clock report.
@@ -57,16 +57,17 @@ Open (figures and causes in signoff/pending and the run records):
   and port skew in shift.
 - Slew after the antenna diodes and 22 antenna nets, where the repair after
   the diodes stops with `EST-0104`, and the ECO stage for them.
-- DRC, power and IR drop of run R13; the hand-off views (`make handoff`,
-  tried once at ss on the layout of run R11).
+- Power and IR drop, which need the workload to pass on the final netlist;
+  the hand-off views (`make handoff`, tried once at ss on the layout of run
+  R11).
 
 ## Targets and results
 
 The targets of the requirements are compared with the latest measured
 figures in the next table. Figures on the routed layout come from run R13,
 the first `make signoff` from an empty build (commits 648f059 to 6c61b1f,
-listed in its record); its sign-off report was still being completed for
-DRC, power and IR drop when these figures were written.
+listed in its record), whose verdict was SIGNOFF FAIL with 20 checks
+passed.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -78,8 +79,8 @@ DRC, power and IR drop when these figures were written.
 | Global routing | no overflow | 0 overflowing edges | R13 |
 | Routing, antennas | no violation | 0 router violations, opens or shorts; 22 antenna nets | R13 |
 | LVS | clean | passes | R13 |
-| DRC | clean | the kit's deck found nothing on the layout of run R11 apart from the fill layers, now off | R11 |
-| Static IR drop | 3% per rail | not measured yet | -- |
+| DRC | clean | passes (the kit's deck) | R13 |
+| Static IR drop | 3% per rail | not measured: the workload run fails on the final netlist | R13 |
 | Gate-level bench on the final netlist | every run passes | every run fails: SRAM `clk1` on a gated clock (hooks mended, not rerun) | R13 |
 | Equivalence, final netlist to synthesis and RTL | proved | fails at the SRAMs' `clk1`, same cause | R13 |
 | Crossings and structure | every crossing listed with its scheme | pass | R13 |
