@@ -31,8 +31,8 @@ R11   First routed layouts          GDS        -0.400 ns    --       -0.130 ns  
                                                                                  (DRT)
 R12   Third clock tree attempt      CTS        not read     --       +0.050 ns  not routed --     --
                                                                      (flow)
-R13   make signoff, empty build     detailed   +0.889 ns    0        +0.006 ns  0          --     49.5%
-                                    route      (CTS)                 (CTS)
+R13   make signoff, empty build     GDS,       -0.245 ns    -0.319   -0.456 ns  0          0      50.1%
+                                    sign-off
 ===== ============================= ========== ============ ======== ========== ========== ====== ============
 
 The records are titled by run number (for example "R04: placement at
