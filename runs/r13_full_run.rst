@@ -114,7 +114,9 @@ record       written   ``runs/signoff.csv``
 The verdict was ``SIGNOFF FAIL``, with 20 checks passed and gatesim,
 equiv, rtl, antenna, power, ir, slack, clocks and electrical failed.
 
-The own checks on the final layout gave: scan flush passes on all 16
+``make signoff`` then ran the own checks on the final layout and ended
+with 3 steps passed and 2 failed (the sign-off run and the clock report).
+Scan flush passes on all 16
 chains (829 to 830 flops), the capture simulation passes in both domains,
 and the clock report fails 7 items. With the extracted parasitics it reads
 insertion of 4.246 ns on ``clk_core`` and 4.907 ns on ``clk_evt`` at ss,
@@ -125,7 +127,11 @@ Two faults stand out. The tree hooks of run R10 hung each SRAM's ``clk1``
 on the clock net of its head registers, which a clock gate stops between
 reads, so the read ports missed their reads and every gate-level run lost
 events. The clock-tree figures could not show it, and the hooks now take
-the gate's clock input. The ``clk_shift`` path into ``u_occ_evt`` runs
+the gate's clock input. One tree run with that hookup (not routed) left
+the head registers of most SRAMs up to 1.15 ns behind ``clk1`` at ss and
+1.3 ns of skew on ``clk_core``, because the head registers of one macro sit
+behind several gate copies, so the fit of ``clk1`` needs rework before the
+next full run. The ``clk_shift`` path into ``u_occ_evt`` runs
 through the controller's ``mux2_1`` shift multiplexer on a long wire
 (1.93 ns at ss, 313.6 fF), since that controller now sits near its
 registers, 1.6 mm from the ``clk_shift`` pin. This splits the trees in

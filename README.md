@@ -50,7 +50,9 @@ Closed:
 
 Open (figures and causes in signoff/pending and the run records):
 - The gate-level bench and equivalence on the final netlist, which fail at
-  the SRAMs' `clk1`; the hooks now take an ungated clock (not yet rerun).
+  the SRAMs' `clk1`. The hooks now take an ungated clock, but a tree run
+  with it left head registers up to 1.15 ns behind `clk1`, so the `clk1`
+  fit needs rework before the next full run.
 - Insertion delay, missed by three attempts (best 3.976 ns and 4.470 ns
   against 3.5 and 4.0 ns); `clk_core` skew; the `clk_shift` path into
   `u_occ_evt`, which sets the shift skew, shift hold between the domains
