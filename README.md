@@ -26,9 +26,10 @@ b98bb69), and the outline is fixed from it: core 2,708.02 x 2,257.60 µm,
 die 2,719.06 x 2,268.48 µm (6,168,133 µm², aspect 1.199), from 473,470 µm²
 of synthesized cells and 2,276,308 µm² of SRAMs at 45% starting
 utilization. The first `make signoff` from an empty build (run R13) reached
-the GDS and the sign-off report. Its misses stand in signoff/pending with
-their figures, and the hooks were mended after it for the largest one (the
-SRAM read clock), without a new run yet.
+the GDS and the sign-off report. Its verdict was SIGNOFF FAIL. The misses
+stand in signoff/pending with their figures, and the largest of them (the
+SRAM read clock) has a first change in the clock hooks that is not yet
+complete.
 
 Closed:
 - Specification, interface and register map, design review table (doc/),
