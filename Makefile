@@ -36,7 +36,8 @@ SYNTH_INPUTS     := $(RTL_FILES) flow/config.mk flow/synth_keep.tcl constraints/
 FLOORPLAN_INPUTS := $(STAMPS)/synth.hash flow/floorplan.mk flow/floorplan.tcl flow/scan_replace.tcl \
                     flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS     := $(STAMPS)/floorplan.hash flow/place.mk flow/scan_stitch.tcl flow/io_pins.tcl \
-                    flow/placement_padding.tcl flow/global_connect.tcl
+                    flow/placement_padding.tcl flow/global_connect.tcl \
+                    flow/controller_place.tcl
 
 ifeq ($(FLOW_CI),1)
 PLACE_STEPS := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -106,9 +107,10 @@ FINISH_INPUTS := $(STAMPS)/route.hash
 
 REPORTS   := $(FLOW_BUILD)/reports/sky130hd/mg_evb/$(VARIANT)
 GRT_GATE  := $(REPORTS)/5_1_grt_gate.rpt
+ECO_REPORT := $(REPORTS)/5_2_route_eco.rpt
 MODES     := func shift capture
 
-.PHONY: cts route finish cts-modes final-modes power-sources handoff
+.PHONY: cts route finish cts-modes final-modes power-sources handoff route-eco
 
 cts:    $(STAMPS)/cts.done
 route:  $(STAMPS)/route.done
@@ -136,6 +138,14 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 	grep -q "^verdict PASS" $(GRT_GATE) || [ "$(ROUTE_GATE)" = report ]
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
+
+# ECO on the routed layout (flow/route_eco.tcl). Not yet part of the flow:
+# on the layout of run R13 its detailed routing stalled at 2,926 violations,
+# so it runs only on request, on the current 5_2_route.odb, and the stages
+# after it are not redone.
+route-eco: $(STAMPS)/route.done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+	cat $(ECO_REPORT)
 
 $(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/route.done
 	$(ORFS) clean_finish

@@ -28,8 +28,13 @@ foreach inst [$block getInsts] {
     $inst swapMaster [$db findMaster ${base}_4]
   }
 }
+# The shift multiplexer drives the mode multiplexer; at mux2_1 its output
+# wire set the shift skew of run R13 (314 fF, 1.9 ns at ss), so it takes the
+# same size.
 foreach controller {u_occ_core u_occ_evt} {
-  [$block findInst $controller.u_mode_mux.u_cell] swapMaster [$db findMaster sky130_fd_sc_hd__mux2_4]
+  foreach name {u_mode_mux u_shift_mux} {
+    [$block findInst $controller.$name.u_cell] swapMaster [$db findMaster sky130_fd_sc_hd__mux2_4]
+  }
 }
 
 # Clock gate clones

@@ -57,11 +57,27 @@ foreach input $inputs output $outputs {
   incr start $pitch
 }
 
+# clk_evt on the west edge, level with the channel between the SRAM rows of
+# engines 0 and 1, where its domain's registers gather. The controller goes
+# beside it after global placement (controller_place.tcl).
+set wire_boxes [lsort -integer -index 1 [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![string match *u_wire_sram* [$inst getName]]} continue
+  set box [$inst getBBox]
+  list [$box yMax] [$box yMin]
+}]]
+set clk_evt_y [expr {([lindex $wire_boxes 0 0] + [lindex $wire_boxes 1 1]) / 2}]
+set met3_pitch  [expr {round(0.68 * $dbu)}]
+set met3_offset [expr {round(0.34 * $dbu)}]
+set clk_evt_y [expr {($clk_evt_y - $met3_offset) / $met3_pitch * $met3_pitch + $met3_offset}]
+place_pin -pin_name clk_evt -layer met3 \
+  -location [list [expr {double([$die xMin]) / $dbu}] [expr {double($clk_evt_y) / $dbu}]] \
+  -pin_size {0.8 0.3} -force_to_die_boundary
+
 # Remaining pins by edge
 set south [concat clk_core clk_shift rst_core_n test_mode scan_en test_capture_sel \
   [port_names scan_in*]]
 set north [concat [port_names reg_*] [port_names scan_out*]]
-set west  [concat clk_evt rst_evt_n [port_names evt_*]]
+set west  [concat rst_evt_n [port_names evt_*]]
 set east  [port_names out_*]
 
 set_io_pin_constraint -region bottom:* -pin_names $south

@@ -8,7 +8,7 @@
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/io_pins.tcl
-export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/global_connect.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/controller_place.tcl
 export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/placement_padding.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/global_connect.tcl
 export PLACE_DENSITY                 = 0.55

@@ -53,7 +53,25 @@ proc delay_unit {loads need} {
 foreach port {clk_core clk_evt clk_shift} {
   set net [[$block findBTerm $port] getNet]
   flatten_buffers $net
-  add_delay_cell sky130_fd_sc_hd__clkbuf_16 $net
+  set ::port_buffer($port) [add_delay_cell sky130_fd_sc_hd__clkbuf_16 $net]
+}
+
+# clk_shift runs from the south edge to u_occ_evt in the west column, about
+# 1.8 mm. A clkbuf_16 repeater stands halfway along the path for the far
+# controller's shift input, so that the port buffer drives half the wire.
+set ::trunk_macros [macro_boxes]
+set shift_far [[$block findInst u_occ_evt.u_shift_mux.u_cell] findITerm A1]
+set shift_net [driven_net $::port_buffer(clk_shift)]
+set start     [list [lindex [[$::port_buffer(clk_shift) getBBox] xMin]] [[$::port_buffer(clk_shift) getBBox] yMin]]
+set end       [pin_center $shift_far]
+set length    [expr {abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
+if {$length > 600 * $::trunk_micron} {
+  set repeater [place_trunk_cell clk_shift_repeater $shift_net [repeater_point $start $end [expr {$length / 2}]]]
+  $shift_far disconnect
+  $shift_far connect [driven_net $repeater]
+  estimate_net $shift_net
+  estimate_net [driven_net $repeater]
+  utl::info FLW 947 "clk_shift repeater at [expr {$length / 2 / $::trunk_micron}] um of [expr {$length / $::trunk_micron}] um to u_occ_evt"
 }
 
 #===============================================================================
@@ -225,10 +243,16 @@ balance_domain $::evt_root clk_evt
 # SRAM clock pins
 #===============================================================================
 
-# clk0 goes on the nearest leaf of the register tree. clk1 goes on the clock
-# input of the gate above a head register, since the head registers' own
-# net stops between reads. On that gated net the read port missed its reads,
-# and the bench failed on the final netlist of run R13.
+# clk0 goes on the nearest leaf of the register tree. clk1 is taken from the
+# clock input of the gate above a head register, since the head registers'
+# own net stops between reads: on that gated net the read port missed its
+# reads, and the bench failed on the final netlist of run R13. A clkbuf_16
+# tap beside the gate nearest the macro's clk1 drives the wire to the macro
+# (a clkbuf_8 left clk1 up to 0.6 ns after the heads at ss in tree run
+# R14a, and 0.18 ns after the latest register of the domain), so
+# that the gates on that net keep their arrivals. Connected straight to the
+# gates' net, the macro's pin and wire moved the head registers of one SRAM
+# up to 1.15 ns behind clk1 at ss (tree run after R13).
 set leaves [tree_leaves $::core_root]
 foreach sram [sram_insts] {
   set clk0 [$sram findITerm clk0]
@@ -239,13 +263,37 @@ foreach sram [sram_insts] {
   if {![llength $heads]} {
     utl::error FLW 941 "no head register on the read port of [$sram getName]"
   }
-  set gate [clock_gate_of [lindex $heads 0]]
-  if {$gate eq ""} {
-    utl::error FLW 946 "no clock gate above the head registers of [$sram getName]"
+  set clk1  [$sram findITerm clk1]
+  set gates {}
+  foreach head $heads {
+    set gate [clock_gate_of $head]
+    if {$gate eq ""} {
+      utl::error FLW 946 "no clock gate above the head register [[$head getInst] getName]"
+    }
+    if {$gate ni $gates} {
+      lappend gates $gate
+    }
   }
-  set free_net [[$gate findITerm CLK] getNet]
-  [$sram findITerm clk1] connect $free_net
+  set nearest [lindex $gates 0]
+  set best    inf
+  lassign [pin_center $clk1] pin_x pin_y
+  foreach gate $gates {
+    lassign [$gate getLocation] gate_x gate_y
+    set distance [expr {abs($gate_x - $pin_x) + abs($gate_y - $pin_y)}]
+    if {$distance < $best} {
+      set best    $distance
+      set nearest $gate
+    }
+  }
+  set free_net [[$nearest findITerm CLK] getNet]
+  set tap [add_delay_cell sky130_fd_sc_hd__clkbuf_16 $free_net [list [$nearest findITerm CLK]]]
+  # The tap drives only the macro: the gate goes back on the free net.
+  set gate_clock [$nearest findITerm CLK]
+  $gate_clock disconnect
+  $gate_clock connect $free_net
+  $clk1 connect [driven_net $tap]
   estimate_net $free_net
+  estimate_net [driven_net $tap]
 }
 
 # The read data is valid only until shortly after the rising edge of clk1,

@@ -3,8 +3,15 @@
 #-------------------------------------------------------------------------------
 
 # Antenna repair
-# The antenna check after the repair also brings the routing estimates up
-# to date. Without it the next estimate_parasitics stops with EST-0104.
+# The flow's last parasitic estimate makes the estimator track every later
+# netlist change, and a repair after the diodes then stopped on that record
+# (EST-0104, runs R11 to R13). A repair pass ends the tracking when it
+# finishes, so the slew and capacitance repair with the margin for the
+# diodes runs first, and the estimate after the diodes starts afresh.
+repair_design -slew_margin 50 -cap_margin 20 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_pre_antenna.rpt
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_repaired.log
