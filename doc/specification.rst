@@ -757,6 +757,16 @@ interface document gives them (mg_evb interface and register map,
 section 2.1), with the pass-through pins in bit order over the central
 channel.
 
+The ``clk_evt`` pin stands on the west edge level with the gap between SRAM
+rows 0 and 1 (y = 599.4 µm), where the registers of its domain gather. The
+cells of ``u_occ_evt``, with the logic that feeds only them, are placed 20 µm
+inside the core beside it after global placement, ahead of repair and
+legalization. Left to the placer, the controller sat by the test pins on the
+south edge, 1.7 mm from ``clk_evt``: its sequencer took the clock over that
+distance (0.98 ns of clock slew at ss) and its shift multiplexer drove
+314 fF towards the domain's tree, which set 2.3 ns of shift skew at ss (run
+R13).
+
 Power grid and IR drop
 ======================
 
@@ -888,6 +898,18 @@ outside the shift path. ``clk_shift`` reaches the shift inputs of both
 controllers with equal delay. In shift the two domains then differ only by
 the imbalance of their trees. The timing of the head registers against the
 SRAM clock pins is given in section 9.7.
+
+``clk_shift`` enters on the south edge beside ``u_occ_core``. A
+``clkbuf_16`` by the pin drives the near controller's shift input and a
+second ``clkbuf_16`` halfway along the 1.8 mm path to ``u_occ_evt``, and
+the near input is padded until both arrive together at ss and ff. The shift
+and mode multiplexers of both controllers are ``mux2_4``. The SRAMs' ``clk0``
+pins hang on the nearest leaf of the ``clk_core`` tree. Each ``clk1`` is
+driven by a ``clkbuf_16`` tap on the ungated clock input of the clock gate
+above the macro's head registers, beside that gate, and is padded until the
+head registers lead it as section 9.7 gives. The head registers' own clock
+stops between reads, and on that clock the read port missed its reads in
+every gate-level run of run R13.
 
 The trees must also be balanced at ff. In shift each functional path between
 the two domains is a hold path on ``clk_shift``, launched through one

@@ -2,32 +2,41 @@
 # route_eco.tcl : slew, capacitance and hold repair on the routed layout
 #-------------------------------------------------------------------------------
 
-# A stage of its own between detailed routing and fill: it reads
-# 5_2_route.odb, keeps it as 5_2_route_pre_eco.odb and writes the repaired
-# layout back as 5_2_route.odb.
+# A stage on the routed layout, between detailed routing and fill: it keeps
+# 5_2_route.odb as 5_2_route_pre_eco.odb and, when every step has passed,
+# writes the repaired layout back as 5_2_route.odb. It runs only by
+# make route-eco until it has routed a layout clean.
 #
 # The antenna diodes load long nets after the repairs of global routing, so
-# pins break the 1 ns transition limit at ss (1,636 on the layout of run
-# R13), and hold at ff moves with them (-0.201 ns at global route in R13).
-# This stage times the routed layout on extracted parasitics, repairs slew,
-# capacitance and hold with the flow's resizer, legalizes only the new and
-# resized cells, and reroutes the nets whose pins changed.
+# pins broke the 1 ns transition limit at ss (1,636 on the layout of run
+# R13), and hold at ff moved with them. This stage times the routed layout
+# on extracted parasitics (route_extract.tcl, in a session of its own),
+# repairs slew, capacitance and hold with the flow's resizer, legalizes only
+# the new and resized cells, removes the wires of the nets whose pins
+# changed, routes them globally and then in detail (route_eco_drt.tcl, one
+# attempt a session), and extracts the result. Each extraction appends a
+# summary line to 5_2_route_eco.rpt.
 
 set here [file dirname [info script]]
-
-# Parasitics of a routed database, from route_extract.tcl in its own session
-proc extract {odb spef} {
-  set ::env(ECO_ODB)  $odb
-  set ::env(ECO_SPEF) $spef
-  set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
-  exec [info nameofexecutable] -no_init -exit -threads $threads \
-    [file join $::here route_extract.tcl] >@ stdout 2>@ stderr
-}
-
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
+
+# A session of its own for a script of this folder, with its settings
+proc session {script args} {
+  foreach {name value} $args {
+    set ::env($name) $value
+  }
+  set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+  return [catch {exec [info nameofexecutable] -no_init -exit -threads $threads \
+                   [file join $::here $script] >@ stdout 2>@ stderr}]
+}
+
+file delete -force $reports/5_2_route_eco.rpt $results/5_2_route_eco.odb
 file copy -force $results/5_2_route.odb $results/5_2_route_pre_eco.odb
-extract 5_2_route_pre_eco.odb 5_2_route_pre_eco.spef
+if {[session route_extract.tcl ECO_ODB 5_2_route_pre_eco.odb ECO_SPEF 5_2_route_pre_eco.spef \
+       ECO_LABEL before]} {
+  error "extraction of the routed layout failed"
+}
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
@@ -38,24 +47,7 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 read_spef $results/5_2_route_pre_eco.spef
 set block [ord::get_db_block]
-
-# Worst hold and setup slack per scene and the count of slew and
-# capacitance misses, one line a call
-proc summary {label} {
-  set line [format "%-8s" $label]
-  foreach scene_name $::env(CORNERS) {
-    set scene [sta::find_scene $scene_name]
-    append line [format "  %s setup %7.3f hold %7.3f" $scene_name \
-      [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
-      [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
-  }
-  append line [format "  slew misses %d  capacitance misses %d" \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-  return $line
-}
-
-set lines [list [summary before]]
-puts [lindex $lines end]
+set lines {}
 
 #-------------------------------------------------------------------------------
 # Snapshot
@@ -154,40 +146,30 @@ puts [lindex $lines end]
 global_connect
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
-# Detailed routing keeps the wires of the nets not touched. It stops on a pin
-# that its existing neighbours leave without an access point (DRT-1231, on
-# nets that the edits did not touch): those nets lose their wires too, and
-# it runs again.
-proc route_once {} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-      -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 64 -verbose 1
-  } message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    return {}
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-  if {![llength $pins]} {
-    error "detailed routing stopped: $message"
-  }
-  return [lmap {match pin} $pins {set pin}]
-}
-
+# Detailed routing keeps the wires of the nets not touched, one attempt a
+# session (route_eco_drt.tcl). Where it stops on a pin without an access
+# point, that pin's net loses its wires too, and a new session starts.
 set attempt 0
-while {[llength [set pins [route_once]]]} {
-  if {[incr attempt] > 8} {
-    error "detailed routing still stops on pins without access after 8 attempts"
+while {1} {
+  orfs_write_db $results/5_2_route_eco_placed.odb
+  file delete -force $results/5_2_route_eco_pins.txt
+  set status [session route_eco_drt.tcl]
+  if {!$status && [file exists $results/5_2_route_eco.odb]} {
+    break
   }
+  if {![file exists $results/5_2_route_eco_pins.txt] || [incr attempt] > 8} {
+    error "ECO detailed routing failed (attempt [expr {$attempt + 1}])"
+  }
+  set channel [open $results/5_2_route_eco_pins.txt]
+  set pins [split [string trim [read $channel]] \n]
+  close $channel
   foreach pin $pins {
     regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
       set inst [$block findInst [string map {\\ ""} $inst_name]]
     }
-    set iterm [$inst findITerm $term_name]
-    set net   [$iterm getNet]
+    set net [[$inst findITerm $term_name] getNet]
     lappend lines "no access point at $pin: wires of [$net getName] removed"
     puts [lindex $lines end]
     if {[$net getWire] ne "NULL"} {
@@ -196,21 +178,14 @@ while {[llength [set pins [route_once]]]} {
   }
 }
 
-# One round of antenna repair, as after the first detailed routing
-if {[check_antennas]} {
-  repair_antennas
-  route_once
-}
-check_antennas -report_file $reports/eco_antennas.log
-
-orfs_write_db $results/5_2_route_eco.odb
-extract 5_2_route_eco.odb 5_2_route_eco.spef
-read_spef $results/5_2_route_eco.spef
-lappend lines [summary after]
-lappend lines "verdict done"
-puts [join [lrange $lines end-1 end] \n]
-
-set channel [open $reports/5_2_route_eco.rpt w]
+set channel [open $reports/5_2_route_eco.rpt a]
 puts $channel [join $lines \n]
+close $channel
+if {[session route_extract.tcl ECO_ODB 5_2_route_eco.odb ECO_SPEF 5_2_route_eco.spef \
+       ECO_LABEL after]} {
+  error "extraction of the ECO layout failed"
+}
+set channel [open $reports/5_2_route_eco.rpt a]
+puts $channel "verdict done"
 close $channel
 file copy -force $results/5_2_route_eco.odb $results/5_2_route.odb
