@@ -102,7 +102,8 @@ $(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
 
 CTS_INPUTS    := $(STAMPS)/place.hash flow/cts.mk flow/cts.tcl flow/clock_tree.tcl flow/clock_trunk.tcl \
                  flow/post_cts.tcl
-ROUTE_INPUTS  := $(STAMPS)/cts.hash flow/route.mk flow/global_route.tcl flow/post_global_route.tcl
+ROUTE_INPUTS  := $(STAMPS)/cts.hash flow/route.mk flow/global_route.tcl flow/post_global_route.tcl \
+                 flow/route_eco.tcl flow/route_extract.tcl flow/route_eco_drt.tcl
 FINISH_INPUTS := $(STAMPS)/route.hash
 
 REPORTS   := $(FLOW_BUILD)/reports/sky130hd/mg_evb/$(VARIANT)
@@ -110,7 +111,7 @@ GRT_GATE  := $(REPORTS)/5_1_grt_gate.rpt
 ECO_REPORT := $(REPORTS)/5_2_route_eco.rpt
 MODES     := func shift capture
 
-.PHONY: cts route finish cts-modes final-modes power-sources handoff route-eco
+.PHONY: cts route finish cts-modes final-modes power-sources handoff
 
 cts:    $(STAMPS)/cts.done
 route:  $(STAMPS)/route.done
@@ -136,16 +137,12 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 	$(ORFS) do-5_1_grt
 	cat $(GRT_GATE)
 	grep -q "^verdict PASS" $(GRT_GATE) || [ "$(ROUTE_GATE)" = report ]
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	touch $@
-
-# ECO on the routed layout (flow/route_eco.tcl). Not yet part of the flow:
-# on the layout of run R13 its detailed routing stalled at 2,926 violations,
-# so it runs only on request, on the current 5_2_route.odb, and the stages
-# after it are not redone.
-route-eco: $(STAMPS)/route.done
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+	$(ORFS) do-5_2_route
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
+	  || echo "verdict stopped: the routed layout goes on without the ECO" >> $(ECO_REPORT)
 	cat $(ECO_REPORT)
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
 
 $(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/route.done
 	$(ORFS) clean_finish

@@ -4,8 +4,14 @@
 
 # A stage on the routed layout, between detailed routing and fill: it keeps
 # 5_2_route.odb as 5_2_route_pre_eco.odb and, when every step has passed,
-# writes the repaired layout back as 5_2_route.odb. It runs only by
-# make route-eco until it has routed a layout clean.
+# writes the repaired layout back as 5_2_route.odb. Where a step stops, the
+# make recipe notes it in 5_2_route_eco.rpt and the flow goes on with the
+# layout as detailed routing left it.
+#
+# On the layout of run R13 (trial run R14b, 4 threads, 47 minutes) it took
+# hold on the flow constraints from -0.601 to -0.028 ns at ss and from
+# -0.262 to -0.045 ns at ff, and the slew misses from 1,425 to 136 pins,
+# with 195 new cells, 893 nets rerouted and no router violation left.
 #
 # The antenna diodes load long nets after the repairs of global routing, so
 # pins broke the 1 ns transition limit at ss (1,636 on the layout of run
