@@ -138,7 +138,8 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 	cat $(GRT_GATE)
 	grep -q "^verdict PASS" $(GRT_GATE) || [ "$(ROUTE_GATE)" = report ]
 	$(ORFS) do-5_2_route
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
+	-$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+	grep -q "^verdict done" $(ECO_REPORT) 2>/dev/null \
 	  || echo "verdict stopped: the routed layout goes on without the ECO" >> $(ECO_REPORT)
 	cat $(ECO_REPORT)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
