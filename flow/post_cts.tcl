@@ -310,13 +310,50 @@ proc head_lead_error {sram} {
   return [expr {$error + 10 * max(0.0, $latest + 0.13)}]
 }
 
-# A clkbuf_2 into the macro's clock pin takes 0.45 ns at ss, too much for
-# one step, so the strongest size comes first.
-foreach sram [sram_insts] {
-  pad_clock "" [list [$sram findITerm clk1]] \
-    {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_2} \
-    [list head_lead_error $sram]
+# The cells go in front of clk1 in the order clkbuf_16, clkbuf_8, clkbuf_2,
+# so the last of them drives the macro's pin. A clkbuf_2 there takes about
+# 0.45 ns at ss and a clkbuf_16 about 0.2 ns. Every count up to 5, 2 and 1
+# is tried, since adding cells one size at a time while the cost fell left
+# clk1 up to 0.57 ns after the heads on tree run R14a.
+proc fit_clk1 {} {
+  set masters {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_2}
+  foreach sram [sram_insts] {
+    set clk1 [$sram findITerm clk1]
+    set best      [head_lead_error $sram]
+    set best_mix  {0 0 0}
+    for {set n16 0} {$n16 <= 5} {incr n16} {
+      for {set n8 0} {$n8 <= 2} {incr n8} {
+        for {set n2 0} {$n2 <= 1} {incr n2} {
+          if {$n16 + $n8 + $n2 == 0} {
+            continue
+          }
+          set cells {}
+          foreach master_name $masters count [list $n16 $n8 $n2] {
+            for {set index 0} {$index < $count} {incr index} {
+              lappend cells [add_delay_cell $master_name "" [list $clk1]]
+            }
+          }
+          set value [head_lead_error $sram]
+          if {$value < $best - 0.005} {
+            set best     $value
+            set best_mix [list $n16 $n8 $n2]
+          }
+          foreach cell [lreverse $cells] {
+            remove_delay_cell $cell
+          }
+        }
+      }
+    }
+    set cells {}
+    foreach master_name $masters count $best_mix {
+      for {set index 0} {$index < $count} {incr index} {
+        lappend cells [add_delay_cell $master_name "" [list $clk1]]
+      }
+    }
+    dict set ::clk1_pads [$sram getName] $cells
+  }
 }
+fit_clk1
 
 #===============================================================================
 # Equal latency after both controllers
@@ -386,6 +423,22 @@ pad_clock [[$block findBTerm clk_core] getNet] {} $delay_cells \
 pad_clock [[$block findBTerm clk_evt] getNet] {} $delay_cells \
   [list insertion_error $::evt_registers clk_evt 4.0]
 
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# The legalization above moves the balance cells, which were placed on top
+# of their loads, and the head registers' arrivals move with them: on tree
+# run R14a clk1 then lagged the heads by up to 0.57 ns at ss and stood
+# 0.2 ns after the latest register, which set the domain's skew (0.648 ns).
+# The clk1 cells are fitted again on the legal placement, and the
+# legalization after moves little else.
+dict for {name pads} $::clk1_pads {
+  foreach pad $pads {
+    remove_delay_cell $pad
+  }
+}
+fit_clk1
 global_connect
 detailed_placement
 estimate_parasitics -placement
