@@ -60,8 +60,9 @@ from the first routing attempts.
      - With ``test_mode`` high the synchronizer wrapper passes the reset pin
        through a multiplexer. The reset pins are held high in shift and
        capture.
-     - ``scripts/scan_flush`` in ``make signoff``. On the routed netlist of
-       run R11 all 16 chains shift random data with no mismatch.
+     - ``scripts/scan_flush`` in ``make signoff``. On the routed netlists of
+       runs R11, R13 and R14 all 16 chains shift random data with no
+       mismatch.
    * - 5
      - The flops of the clock controllers are neither scanned nor reset.
        From a random or all-ones start a controller can hold ``clk_shift``,
@@ -71,7 +72,8 @@ from the first routing attempts.
        is low.
      - ``signoff`` gatesim from random and all-ones starts (run R06, placed
        netlist), testbench run ``capture``, and ``scripts/capture_sim`` on
-       the routed netlist of run R11 (both domains, no failure)
+       the routed netlists of runs R11, R13 and R14 (both domains, no
+       failure)
    * - 6
      - Pulse times compared as plain numbers make a hit just after the
        27-bit timestamp wrap look late, and it is lost.
@@ -93,10 +95,12 @@ from the first routing attempts.
      - Medium
      - The flow constraints leave ``test_mode`` and ``scan_en`` free for
        hold repair, and the two trees are balanced at ff as well as at ss.
-     - Hold in shift after the tree: +0.006 ns at ff with 10 hold buffers
-       between the domains (run R13, placement parasitics; 2 in run R10,
-       8 in run R09). On the routed layout of run R11 shift hold missed by
-       0.036 ns at ss on an input and by 0.110 ns at ff on SRAM ``addr1``
+     - Hold in shift on the routed layout of run R14 (sign-off, extracted):
+       +0.159 ns at ss, +0.073 ns at tt and +0.027 ns at ff, with 7 hold
+       buffers between the domains after the tree. On run R13 it missed by
+       0.456 ns at ss, since ``clk_shift`` reached ``u_occ_evt`` through a
+       weak multiplexer on a 1.9 ns wire; on run R11 by 0.036 ns at ss on an
+       input and by 0.110 ns at ff on SRAM ``addr1``
    * - 9
      - A throughput goal on lost hits alone passes while every window drops
        a hit to overflow, because a counted drop is not a lost hit.

@@ -314,7 +314,7 @@ proc head_lead_error {sram} {
 # so the last of them drives the macro's pin. A clkbuf_2 there takes about
 # 0.45 ns at ss and a clkbuf_16 about 0.2 ns. Every count up to 5, 2 and 1
 # is tried, since adding cells one size at a time while the cost fell left
-# clk1 up to 0.57 ns after the heads on tree run R14a.
+# clk1 up to 0.57 ns after the heads on the first tree of run R14.
 proc fit_clk1 {} {
   set masters {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_2}
   foreach sram [sram_insts] {
@@ -428,9 +428,10 @@ detailed_placement
 estimate_parasitics -placement
 
 # The legalization above moves the balance cells, which were placed on top
-# of their loads, and the head registers' arrivals move with them: on tree
-# run R14a clk1 then lagged the heads by up to 0.57 ns at ss and stood
-# 0.2 ns after the latest register, which set the domain's skew (0.648 ns).
+# of their loads, and the head registers' arrivals move with them. On the
+# first tree of run R14 clk1 then lagged the heads by up to 0.57 ns at ss
+# and stood 0.2 ns after the latest register, which set the domain's skew
+# (0.648 ns).
 # The clk1 cells are fitted again on the legal placement, and the
 # legalization after moves little else.
 dict for {name pads} $::clk1_pads {

@@ -33,6 +33,12 @@ R12   Third clock tree attempt      CTS        not read     --       +0.050 ns  
                                                                      (flow)
 R13   make signoff, empty build     GDS,       -0.245 ns    -0.319   -0.456 ns  0          0      50.1%
                                     sign-off
+R14a  Controller by clk_evt, clk1   CTS        not read     --       not read   not routed --     --
+      tap (tree only)
+R14b  ECO trial on the R13 layout   ECO        -0.121 ns    --       -0.028 ns  --         0      --
+                                                (flow)                (flow)
+R14   make signoff, empty build     GDS,       +1.469 ns    0        +0.027 ns  0          0      50.4%
+                                    sign-off
 ===== ============================= ========== ============ ======== ========== ========== ====== ============
 
 The records are titled by run number (for example "R04: placement at
