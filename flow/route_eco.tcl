@@ -68,6 +68,9 @@ proc net_pins {net} {
   foreach iterm [$net getITerms] {
     lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
   return [lsort $pins]
 }
 
@@ -91,6 +94,65 @@ global_route -start_incremental
 
 # Nets that the repair adds or changes have no extracted parasitics; the
 # resizer estimates them from the placement (EST-0027 warnings).
+# Output repeaters
+# The resizer puts no buffer on a macro, so an output wire that crosses an
+# SRAM to its pin keeps one driver (out_data[38] at 1.192 ns of transition
+# at ss on run R14). Each output more than 800 um from its driver gets a
+# buf_8 two thirds of the way, moved towards the pin until it is off every
+# macro.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc on_macro {x y} {
+  set margin 5000
+  foreach box $::macros {
+    lassign $box x_min y_min x_max y_max
+    if {$x > $x_min - $margin && $x < $x_max + $margin && $y > $y_min - $margin && $y < $y_max + $margin} {
+      return 1
+    }
+  }
+  return 0
+}
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+set repeaters 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  lassign [[[$net getFirstOutput] getInst] getLocation] x0 y0
+  set box [$bterm getBBox]
+  set x1  [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y1  [expr {([$box yMin] + [$box yMax]) / 2}]
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  if {$length < 800000} {
+    continue
+  }
+  for {set part 0.67} {$part < 0.97} {set part [expr {$part + 0.02}]} {
+    set x [expr {round($x0 + $part * ($x1 - $x0))}]
+    set y [expr {round($y0 + $part * ($y1 - $y0))}]
+    if {![on_macro $x $y]} {
+      break
+    }
+  }
+  set name  [string map {[ _ ] ""} [$bterm getName]]
+  set inst  [odb::dbInst_create $block $buffer_master eco_output_$name]
+  set below [odb::dbNet_create $block eco_output_${name}_net]
+  [$inst findITerm A] connect $net
+  $bterm disconnect
+  $bterm connect $below
+  [$inst findITerm X] connect $below
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr repeaters
+}
+lappend lines "output repeaters $repeaters"
+puts [lindex $lines end]
+
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -hold -hold_margin 0.02 -verbose
 

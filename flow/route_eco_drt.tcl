@@ -38,8 +38,9 @@ proc route {} {
 
 route
 
-# One round of antenna repair, as after the first detailed routing
-if {[check_antennas]} {
+# Up to three rounds of antenna repair. One round left 5 nets on run R14,
+# two of them into SRAM din0 pins that need more diode area.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   route
 }
