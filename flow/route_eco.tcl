@@ -139,13 +139,17 @@ foreach bterm [$block getBTerms] {
       break
     }
   }
-  set name  [string map {[ _ ] ""} [$bterm getName]]
-  set inst  [odb::dbInst_create $block $buffer_master eco_output_$name]
-  set below [odb::dbNet_create $block eco_output_${name}_net]
-  [$inst findITerm A] connect $net
-  $bterm disconnect
-  $bterm connect $below
-  [$inst findITerm X] connect $below
+  # The port keeps its net, whose name the netlist gives the port, and the
+  # old driver moves to a new net ahead of the repeater. With the port moved
+  # instead, the netlist named both nets after the port (39 loops, run R15).
+  set name   [string map {[ _ ] ""} [$bterm getName]]
+  set inst   [odb::dbInst_create $block $buffer_master eco_output_$name]
+  set above  [odb::dbNet_create $block eco_output_${name}_net]
+  set driver [$net getFirstOutput]
+  $driver disconnect
+  $driver connect $above
+  [$inst findITerm A] connect $above
+  [$inst findITerm X] connect $net
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   incr repeaters

@@ -158,13 +158,45 @@ The latest ``clk_core`` sink is ``clk1`` of the engine 1 grid SRAM and the
 earliest a head register of engine 0: the routed wires from the ``clk1``
 taps to the macro pins add about 0.16 ns over the tree's estimate.
 
+R15: second ECO on the routed layout of R14
+-------------------------------------------
+
+The ECO stage gained two steps (commit 337e15f): a ``buf_8`` repeater on
+every output more than 800 µm from its driver, placed two thirds of the
+way and moved towards the pin until it is off every macro, and up to three
+antenna rounds. It was run on the routed database of R14 with 12 threads,
+followed by fill, the final stage, GDS and sign-off, as the route step's
+recipe runs them. It added 39 output repeaters and 7 hold buffers, rerouted
+91 nets, and the antenna rounds went from 10 nets to 3, 3 and 0:
+
+======== ============== ============== ============== ============== ========== ===========
+Step     Setup ss       Hold ss        Setup ff       Hold ff        Slew       Capacitance
+======== ============== ============== ============== ============== ========== ===========
+before   +0.345 ns      +0.171 ns      +4.424 ns      -0.004 ns      1          0
+after    +0.344 ns      +0.171 ns      +4.422 ns      +0.017 ns      0          0
+======== ============== ============== ============== ============== ========== ===========
+
+``signoff run`` then passed slack in every mode and corner, clocks, antenna
+(no net left) and electrical (no pin over), but failed structure, equiv,
+rtl, gatesim, power and ir, with ``SIGNOFF FAIL`` and 21 checks passed. The
+repeaters had taken each port off its net and onto a new one, and the
+netlist names a port's net after the port, so both nets of each repeater
+got the port's name: 39 combinational loops and fighting drivers, and a
+bench that does not build (``wire x=x``). The layout itself was sound (LVS
+and DRC passed). The stage now keeps each port on its own net and moves
+the old driver to a new net ahead of the repeater; on the routed database
+of R14 that writes a netlist in which each repeater's input and output are
+distinct nets. That correction has not yet been through a full run, so the
+sign-off figures of the README and the pending list stay those of R14, and
+R15's ``runs/signoff.csv`` figures were not kept.
+
+
 Next
 ----
 
-* A repeater in the east column on the two ``out_data`` wires that cross
-  the engine 2 grid SRAM, or the packer moved by the ``out_*`` pins.
-* More diode area on the SRAM ``din0`` nets: a second antenna round in the
-  ECO stage, or a jumper to met4 nearer the pin.
+* A full run with the corrected output repeaters and the three antenna
+  rounds of the ECO stage, which on R15 cleared the two output slews and
+  every antenna net.
 * The ``clk1`` fit on a better estimate of the wire from each tap to its
   macro pin (the tree's estimate was about 0.16 ns short of the extracted
   delay), so that ``clk1`` does not stand above the latest register.

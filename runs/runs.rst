@@ -39,6 +39,8 @@ R14b  ECO trial on the R13 layout   ECO        -0.121 ns    --       -0.028 ns  
                                                 (flow)                (flow)
 R14   make signoff, empty build     GDS,       +1.469 ns    0        +0.027 ns  0          0      50.4%
                                     sign-off
+R15   Second ECO on the R14 layout  GDS,       +0.344 ns    --       +0.017 ns  --         0      --
+                                    sign-off   (flow)                (flow)
 ===== ============================= ========== ============ ======== ========== ========== ====== ============
 
 The records are titled by run number (for example "R04: placement at
