@@ -64,6 +64,10 @@ Open (figures and causes in signoff/pending and the run records):
   `din0` pins on met4.
 - `out_data[38]` and `out_data[41]` at 1.192 and 1.109 ns of transition at
   ss: their wires cross the grid SRAM of engine 2 to the east edge.
+- Both of these were cleared by a second ECO on the layout of run R14 (run
+  R15: output repeaters and three antenna rounds), but its repeaters gave
+  the netlist 39 loops, since both nets of each repeater took the port's
+  name. The stage is mended (commit f1a2d78) and awaits a full run.
 - Insertion delay, missed by three attempts on `clk_core` (best 3.976 ns
   against 3.5 ns, run R10); run R14 reads 4.145 ns on `clk_core` and
   4.152 ns on `clk_evt` (0.002 ns outside its band).
