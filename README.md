@@ -22,8 +22,9 @@ the channel and the row gaps, ingest and `u_occ_evt` on the west edge.
 ## Status
 
 The design is **not signed off**. The second `make signoff` from an empty
-build (run R14, figures from commit 8a2111b; later commits change only
-documents, the pending list and comments) ended with SIGNOFF FAIL, but
+build (run R14, figures from commit 8a2111b; later commits add output
+repeaters and antenna rounds to the ECO stage, tried in run R15, besides
+documents) ended with SIGNOFF FAIL, but
 every check of `signoff` now passes its own items except two, which stay
 open in signoff/pending: 5 antenna nets and 2 output pins over the 1 ns
 transition at ss. The verdict also counted seven checks that failed only on
