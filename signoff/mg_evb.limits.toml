@@ -80,6 +80,12 @@ macro_mw = { sky130_sram_2kbyte_1rw1r_32x512_8 = 6.0 }
 figure = "macro_area_um2"
 min = 2276000
 
+# Outline fixed at RTL freeze: die 2,719.06 x 2,268.48 um from 45% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 6140000
+max = 6200000
+
 [[goal]]
 figure = "aspect_ratio"
 value = "die_width_um / die_height_um"
