@@ -32,7 +32,8 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 SRAM     := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_REF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
-SYNTH_INPUTS     := $(RTL_FILES) flow/config.mk flow/synth_keep.tcl constraints/mg_evb_flow.sdc
+SYNTH_INPUTS     := $(RTL_FILES) flow/config.mk flow/synth_keep.tcl constraints/mg_evb_flow.sdc \
+                    $(VIEWS)/$(SRAM).lef $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
 FLOORPLAN_INPUTS := $(STAMPS)/synth.hash flow/floorplan.mk flow/floorplan.tcl flow/scan_replace.tcl \
                     flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS     := $(STAMPS)/floorplan.hash flow/place.mk flow/scan_stitch.tcl flow/io_pins.tcl \
@@ -56,14 +57,24 @@ place:     $(STAMPS)/place.done
 ci-place:
 	$(MAKE) FLOW_CI=1 place
 
-# The run-time SRAM views drop the 0.04 ns slew limit on the address and mask
-# pins, which stops repair at the slow corner, and give every input pin a gate
-# area so that antenna repair protects it.
+# The run-time SRAM views hold every data and control input to the 0.2 ns
+# transition that the specification derives, in place of the view's 0.04 ns
+# on the address and mask pins, which no driver meets at the slow corner and
+# which stopped repair there. OpenSTA takes set_max_transition only on
+# clocks, ports and designs, so the limit lives in the view, which the flow
+# and sign-off both read. Every input pin also gets a gate area so that
+# antenna repair protects it.
+SRAM_INPUT_SLEW := 0.2
+
 views: $(VIEWS)/$(SRAM).lef $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
 
-$(VIEWS)/$(SRAM)_TT_1p8V_25C.lib: $(SRAM_REF)/lib/$(SRAM)_TT_1p8V_25C.lib
+$(VIEWS)/$(SRAM)_TT_1p8V_25C.lib: $(SRAM_REF)/lib/$(SRAM)_TT_1p8V_25C.lib Makefile
 	mkdir -p $(@D)
-	sed '/max_transition *: *0\.04 *;/d' $< > $@
+	awk -v limit=$(SRAM_INPUT_SLEW) \
+	  '/^ *(bus|pin) *\(/ {name = $$0} \
+	   /max_transition *: *0\.04 *;/ {next} \
+	   {print} \
+	   /direction *: *input *;/ && name !~ /clk/ {print "        max_transition : " limit " ;"}' $< > $@
 
 $(VIEWS)/$(SRAM).lef: $(SRAM_REF)/lef/$(SRAM).lef
 	mkdir -p $(@D)
@@ -103,7 +114,8 @@ $(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
 CTS_INPUTS    := $(STAMPS)/place.hash flow/cts.mk flow/cts.tcl flow/clock_tree.tcl flow/clock_trunk.tcl \
                  flow/post_cts.tcl
 ROUTE_INPUTS  := $(STAMPS)/cts.hash flow/route.mk flow/global_route.tcl flow/post_global_route.tcl \
-                 flow/route_eco.tcl flow/route_extract.tcl flow/route_eco_drt.tcl
+                 flow/route_eco.tcl flow/route_extract.tcl flow/route_eco_drt.tcl flow/clock_trim.tcl \
+                 flow/clock_tree.tcl
 FINISH_INPUTS := $(STAMPS)/route.hash
 
 REPORTS   := $(FLOW_BUILD)/reports/sky130hd/mg_evb/$(VARIANT)
@@ -267,7 +279,7 @@ WRITE_NETLIST := openroad -exit -no_init -no_splash -threads 1 scripts/write_net
 SCAN_ODB    ?= $(PLACED_ODB)
 CAPTURE_ODB ?=
 CLOCK_ODB   ?= $(RESULTS)/4_cts.odb
-CLOCK_SPEF  ?=
+CLOCK_PARASITICS ?=
 
 .PHONY: scan-flush scan-flush-bad-case xcheck xcheck-bad-case
 .PHONY: capture-netlist capture-sim capture-sim-bad-case clock-report clock-report-bad-case
@@ -341,7 +353,7 @@ capture-sim-bad-case: capture-netlist
 #-------------------------------------------------------------------------------
 
 clock-report:
-	CHECK_THREADS=$(CHECK_THREADS) CLOCK_SPEF=$(CLOCK_SPEF) \
+	CHECK_THREADS=$(CHECK_THREADS) CLOCK_PARASITICS=$(CLOCK_PARASITICS) \
 	  scripts/clock_report $(CLOCK_ODB) $(CHECKS)/clock_report
 
 # The placed design, with its ideal clocks propagated, misses every target.
@@ -367,4 +379,4 @@ signoff: finish
 	  "scan_flush=$(MAKE) --no-print-directory scan-flush SCAN_ODB=$(FINAL_ODB)" \
 	  "xcheck=$(MAKE) --no-print-directory xcheck" \
 	  "capture_sim=$(MAKE) --no-print-directory capture-sim CAPTURE_ODB=$(FINAL_ODB)" \
-	  "clock_report=$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(RESULTS)/6_final.spef"
+	  "clock_report=$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(FINAL_ODB) CLOCK_PARASITICS=build/signoff/mg_evb/parasitics"

@@ -310,12 +310,37 @@ pins running. The IR-drop analysis takes 6 mW per macro instead (section 7).
 
 No cell of the kit meets the 0.04 ns input transition on a routed net at ss
 (``sky130_fd_sc_hd__buf_8`` and ``sky130_fd_sc_hd__buf_16`` reach about
-0.045 ns into 9 fF). Each address and mask pin is therefore driven by a
-strong buffer placed against the macro. The constraints hold these pins to a
-transition limit that such a buffer meets, and the sign-off configuration
-lists them as macro pins with that reason. The LEF has no antenna figures, so
-the flow must give antenna repair a gate area for each input pin of the
-macro.
+0.045 ns into 9 fF), and the view's setup and hold tables end at the same
+0.04 ns. The block therefore holds every data and control input of the
+macro (``din0``, ``wmask0``, ``addr0``, ``addr1``, ``csb0``, ``web0`` and
+``csb1``) to the tightest transition that a driver in the SRAM field can
+meet at ss, derived in the next table. The pins lie on the macro's edges
+behind a 10 µm keep-out, so the nearest cell row is within about 15 µm of
+wire, and that row also holds the head registers and the other port's
+drivers, so a driver can stand up to 50 µm away. The loads count the pin
+(6.9 fF) and met3 wire at 0.21 fF/µm, and the transitions are the rising
+ones of the ss Liberty view at an input transition of 0.08 ns.
+
+================================================ ========= ==============
+Driver and distance to the pin                   Load      Transition, ss
+================================================ ========= ==============
+``buf_4`` in the nearest row, 15 µm              10 fF     0.08 ns
+``buf_2`` in the nearest row, 15 µm              10 fF     0.10 ns
+``sdfxtp_1`` register in the nearest row, 15 µm  10 fF     0.17 ns
+``buf_4``, 50 µm                                 18 fF     0.11 ns
+``buf_2``, 50 µm                                 18 fF     0.15 ns
+================================================ ========= ==============
+
+The limit is 0.2 ns, five times the end of the view's tables. It is met by
+a ``buf_2`` up to 50 µm from the pin, with 0.05 ns left for the via
+resistance that the extraction adds, and not by a register more than about
+25 µm away, so the repair places a buffer against the macro for each such
+pin. OpenSTA takes a transition limit in the constraints only on clocks,
+ports and designs, so the run-time copy of the Liberty view carries the
+limit on those pins, and the flow's repair and the sign-off both read it
+there. The setup and hold figures at those pins are still read beyond the
+tables and are estimates. The LEF has no antenna figures, so the flow must
+give antenna repair a gate area for each input pin of the macro.
 
 Read path to the head register
 ------------------------------

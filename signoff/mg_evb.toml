@@ -16,40 +16,14 @@ gds   = "build/flow/results/sky130hd/mg_evb/base/6_final.gds"
 #------------------------------------------------------------------------------
 
 # The run-time LEF adds a gate area to every input pin so that antenna
-# repair protects the nets into the macro.
+# repair protects the nets into the macro. The run-time Liberty holds every
+# data and control input to the 0.2 ns transition of the specification, in
+# place of the kit's 0.04 ns on the address and mask pins, which no driver
+# meets at the slow corner. It has only the typical corner, as the kit's.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef  = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-
-# The SRAM view limits the address and mask pins to a 0.04 ns transition,
-# which no cell of the kit drives over the distances of the field. These pins
-# are held to the SDC's limit instead.
-[[timing.macro_pin]]
-name   = ["u_engine_0/u_wire_sram.u_macro/addr0[*]",
-        "u_engine_0/u_wire_sram.u_macro/addr1[*]",
-        "u_engine_0/u_wire_sram.u_macro/wmask0[*]",
-        "u_engine_0/u_grid_sram.u_macro/addr0[*]",
-        "u_engine_0/u_grid_sram.u_macro/addr1[*]",
-        "u_engine_0/u_grid_sram.u_macro/wmask0[*]",
-        "u_engine_1/u_wire_sram.u_macro/addr0[*]",
-        "u_engine_1/u_wire_sram.u_macro/addr1[*]",
-        "u_engine_1/u_wire_sram.u_macro/wmask0[*]",
-        "u_engine_1/u_grid_sram.u_macro/addr0[*]",
-        "u_engine_1/u_grid_sram.u_macro/addr1[*]",
-        "u_engine_1/u_grid_sram.u_macro/wmask0[*]",
-        "u_engine_2/u_wire_sram.u_macro/addr0[*]",
-        "u_engine_2/u_wire_sram.u_macro/addr1[*]",
-        "u_engine_2/u_wire_sram.u_macro/wmask0[*]",
-        "u_engine_2/u_grid_sram.u_macro/addr0[*]",
-        "u_engine_2/u_grid_sram.u_macro/addr1[*]",
-        "u_engine_2/u_grid_sram.u_macro/wmask0[*]",
-        "u_engine_3/u_wire_sram.u_macro/addr0[*]",
-        "u_engine_3/u_wire_sram.u_macro/addr1[*]",
-        "u_engine_3/u_wire_sram.u_macro/wmask0[*]",
-        "u_engine_3/u_grid_sram.u_macro/addr0[*]",
-        "u_engine_3/u_grid_sram.u_macro/addr1[*]",
-        "u_engine_3/u_grid_sram.u_macro/wmask0[*]"]
-reason = "the 0.04 ns input transition limit of the SRAM's address and mask pins is met by no cell of the kit"
+lib  = { typical = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
 
 #------------------------------------------------------------------------------
 # Modes
