@@ -1,5 +1,5 @@
 #-------------------------------------------------------------------------------
-# controller_place.tcl : the clk_evt controller beside its clock pin
+# controller_place.tcl : clk_evt controller and output stage placement
 #-------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] global_connect.tcl]
@@ -20,7 +20,60 @@ proc is_register {inst} {
   return [expr {[$master isSequential] || [$master isBlock]}]
 }
 
-# The named cells of the controller
+# Drivers whose outputs reach only the group join it, until none is added
+proc feeds_only {inst members} {
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      return 0
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        incr loads
+        if {![dict exists $members [[$load getInst] getName]]} {
+          return 0
+        }
+      }
+    }
+  }
+  return [expr {$loads > 0}]
+}
+
+proc gather {members} {
+  set queue [dict values $members]
+  while {[llength $queue]} {
+    set queue [lassign $queue inst]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        set source [$driver getInst]
+        if {![$driver isOutputSignal] || [dict exists $members [$source getName]]
+            || [is_register $source] || ![feeds_only $source $members]} {
+          continue
+        }
+        dict set members [$source getName] $source
+        lappend queue $source
+      }
+    }
+  }
+  return $members
+}
+
+proc pin_y {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+#===============================================================================
+# clk_evt controller
+#===============================================================================
+
 set members {}
 foreach inst [$block getInsts] {
   if {[string match u_occ_evt.* [$inst getName]]} {
@@ -30,50 +83,56 @@ foreach inst [$block getInsts] {
 if {[dict size $members] < 10} {
   utl::error FLW 960 "u_occ_evt has [dict size $members] named cells, expected its sequencer"
 }
-set named [dict size $members]
-
-# Logic whose outputs reach only members joins them, until no cell is added.
-set added 1
-while {$added} {
-  set added 0
-  foreach inst [$block getInsts] {
-    if {[dict exists $members [$inst getName]] || [is_register $inst]} {
-      continue
-    }
-    set loads 0
-    set inside 1
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [llength [$net getBTerms]]} {
-        set inside 0
-        break
-      }
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal]} {
-          incr loads
-          if {![dict exists $members [[$load getInst] getName]]} {
-            set inside 0
-          }
-        }
-      }
-    }
-    if {$inside && $loads} {
-      dict set members [$inst getName] $inst
-      set added 1
-    }
-  }
-}
+set named   [dict size $members]
+set members [gather $members]
 
 # Target: 20 um inside the core from the clk_evt pin
-set pin  [lindex [[$block findBTerm clk_evt] getBPins] 0]
-set box  [$pin getBBox]
 set core [$block getCoreArea]
 set x    [expr {[$core xMin] + 20 * $dbu}]
-set y    [expr {([$box yMin] + [$box yMax]) / 2}]
+set y    [pin_y clk_evt]
 dict for {name inst} $members {
   $inst setLocation $x $y
 }
 utl::info FLW 961 "u_occ_evt: $named named cells and [expr {[dict size $members] - $named}] cells of their logic moved to ([expr {double($x) / $dbu}], [expr {double($y) / $dbu}])"
+
+#===============================================================================
+# Event stream output stage
+#===============================================================================
+
+# The registers that drive out_valid and out_data, with their input
+# multiplexers, stand beside their pins at the east end of the row gap, so
+# that the output wires are short and only the paths between registers,
+# which have the whole period, cross to the packer in the central channel.
+set x     [expr {[$core xMax] - 20 * $dbu}]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || ![string match out_* [$bterm getName]]} {
+    continue
+  }
+  # Timing-driven placement may leave buffers between the register and the pin
+  set seeds  {}
+  set driver [[$bterm getNet] getFirstOutput]
+  while {$driver ne "NULL" && ![is_register [$driver getInst]]} {
+    set inst   [$driver getInst]
+    set inputs [lmap iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set iterm
+    }]
+    if {[llength $inputs] != 1} {
+      break
+    }
+    dict set seeds [$inst getName] $inst
+    set driver [[[lindex $inputs 0] getNet] getFirstOutput]
+  }
+  if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isSequential]} {
+    utl::error FLW 963 "[$bterm getName] is not driven by a register"
+  }
+  dict set seeds [[$driver getInst] getName] [$driver getInst]
+  set group [gather $seeds]
+  set y     [pin_y [$bterm getName]]
+  dict for {name inst} $group {
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+utl::info FLW 964 "event stream: $moved output stage cells moved beside their pins"

@@ -73,14 +73,38 @@ place_pin -pin_name clk_evt -layer met3 \
   -location [list [expr {double([$die xMin]) / $dbu}] [expr {double($clk_evt_y) / $dbu}]] \
   -pin_size {0.8 0.3} -force_to_die_boundary
 
+# Event stream on the east edge, level with the gap between the second and
+# third grid SRAM rows, in the plan's order from south to north. Level with
+# an SRAM, each wire crossed 683 um of macro where no repeater can stand
+# (out_data[38] at 1.192 ns of transition at ss, run R14).
+set grid_boxes [lsort -integer -index 1 [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![string match *u_grid_sram* [$inst getName]]} continue
+  set box [$inst getBBox]
+  list [$box yMax] [$box yMin]
+}]]
+set gap_low  [lindex $grid_boxes 1 0]
+set gap_high [lindex $grid_boxes 2 1]
+set stream   [concat out_valid out_ready [bus_order {} out_data]]
+set pitch    [expr {2 * $met3_pitch}]
+set span     [expr {([llength $stream] - 1) * $pitch}]
+if {$span > $gap_high - $gap_low - 20 * $dbu} {
+  utl::error FLW 962 "event stream pins span [expr {$span / $dbu}] um, row gap [expr {($gap_high - $gap_low) / $dbu}] um"
+}
+set y [expr {($gap_low + $gap_high - $span) / 2}]
+set y [expr {($y - $met3_offset) / $met3_pitch * $met3_pitch + $met3_offset}]
+foreach name $stream {
+  place_pin -pin_name $name -layer met3 \
+    -location [list [expr {double([$die xMax]) / $dbu}] [expr {double($y) / $dbu}]] \
+    -pin_size {0.8 0.3} -force_to_die_boundary
+  incr y $pitch
+}
+
 # Remaining pins by edge
 set south [concat clk_core clk_shift rst_core_n test_mode scan_en test_capture_sel \
   [port_names scan_in*]]
 set north [concat [port_names reg_*] [port_names scan_out*]]
 set west  [concat rst_evt_n [port_names evt_*]]
-set east  [port_names out_*]
 
 set_io_pin_constraint -region bottom:* -pin_names $south
 set_io_pin_constraint -region top:*    -pin_names $north
 set_io_pin_constraint -region left:*   -pin_names $west
-set_io_pin_constraint -region right:*  -pin_names $east
