@@ -39,7 +39,7 @@ proc session {script args} {
 
 file delete -force $reports/5_2_route_eco.rpt $results/5_2_route_eco.odb
 file copy -force $results/5_2_route.odb $results/5_2_route_pre_eco.odb
-if {[session route_extract.tcl ECO_ODB 5_2_route_pre_eco.odb ECO_SPEF 5_2_route_pre_eco.spef \
+if {[session route_extract.tcl ECO_ODB 5_2_route_pre_eco.odb ECO_SPEF 5_2_route_pre_eco \
        ECO_LABEL before]} {
   error "extraction of the routed layout failed"
 }
@@ -51,7 +51,9 @@ set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-read_spef $results/5_2_route_pre_eco.spef
+foreach scene {slow fast} {
+  read_spef -corner $scene $results/5_2_route_pre_eco_$scene.spef
+}
 set block [ord::get_db_block]
 set lines {}
 
@@ -91,6 +93,10 @@ foreach net [$block getNets] {
 #-------------------------------------------------------------------------------
 
 global_route -start_incremental
+
+# Clock trim
+source [file join $here clock_trim.tcl]
+lappend lines {*}$::trim_lines
 
 # Nets that the repair adds or changes have no extracted parasitics; the
 # resizer estimates them from the placement (EST-0027 warnings).
@@ -253,7 +259,7 @@ while {1} {
 set channel [open $reports/5_2_route_eco.rpt a]
 puts $channel [join $lines \n]
 close $channel
-if {[session route_extract.tcl ECO_ODB 5_2_route_eco.odb ECO_SPEF 5_2_route_eco.spef \
+if {[session route_extract.tcl ECO_ODB 5_2_route_eco.odb ECO_SPEF 5_2_route_eco \
        ECO_LABEL after]} {
   error "extraction of the ECO layout failed"
 }

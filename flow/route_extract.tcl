@@ -8,17 +8,27 @@
 # trial on the layout of run R13). The ECO stage therefore reads parasitics
 # that this session writes, and never extracts its own database.
 #
-# ECO_ODB names the database in RESULTS_DIR, ECO_SPEF the SPEF written
-# there, and ECO_LABEL the label of the summary line that is appended to
+# ECO_ODB names the database in RESULTS_DIR, ECO_SPEF the stem of the SPEF
+# files written there (STEM_slow.spef, STEM_fast.spef), and ECO_LABEL the
+# label of the summary line that is appended to
 # REPORTS_DIR/5_2_route_eco.rpt.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_ODB) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+
+# The slow scene takes the kit's maximum RC rules and the fast one its
+# minimum, as sign-off extracts them. With the platform's nominal rules the
+# mean clk_core latency at ss read 0.13 ns lower than sign-off's (run R15).
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
-read_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+foreach {scene rules} {slow max fast min} {
+  extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+  write_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)_$scene.spef
+}
+foreach scene {slow fast} {
+  read_spef -corner $scene $::env(RESULTS_DIR)/$::env(ECO_SPEF)_$scene.spef
+}
 
 # Worst setup and hold slack per scene, on the flow constraints, and the
 # count of slew and capacitance misses

@@ -47,15 +47,18 @@ set_propagated_clock [all_clocks]
 # The targets are the tree's own delays, so the mode's derates come off.
 unset_timing_derate
 
-# A routed layout is read with its extracted parasitics, a placed one with
-# estimates.
-if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-  if {![file exists $::env(CLOCK_SPEF)]} {
-    puts "ERROR: no parasitics at $::env(CLOCK_SPEF)"
+# A routed layout is read with sign-off's extracted parasitics of the
+# corner, a placed one with estimates. The flow's own extraction, with the
+# platform's nominal rules, read the mean clk_core latency at ss 0.13 ns and
+# its skew 0.13 ns lower than sign-off's maximum rules (run R15).
+if {[info exists ::env(CLOCK_PARASITICS)] && $::env(CLOCK_PARASITICS) ne ""} {
+  set spef [file join $::env(CLOCK_PARASITICS) [dict get {ss ss_100C_1v60 ff ff_n40C_1v95} $corner].spef]
+  if {![file exists $spef]} {
+    puts "ERROR: no parasitics at $spef"
     exit 2
   }
-  read_spef $::env(CLOCK_SPEF)
-  set parasitics [file tail $::env(CLOCK_SPEF)]
+  read_spef $spef
+  set parasitics [file tail $spef]
 } else {
   estimate_parasitics -placement
   set parasitics "placement estimates"
