@@ -50,9 +50,18 @@ proc delay_unit {loads need} {
 # The tree builder gives each port net, which carries only the controller
 # and its sequencer, two buffer levels ahead of every register. One strong
 # buffer by the pin drives the 0.3 to 0.6 mm to the controller instead.
+# u_occ_evt stands beside its pin, where such a buffer only adds delay
+# (clk_evt 0.15 ns over its insertion target on run R14).
 foreach port {clk_core clk_evt clk_shift} {
   set net [[$block findBTerm $port] getNet]
   flatten_buffers $net
+  if {$port eq "clk_evt"} {
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    lassign [[$block findInst u_occ_evt.u_mode_mux.u_cell] getLocation] x y
+    if {abs($x - [$box xMin]) + abs($y - [$box yMin]) < 100 * [$block getDbUnitsPerMicron]} {
+      continue
+    }
+  }
   set ::port_buffer($port) [add_delay_cell sky130_fd_sc_hd__clkbuf_16 $net]
 }
 
@@ -101,10 +110,11 @@ proc balance_lines {heads clock} {
   utl::info FLW 943 "$clock: $count delay cells on early trunk lines"
 }
 
+set trunk_heads {}
 foreach {root name} [list $::core_root clk_core $::evt_root clk_evt] {
   set heads [build_trunk $root $name]
   if {[llength $heads]} {
-    balance_lines $heads $name
+    dict set trunk_heads $name $heads
   } else {
     add_delay_cell sky130_fd_sc_hd__clkbuf_16 $root
   }
@@ -171,6 +181,16 @@ utl::info FLW 945 "Buffers under clock gates removed: $flattened"
 global_connect
 detailed_placement
 estimate_parasitics -placement
+
+# Line balance
+# The lines are balanced only now, on the lifted gates. Balanced ahead of
+# the lift, they were padded against gated registers that the lift then
+# moved 0.9 ns earlier, and every other unit was padded up to those lines:
+# balance cells made 1.09 ns of the mean clk_core latency of 4.50 ns at ss
+# on the tree of run R14.
+dict for {name heads} $trunk_heads {
+  balance_lines $heads $name
+}
 
 # Every unit (a clock gate with its subtree, or the registers of one leaf)
 # that starts more than the window before the latest sink of its domain is
@@ -294,20 +314,6 @@ foreach sram [sram_insts] {
   $clk1 connect [driven_net $tap]
   estimate_net $free_net
   estimate_net [driven_net $tap]
-}
-
-# The read data is valid only until shortly after the rising edge of clk1,
-# so clk1 is delayed until the heads lead it by 0.1 to 0.6 ns at both
-# corners. The cells aim at a lead of 0.3 ns at ss, which leaves clk1 near
-# the latest register. A lead under 0.13 ns at ff or over 0.55 ns at ss
-# counts heavily, since the sign-off session, one corner without derates,
-# reads it up to 0.05 ns apart.
-proc head_lead_error {sram} {
-  set lead   [head_lead $sram]
-  lassign [dict get $lead slow] earliest latest
-  set error  [expr {abs(($earliest + $latest) / 2 + 0.3) + 10 * max(0.0, -0.55 - $earliest)}]
-  set latest [lindex [dict get $lead fast] 1]
-  return [expr {$error + 10 * max(0.0, $latest + 0.13)}]
 }
 
 # The cells go in front of clk1 in the order clkbuf_16, clkbuf_8, clkbuf_2,
