@@ -946,6 +946,57 @@ about 150 crossing paths (pointers, FIFO data, reset and flag synchronizers)
 would then need a delay cell. The flow constraints leave ``test_mode`` and
 ``scan_en`` free for hold repair to see these paths in shift.
 
+Latency budget
+--------------
+
+The next table splits the clock latency at ss into the segments of the tree,
+for the mean over each domain's sinks, for the sink that arrives last
+(``clk1`` of the wire SRAM of engine 3) and for the register that arrives
+last without balance cells or ``clk1`` pads (the register port's read data).
+The figures come from the tree of run R14, with placement parasitics, as
+``scripts/clock_budget.tcl`` reads them. On the routed layout (run R15, the
+kit's maximum RC rules) the same tree reads 4.275 ns for the ``clk_core``
+mean and 4.201 ns for ``clk_evt``.
+
+================================= ========== ========== ========== ==========
+Segment, ns at ss                 clk_core   clk_core   clk_core   clk_evt
+                                  mean       latest     unpadded   mean
+================================= ========== ========== ========== ==========
+Port to controller                0.314      0.314      0.314      0.303
+Controller cells                  0.439      0.439      0.439      0.321
+Trunk lines                       1.363      1.777      1.722      1.132
+Tree buffers above the gate       0.626      0          0.803      0.008
+Clock gate                        0.375      0          0.858      0.506
+Leaf buffers                      0.275      0          0.469      0.357
+Other wire                        0.019      0.018      0.022      0.018
+``clk1`` tap and pads             0.001      1.276      0          0
+Balance cells                     1.089      1.061      0          1.712
+Total                             4.502      4.884      4.627      4.360
+================================= ========== ========== ========== ==========
+
+Every unit is padded to within 0.2 ns of the latest unpadded register, so
+that register sets the level of the whole domain, and the balance cells
+make 1.09 ns of the ``clk_core`` mean. The ``clk_evt`` balance is mostly the
+common latency after the controllers (1.69 ns of ``clkbuf_8`` cells on the
+``u_occ_evt`` output), so ``clk_evt`` follows ``clk_core``. The 3.5 ns target
+at ss on the routed layout is about 3.7 ns on this estimate. The segments
+before the trunk and the trunk itself (2.5 ns on the far lines) leave about
+1.2 ns for the gate, the buffers around it and the balance. The register
+port's read data take 2.1 ns there (0.80 ns of tree buffers above a gate
+whose own delay is 0.86 ns, then 0.47 ns of leaf), and on tree trial R16a 3,715
+of the 11,244 sinks exceed 3.8 ns unpadded. The target therefore needs the tree
+above the gates removed and the slowest gates split on every far line, so
+that no unpadded sink exceeds about 3.8 ns, while the skew and the head
+register lead, which are differences, hold.
+
+The fourth attempt on the ``clk_core`` target (tree trial R16a) balanced the
+trunk lines after the gates were lifted, not before, since the balance
+cells were the largest segment. It removed 282 balance cells but left the
+level, and the mean, where they were (4.537 ns against 4.502 ns on this
+estimate), because the level is set by the unpadded register above and not
+by the line padding. The target stays open with that budget line as its
+limit.
+
 Main sizes and margins
 ======================
 
