@@ -71,10 +71,14 @@ puts "clock_report: $mode mode, $corner corner, [file tail $::env(CLOCK_ODB)], $
 #-------------------------------------------------------------------------------
 
 # The controllers' sequencers run ahead of the controllers and are no sinks
-# of the domain trees.
+# of the domain trees. The timer counts the SRAMs' clock pins as register
+# clock pins too, but they are no flops: they join the fast domains below
+# and stay out of the shift skew.
 set flop_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {![string match u_occ_* [get_full_name $pin]]} {
+  set cell [get_cells -of_objects $pin]
+  if {![string match u_occ_* [get_full_name $pin]]
+      && [get_property $cell ref_name] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} {
     lappend flop_pins $pin
   }
 }
