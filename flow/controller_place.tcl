@@ -99,10 +99,13 @@ utl::info FLW 961 "u_occ_evt: $named named cells and [expr {[dict size $members]
 # Event stream output stage
 #===============================================================================
 
-# The registers that drive out_valid and out_data, with their input
-# multiplexers, stand beside their pins at the east end of the row gap, so
-# that the output wires are short and only the paths between registers,
-# which have the whole period, cross to the packer in the central channel.
+# The registers that drive out_valid and out_data stand beside their pins at
+# the east end of the row gap, so that the output wires are short and only
+# the paths between registers, which have the whole period, cross to the
+# packer in the central channel. Their input logic stays with the packer:
+# moved with them, the event multiplexers drew the four engines' event data
+# (256 wires) through the gap, and global routing overflowed there on 7,781
+# edges (run R16).
 set x     [expr {[$core xMax] - 20 * $dbu}]
 set moved 0
 foreach bterm [$block getBTerms] {
@@ -128,11 +131,10 @@ foreach bterm [$block getBTerms] {
     utl::error FLW 963 "[$bterm getName] is not driven by a register"
   }
   dict set seeds [[$driver getInst] getName] [$driver getInst]
-  set group [gather $seeds]
-  set y     [pin_y [$bterm getName]]
-  dict for {name inst} $group {
+  set y [pin_y [$bterm getName]]
+  dict for {name inst} $seeds {
     $inst setLocation $x $y
     incr moved
   }
 }
-utl::info FLW 964 "event stream: $moved output stage cells moved beside their pins"
+utl::info FLW 964 "event stream: $moved output registers and buffers moved beside their pins"
