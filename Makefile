@@ -192,20 +192,25 @@ power-sources: $(STAMPS)/floorplan.done
 
 # Hand-off views of the finished layout: GDS, abstract LEF, a timing model
 # at each corner from the functional constraints, netlist, parasitics and
-# the constraints of every mode.
-HANDOFF := build/handoff
+# the constraints of every mode. The models and parasitics are sign-off's
+# extraction of each corner (the kit's maximum RC rules at ss, minimum at
+# ff), so make signoff comes first.
+HANDOFF   := build/handoff
+SIGNOFF_PARASITICS := build/signoff/mg_evb/parasitics
 
 handoff: $(STAMPS)/finish.done
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/constraints
-	for corner in ss ff; do \
+	for pair in ss:ss_100C_1v60 ff:ff_n40C_1v95; do \
+	  corner=$${pair%%:*}; spef=$(SIGNOFF_PARASITICS)/$${pair#*:}.spef; \
+	  test -f $$spef || { echo "no sign-off parasitics at $$spef"; exit 1; }; \
 	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_ODB=$(RESULTS)/6_final.odb \
-	    HANDOFF_SPEF=$(RESULTS)/6_final.spef HANDOFF_SRAM_LIB=$(VIEWS)/$(SRAM)_TT_1p8V_25C.lib \
+	    HANDOFF_SPEF=$$spef HANDOFF_SRAM_LIB=$(VIEWS)/$(SRAM)_TT_1p8V_25C.lib \
 	    openroad -exit -no_init -no_splash -threads 1 scripts/handoff_views.tcl \
-	    > $(HANDOFF)/views_$$corner.log; \
+	    > $(HANDOFF)/views_$$corner.log || exit 1; \
+	  cp $$spef $(HANDOFF)/mg_evb_$$corner.spef; \
 	done
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/mg_evb.gds
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/mg_evb.spef
 	cp constraints/mg_evb_func.sdc constraints/mg_evb_shift.sdc constraints/mg_evb_capture.sdc \
 	  $(HANDOFF)/constraints/
 	ls -l $(HANDOFF)

@@ -172,7 +172,11 @@ from the first routing attempts.
        registers with ``clk1`` of their macro at ss and ff, and fails
        outside -0.6 to -0.1 ns.
      - ``scripts/clock_report`` in ``make signoff``. On the tree of run R07
-       it rejected the grid SRAM of engine 2 (-0.755 ns at ss).
+       it rejected the grid SRAM of engine 2 (-0.755 ns at ss). On the
+       routed layout of run R15, read on sign-off's parasitics, every
+       SRAM's head registers lead ``clk1`` by 0.228 to 0.519 ns at ss and
+       by 0.116 to 0.246 ns at ff. The ECO stage resizes the ``clk1`` pads
+       on extracted delays from run R16 on.
    * - 17
      - Hits accepted before the first T0 after a reset got a time of flight
        from a pulse time that was never loaded.

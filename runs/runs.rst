@@ -41,6 +41,11 @@ R14   make signoff, empty build     GDS,       +1.469 ns    0        +0.027 ns  
                                     sign-off
 R15   Second ECO on the R14 layout  GDS,       +0.344 ns    --       +0.017 ns  --         0      --
                                     sign-off   (flow)                (flow)
+R16a  Fourth insertion attempt:     CTS        not read     --       not read   not routed --     --
+      line balance after the lift
+      (tree only)
+R16   make signoff, empty build:    global     not read     --       not read   7,781      --     --
+      pins in the middle gap        route      (stopped)
 ===== ============================= ========== ============ ======== ========== ========== ====== ============
 
 The records are titled by run number (for example "R04: placement at
