@@ -87,8 +87,7 @@ North    ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``,
 
 The event-stream pins stand on met3, two tracks (1.36 µm) apart, centred on
 the gap between the second and third SRAM rows, so that their wires reach
-the core through that gap and not across a macro. The registers that drive
-``out_valid`` and ``out_data`` stand beside their pins.
+the core through that gap and not across a macro.
 
 Timing budgets
 --------------

@@ -1,5 +1,5 @@
 #-------------------------------------------------------------------------------
-# controller_place.tcl : clk_evt controller and output stage placement
+# controller_place.tcl : the clk_evt controller beside its clock pin
 #-------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] global_connect.tcl]
@@ -94,47 +94,3 @@ dict for {name inst} $members {
   $inst setLocation $x $y
 }
 utl::info FLW 961 "u_occ_evt: $named named cells and [expr {[dict size $members] - $named}] cells of their logic moved to ([expr {double($x) / $dbu}], [expr {double($y) / $dbu}])"
-
-#===============================================================================
-# Event stream output stage
-#===============================================================================
-
-# The registers that drive out_valid and out_data stand beside their pins at
-# the east end of the row gap, so that the output wires are short and only
-# the paths between registers, which have the whole period, cross to the
-# packer in the central channel. Their input logic stays with the packer:
-# moved with them, the event multiplexers drew the four engines' event data
-# (256 wires) through the gap, and global routing overflowed there on 7,781
-# edges (run R16).
-set x     [expr {[$core xMax] - 20 * $dbu}]
-set moved 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT" || ![string match out_* [$bterm getName]]} {
-    continue
-  }
-  # Timing-driven placement may leave buffers between the register and the pin
-  set seeds  {}
-  set driver [[$bterm getNet] getFirstOutput]
-  while {$driver ne "NULL" && ![is_register [$driver getInst]]} {
-    set inst   [$driver getInst]
-    set inputs [lmap iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-      set iterm
-    }]
-    if {[llength $inputs] != 1} {
-      break
-    }
-    dict set seeds [$inst getName] $inst
-    set driver [[[lindex $inputs 0] getNet] getFirstOutput]
-  }
-  if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isSequential]} {
-    utl::error FLW 963 "[$bterm getName] is not driven by a register"
-  }
-  dict set seeds [[$driver getInst] getName] [$driver getInst]
-  set y [pin_y [$bterm getName]]
-  dict for {name inst} $seeds {
-    $inst setLocation $x $y
-    incr moved
-  }
-}
-utl::info FLW 964 "event stream: $moved output registers and buffers moved beside their pins"

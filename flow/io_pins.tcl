@@ -76,7 +76,11 @@ place_pin -pin_name clk_evt -layer met3 \
 # Event stream on the east edge, level with the gap between the second and
 # third grid SRAM rows, in the plan's order from south to north. Level with
 # an SRAM, each wire crossed 683 um of macro where no repeater can stand
-# (out_data[38] at 1.192 ns of transition at ss, run R14).
+# (out_data[38] at 1.192 ns of transition at ss, run R14). The output
+# registers are left to the placer. Moved beside the pins after the scan
+# chains were stitched, each drew its data input and both chain wires
+# through the gap, and with their input multiplexers global routing
+# overflowed there on 7,781 edges (run R16).
 set grid_boxes [lsort -integer -index 1 [lmap inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || ![string match *u_grid_sram* [$inst getName]]} continue
   set box [$inst getBBox]
