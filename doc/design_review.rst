@@ -176,7 +176,7 @@ from the first routing attempts.
        routed layout of run R15, read on sign-off's parasitics, every
        SRAM's head registers lead ``clk1`` by 0.228 to 0.519 ns at ss and
        by 0.116 to 0.246 ns at ff. The ECO stage resizes the ``clk1`` pads
-       on extracted delays from run R16 on.
+       on extracted delays since commit 97fdd17.
    * - 17
      - Hits accepted before the first T0 after a reset got a time of flight
        from a pulse time that was never loaded.

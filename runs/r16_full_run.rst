@@ -114,14 +114,26 @@ wires, then crossed the gap in place of the 64 register inputs. From commit
 ce70d07 only the output registers, and any buffer between a register and
 its pin, move.
 
-R17, ``make signoff`` from an empty build at commit ce70d07 with 12
+The same move without the multiplexers (commit ce70d07, run R17) was
+stopped in its tree step. The congestion report of R16 lists among the
+overflowing nets the scan-in pins of the moved output registers and the
+chain wires of the register port: the chains are stitched by location
+before the move, so each moved register also drew both of its chain wires,
+besides its data input, through the gap, about 200 wires against the 66
+output wires of R14. A trial that put the moved multiplexers back in the
+channel on R16's tree database still overflowed on 8,019 edges in the same
+area (x = 1,500 to 2,250 µm, y = 750 to 1,500 µm), the nets being forced
+over the grid SRAMs of engines 1 and 2. From commit b355573 the output
+registers are left to the placer, and only the pins stand in the gap.
+
+R18, ``make signoff`` from an empty build at commit b355573 with 12
 threads, started right after. It was still in placement when this record
 was written, and its figures belong to its own record.
 
 Next
 ----
 
-* Run R17 to its sign-off report; it is the first full run with the pins in
+* Run R18 to its sign-off report; it is the first full run with the pins in
   the middle row gap, the 0.2 ns SRAM input limit, the ECO extraction on the
   kit's RC rules and the clock trim.
 * ``clk_core`` skew: the earliest sinks are head registers, aimed 0.2 ns

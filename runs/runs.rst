@@ -46,6 +46,8 @@ R16a  Fourth insertion attempt:     CTS        not read     --       not read   
       (tree only)
 R16   make signoff, empty build:    global     not read     --       not read   7,781      --     --
       pins in the middle gap        route      (stopped)
+R17   As R16, output registers      CTS        not read     --       not read   not routed --     --
+      moved without their logic     (stopped)
 ===== ============================= ========== ============ ======== ========== ========== ====== ============
 
 The records are titled by run number (for example "R04: placement at

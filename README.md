@@ -26,8 +26,8 @@ in full is that of run R14 (figures from commit 8a2111b), which ended with
 SIGNOFF FAIL: every check passed its own items except 5 antenna nets and 2
 output pins over the 1 ns transition at ss. Since then the block has
 changed in ways that no full run has yet confirmed:
-- the event-stream pins stand level with the middle SRAM row gap, with the
-  output registers beside them (commit ce70d07);
+- the event-stream pins stand level with the middle SRAM row gap
+  (commit b355573);
 - every SRAM data and control input is held to 0.2 ns of transition at ss,
   derived in the specification, in place of 1.0 ns (commit 2838fbc); on the
   routed layout of R15, 403 pins miss it at ss;
@@ -37,11 +37,14 @@ changed in ways that no full run has yet confirmed:
   flops in the shift skew (commits 97fdd17 and ac94cf0).
 
 Run R16, a `make signoff` from an empty build at commit ac94cf0, stopped at
-global routing with 7,781 overflowing edges: the output stage had moved
-with its event multiplexers and drew the four engines' event data through
-the row gap. Commit ce70d07 moves only the registers. Run R17, the same
-from an empty build at ce70d07, was still running when these figures were
-written, so no run of record exists yet for the current commit.
+global routing with 7,781 overflowing edges: the output stage had been
+moved beside the pins with its event multiplexers, and drew the four
+engines' event data and its scan chain wires through the row gap. Run R17
+moved the registers alone and was stopped in its tree step, since the
+chain wires still crossed the gap. From commit b355573 the output
+registers are left to the placer. Run R18, a `make signoff` from an empty
+build at b355573, was still running when these figures were written, so
+no run of record exists yet for the current commit.
 
 The fourth attempt on the `clk_core` insertion delay (tree trial R16a),
 designed from the latency budget of the specification, missed; the target
@@ -72,7 +75,7 @@ Closed:
   R14), four-state reset check of the RTL, clock report.
 
 Open (figures and causes in signoff/pending and the run records):
-- A `make signoff` from an empty build at one commit that passes: run R17
+- A `make signoff` from an empty build at one commit that passes: run R18
   is the next candidate.
 - Antenna nets (5 on R14) and the event-stream output slews (2 on R14),
   each with a fix in the flow that no full run has confirmed.
@@ -102,7 +105,7 @@ typical-only timing view, derated by 10%, and are estimates.
 | Head registers against `clk1` | lead 0.1 to 0.6 ns at ss and ff | 0.228 to 0.519 ns at ss on R15; the ECO stage's resizing gave 0.26 to 0.47 ns at ss, 0.13 ns or more at ff on the same layout | R15 |
 | Clock slew, port skew | 150 ps at tt, 0.5 ns | 134 ps; within 0.5 ns in every mode | R14 |
 | Transition and capacitance | 1 ns at ss; SRAM data and control inputs 0.2 ns | 2 output pins over (1.192 ns worst) on R14; 403 SRAM inputs over 0.2 ns on R15 | R14, R15 |
-| Global routing | no overflow | 0 overflowing edges on R14; 7,781 on R16 (fixed at ce70d07, not yet rerun) | R14, R16 |
+| Global routing | no overflow | 0 overflowing edges on R14; 7,781 on R16 (changed at b355573, not yet rerun) | R14, R16 |
 | Routing, antennas | no violation | 0 router violations, opens or shorts; 5 antenna nets | R14 |
 | LVS | clean | passes | R14 |
 | DRC | clean | passes (the kit's deck) | R14 |
