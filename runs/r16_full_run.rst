@@ -126,15 +126,50 @@ area (x = 1,500 to 2,250 µm, y = 750 to 1,500 µm), the nets being forced
 over the grid SRAMs of engines 1 and 2. From commit b355573 the output
 registers are left to the placer, and only the pins stand in the gap.
 
-R18, ``make signoff`` from an empty build at commit b355573 with 12
-threads, started right after. It was still in placement when this record
-was written, and its figures belong to its own record.
+R18: the full run at commit b355573, up to global routing
+----------------------------------------------------------
+
+``make signoff`` started at commit b355573 on an empty build, with 12
+threads. Global placement took 22 minutes and the tree step 42. The tree
+split 135 clock gates into 489 copies and added 1,893 balance cells on
+``clk_core``, 32 on ``clk_evt`` and 432 hold buffers (8 between the
+domains). Its report (placement parasitics, before hold repair) read:
+
+===================================== =========== =========== ============
+Figure                                ss          ff          Target
+===================================== =========== =========== ============
+Mean, clk_core registers and SRAMs    4.566 ns    1.718 ns    3.5 ns at ss
+Mean, clk_evt                         4.355 ns    1.610 ns    4.0 ns at ss
+Skew, clk_core registers and SRAMs    0.590 ns    0.284 ns    0.6 ns
+Skew, clk_evt                         0.275 ns    0.134 ns    0.6 ns
+Skew, all flops in shift              0.496 ns    0.279 ns    0.8 ns
+Head registers less clk1              -0.492 to   -0.215 to   -0.6 to
+                                      -0.209 ns   -0.108 ns   -0.1 ns
+===================================== =========== =========== ============
+
+Global routing converged with no overflow after 15 congestion iterations
+(usage 22.6% on met1, 23.0% on met2, 14.8% on met3, 15.5% on met4, against
+a demand of 635,708 on R16 and 532,627 here). The repair before the diodes
+fixed 5,152 slew misses (4,520 cells resized, 806 buffers; the SRAM inputs
+now held to 0.2 ns are among them), the antenna repair inserted 436 diodes
+and left no net, and the repair after the diodes fixed 748 slew misses. The
+gate read::
+
+  Scene Register setup  Register hold    All setup     All hold
+  slow           1.592          0.276        0.041        0.250
+  fast           4.920          0.050        4.350        0.050
+  verdict PASS
+
+Detailed routing had started when this record was written. The rest of
+the run (routing, the ECO stage with the clock trim, sign-off and the own
+checks) belongs to its own record.
 
 Next
 ----
 
-* Run R18 to its sign-off report; it is the first full run with the pins in
-  the middle row gap, the 0.2 ns SRAM input limit, the ECO extraction on the
+* Run R18 to its sign-off report, or a new run from an empty build at the
+  same commit; it is the first full run with the pins in the middle row
+  gap, the 0.2 ns SRAM input limit, the ECO extraction on the
   kit's RC rules and the clock trim.
 * ``clk_core`` skew: the earliest sinks are head registers, aimed 0.2 ns
   below the other units, and the latest is a ``clk1`` pin about 0.3 ns after

@@ -48,6 +48,9 @@ R16   make signoff, empty build:    global     not read     --       not read   
       pins in the middle gap        route      (stopped)
 R17   As R16, output registers      CTS        not read     --       not read   not routed --     --
       moved without their logic     (stopped)
+R18   make signoff, empty build:    global     +0.041 ns    --       +0.050 ns  0          --     --
+      output registers left to the  route      (flow)                (flow, ff)
+      placer                        (running)
 ===== ============================= ========== ============ ======== ========== ========== ====== ============
 
 The records are titled by run number (for example "R04: placement at

@@ -43,8 +43,10 @@ engines' event data and its scan chain wires through the row gap. Run R17
 moved the registers alone and was stopped in its tree step, since the
 chain wires still crossed the gap. From commit b355573 the output
 registers are left to the placer. Run R18, a `make signoff` from an empty
-build at b355573, was still running when these figures were written, so
-no run of record exists yet for the current commit.
+build at b355573, passed global routing with no overflow, no antenna net
+after the repair and the routing gate (register setup +1.592 ns at ss,
+hold +0.050 ns at ff); it was in detailed routing when these figures were
+written, so no run of record exists yet for the current commit.
 
 The fourth attempt on the `clk_core` insertion delay (tree trial R16a),
 designed from the latency budget of the specification, missed; the target
@@ -105,7 +107,7 @@ typical-only timing view, derated by 10%, and are estimates.
 | Head registers against `clk1` | lead 0.1 to 0.6 ns at ss and ff | 0.228 to 0.519 ns at ss on R15; the ECO stage's resizing gave 0.26 to 0.47 ns at ss, 0.13 ns or more at ff on the same layout | R15 |
 | Clock slew, port skew | 150 ps at tt, 0.5 ns | 134 ps; within 0.5 ns in every mode | R14 |
 | Transition and capacitance | 1 ns at ss; SRAM data and control inputs 0.2 ns | 2 output pins over (1.192 ns worst) on R14; 403 SRAM inputs over 0.2 ns on R15 | R14, R15 |
-| Global routing | no overflow | 0 overflowing edges on R14; 7,781 on R16 (changed at b355573, not yet rerun) | R14, R16 |
+| Global routing | no overflow | 0 overflowing edges on R14 and R18; 7,781 on R16 | R14, R16, R18 |
 | Routing, antennas | no violation | 0 router violations, opens or shorts; 5 antenna nets | R14 |
 | LVS | clean | passes | R14 |
 | DRC | clean | passes (the kit's deck) | R14 |
