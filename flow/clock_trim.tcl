@@ -110,6 +110,7 @@ proc insertion_cost {registers clock target} {
 
 set ::unit_span   0.45
 set ::unit_aim    0.42
+set ::unit_slew   0.215
 set ::delay_masters {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
                      sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1
                      sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s15_1
@@ -223,21 +224,54 @@ proc lower_unit {loads members high} {
     }
     set high $after
   }
-  set gate [[lindex $loads 0] getInst]
-  if {[llength $loads] == 1 && [string match *dlclkp_* [[$gate getMaster] getName]]
-      && [llength $members] <= 32} {
+  if {[llength $loads] != 1} {
+    return 0
+  }
+  set entry [lindex $loads 0]
+
+  # The unit's entry pin moves onto the input net of the buffer that drives
+  # it, where that buffer has other loads too
+  set lower  [$entry getNet]
+  set driver [$lower getFirstOutput]
+  if {$driver ne "NULL" && [is_buffer [$driver getInst]] && [llength [input_loads $lower]] > 1} {
+    set before [domain_latest]
+    lift_pin $entry
+    set after [domain_latest]
+    if {$after < $before - 0.01} {
+      trim_note [format "unit %s: lifted above [[$driver getInst] getName], latest of the domain %.3f -> %.3f" \
+        [unit_name $loads] $before $after]
+      return 1
+    }
+    $entry disconnect
+    $entry connect $lower
+    estimate_net $lower
+    estimate_net [[[$driver getInst] findITerm A] getNet]
+  }
+
+  # A gate's buffers go where the gate can drive the registers itself
+  # within the clock pins' slew at ss (0.215 ns at ss, which gave 134 ps
+  # at tt on run R15, against sign-off's 150 ps)
+  set gate [$entry getInst]
+  if {[string match *dlclkp_* [[$gate getMaster] getName]] && [llength $members] <= 32} {
     set saved [bypass_buffers [driven_net $gate]]
     if {[llength $saved]} {
       set after [lindex [unit_bounds $members] 1]
-      if {$after < $high - 0.01} {
-        trim_note [format "unit %s: %d buffers below the gate removed, latest %.3f -> %.3f" \
-          [unit_name $loads] [llength $saved] $high $after]
+      set slew  [tcl::mathfunc::max {*}[lmap member $members {
+        get_property [sta_pin $member] slew_max_rise}]]
+      if {$after < $high - 0.01 && $slew <= $::unit_slew} {
+        trim_note [format "unit %s: %d buffers below the gate removed, latest %.3f -> %.3f, slew %.3f" \
+          [unit_name $loads] [llength $saved] $high $after $slew]
         return 1
       }
       restore_buffers [driven_net $gate] $saved
     }
   }
   return 0
+}
+
+# Latest register arrival of the domain being balanced
+proc domain_latest {} {
+  return [tcl::mathfunc::max {*}[lmap unit [domain_units $::unit_root] {lindex $unit 3}]]
 }
 
 # The tree builder's dummy loads (clkload*, inverters that drive nothing)
@@ -334,6 +368,8 @@ proc restore_buffers {net saved} {
 
 # Sizes the cells ahead of a unit so that its first register arrives at
 # the aim, and returns its new {low high}
+# A head unit's gate shares its clock net with the tap of clk1, so a new
+# cell goes ahead of that whole net and clk1 follows the heads.
 proc raise_unit {loads members floor aim} {
   set cells [unit_cells $loads]
   set cost  [list unit_error $members $aim]
@@ -343,7 +379,11 @@ proc raise_unit {loads members floor aim} {
   lassign [unit_bounds $members] low high
   if {$low < $floor - 0.03} {
     set net [[lindex $loads 0] getNet]
-    lappend cells [add_delay_cell sky130_fd_sc_hd__clkbuf_2 $net $loads]
+    if {[is_head_unit $members]} {
+      lappend cells [add_delay_cell sky130_fd_sc_hd__clkbuf_2 $net]
+    } else {
+      lappend cells [add_delay_cell sky130_fd_sc_hd__clkbuf_2 $net $loads]
+    }
     incr ::unit_added
     trim_sizes $cells $::delay_masters $cost
   }
@@ -367,6 +407,7 @@ proc is_head_unit {members} {
 
 proc balance_units {root clock} {
   set ::unit_clock $clock
+  set ::unit_root  $root
   set units  [domain_units $root]
   set first  [tcl::mathfunc::min {*}[lmap unit $units {lindex $unit 2}]]
   set latest [tcl::mathfunc::max {*}[lmap unit $units {lindex $unit 3}]]
@@ -431,6 +472,13 @@ foreach {clock controller} {clk_core u_occ_core clk_evt u_occ_evt} {
 # clk1 of each SRAM
 #===============================================================================
 
+# Delay cells for the clk1 line and the insertion pads
+set pad_masters {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2
+                 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s25_2
+                 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s18_2
+                 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s15_2
+                 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}
+
 # The tap beside the head registers' gate drives the long wire to the pads
 # at the macro, so it keeps its size and the wire keeps its route. The pads
 # take any clock buffer size.
@@ -442,7 +490,22 @@ foreach sram [sram_insts] {
   if {![llength $chain]} {
     error "no tap in front of [$sram getName]/clk1"
   }
-  lassign [trim_sizes $pads $clk1_masters [list head_lead_error $sram]] before after
+  set cost [list head_lead_error $sram]
+  lassign [trim_sizes $pads $clk1_masters $cost] before after
+
+  # The unit balance above can move the heads later than the pads reach:
+  # a delay cell at the macro's pin then takes up the rest, kept where it
+  # helps
+  if {$after > 0.05} {
+    set extra [add_delay_cell sky130_fd_sc_hd__clkbuf_2 "" [list [$sram findITerm clk1]]]
+    set value [lindex [trim_sizes [list $extra] $pad_masters $cost] 1]
+    if {$value < $after - 0.01} {
+      lappend pads $extra
+      set after [lindex [trim_sizes $pads [concat $clk1_masters $pad_masters] $cost] 1]
+    } else {
+      remove_delay_cell $extra
+    }
+  }
   set lead [head_lead $sram]
   trim_note [format "clk1 %-32s pads %d  cost %.3f -> %.3f  lead ss %.3f..%.3f ff %.3f..%.3f" \
     [$sram getName] [llength $pads] $before $after \
@@ -455,11 +518,6 @@ foreach sram [sram_insts] {
 
 # The cells between the port and its port buffer, which drives the
 # controller and its sequencer
-set pad_masters {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2
-                 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s25_2
-                 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s18_2
-                 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s15_2
-                 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}
 set block [ord::get_db_block]
 foreach {port controller target} {clk_core u_occ_core 3.5 clk_evt u_occ_evt 4.0} {
   # Every eighth register gives the mean within a few picoseconds, at an
