@@ -49,11 +49,11 @@ proc chain_to {iterm} {
 
 # Each cell in turn takes the master that lowers the cost most, for up to
 # three rounds. Returns the cost before and after.
-proc trim_sizes {cells masters cost} {
+proc trim_sizes {cells masters cost {rounds 3}} {
   set db    [ord::get_db]
   set first [{*}$cost]
   set best  $first
-  for {set round 0} {$round < 3} {incr round} {
+  for {set round 0} {$round < $rounds} {incr round} {
     set changed 0
     foreach cell $cells {
       set kept [[$cell getMaster] getName]
@@ -96,21 +96,22 @@ proc insertion_cost {registers clock target} {
 # from their leaf buffer, were the latest by up to 0.15 ns, and the read
 # slots of engine 0 the earliest.
 #
-# Here the latest units first lose delay, one at a time while the domain
-# spreads over unit_span, for up to a twentieth of its registers: their
-# own balance cells take the fastest size, or the tree builder's dummy
-# loads below them go, or else a gate's buffers go and the gate drives its
-# registers itself. Then every unit that starts more than unit_span before
-# the latest register is delayed to unit_aim before it, by resizing the
-# balance cells in front of it or by a new cell at its loads; units with
+# Here only cells change: the latest units first lose delay, one at a
+# time while the domain spreads over unit_span, for up to a twentieth of
+# its registers, where their own balance cells can take the fastest size.
+# Then every unit that starts more than unit_span before the latest
+# register is delayed to unit_aim before it, by resizing the balance cells
+# in front of it or by a new cell below its gate or leaf buffer; units with
 # head registers go to the aim from either side. Arrivals are the late
-# ones of the slow scene. On R15's layout with the flow's extraction at
-# the kit's maximum rules (new nets estimated), this took the clk_core
-# spread at ss from 0.85 to 0.48 ns, clk1 pins included, in 204 s.
+# ones of the slow scene.
+#
+# A trial that also moved clock pins between nets (lifting a gate above
+# its leaf buffer, removing dummy loads or a gate's buffers) lost the
+# extracted parasitics of those long nets for placement estimates, which
+# read the registers below one leaf buffer 1.0 ns early (R15's layout).
 
 set ::unit_span   0.45
 set ::unit_aim    0.42
-set ::unit_slew   0.215
 set ::delay_masters {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
                      sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1
                      sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s15_1
@@ -195,204 +196,65 @@ proc unit_name {loads} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# Makes the latest unit of a domain earlier. Returns 1 where it moved.
+# Makes the latest unit of a domain earlier by giving its own balance
+# cells the fastest size. Returns 1 where it moved.
 proc lower_unit {loads members high} {
   set db    [ord::get_db]
   set cells [unit_cells $loads]
-  if {[llength $cells]} {
-    set kept [lmap cell $cells {[$cell getMaster] getName}]
-    foreach cell $cells {
-      $cell swapMaster [$db findMaster sky130_fd_sc_hd__clkbuf_16]
-    }
-    set after [lindex [unit_bounds $members] 1]
-    if {$after < $high - 0.01} {
-      trim_note [format "unit %s: %d balance cells to clkbuf_16, latest %.3f -> %.3f" \
-        [unit_name $loads] [llength $cells] $high $after]
-      return 1
-    }
-    foreach cell $cells master_name $kept {
-      $cell swapMaster [$db findMaster $master_name]
-    }
-  }
-  set removed [remove_dummy_loads $loads]
-  if {$removed} {
-    set after [lindex [unit_bounds $members] 1]
-    trim_note [format "unit %s: %d dummy loads removed, latest %.3f -> %.3f" \
-      [unit_name $loads] $removed $high $after]
-    if {$after < $high - 0.01} {
-      return 1
-    }
-    set high $after
-  }
-  if {[llength $loads] != 1} {
+  if {![llength $cells]} {
     return 0
   }
-  set entry [lindex $loads 0]
-
-  # The unit's entry pin moves onto the input net of the buffer that drives
-  # it, where that buffer has other loads too
-  set lower  [$entry getNet]
-  set driver [$lower getFirstOutput]
-  if {$driver ne "NULL" && [is_buffer [$driver getInst]] && [llength [input_loads $lower]] > 1} {
-    set before [domain_latest]
-    lift_pin $entry
-    set after [domain_latest]
-    if {$after < $before - 0.01} {
-      trim_note [format "unit %s: lifted above [[$driver getInst] getName], latest of the domain %.3f -> %.3f" \
-        [unit_name $loads] $before $after]
-      return 1
-    }
-    $entry disconnect
-    $entry connect $lower
-    estimate_net $lower
-    estimate_net [[[$driver getInst] findITerm A] getNet]
+  set kept [lmap cell $cells {[$cell getMaster] getName}]
+  foreach cell $cells {
+    $cell swapMaster [$db findMaster sky130_fd_sc_hd__clkbuf_16]
   }
-
-  # A gate's buffers go where the gate can drive the registers itself
-  # within the clock pins' slew at ss (0.215 ns at ss, which gave 134 ps
-  # at tt on run R15, against sign-off's 150 ps)
-  set gate [$entry getInst]
-  if {[string match *dlclkp_* [[$gate getMaster] getName]] && [llength $members] <= 32} {
-    set saved [bypass_buffers [driven_net $gate]]
-    if {[llength $saved]} {
-      set after [lindex [unit_bounds $members] 1]
-      set slew  [tcl::mathfunc::max {*}[lmap member $members {
-        get_property [sta_pin $member] slew_max_rise}]]
-      if {$after < $high - 0.01 && $slew <= $::unit_slew} {
-        trim_note [format "unit %s: %d buffers below the gate removed, latest %.3f -> %.3f, slew %.3f" \
-          [unit_name $loads] [llength $saved] $high $after $slew]
-        return 1
-      }
-      restore_buffers [driven_net $gate] $saved
-    }
+  set after [lindex [unit_bounds $members] 1]
+  if {$after < $high - 0.01} {
+    trim_note [format "unit %s: %d balance cells to clkbuf_16, latest %.3f -> %.3f" \
+      [unit_name $loads] [llength $cells] $high $after]
+    return 1
+  }
+  foreach cell $cells master_name $kept {
+    $cell swapMaster [$db findMaster $master_name]
   }
   return 0
 }
 
-# Latest register arrival of the domain being balanced
-proc domain_latest {} {
-  return [tcl::mathfunc::max {*}[lmap unit [domain_units $::unit_root] {lindex $unit 3}]]
-}
-
-# The tree builder's dummy loads (clkload*, inverters that drive nothing)
-# on the nets of a unit below its entry cell go, which only makes the
-# unit's registers earlier. Returns their count.
-proc remove_dummy_loads {loads} {
-  if {[llength $loads] != 1} {
-    return 0
-  }
-  set top [driven_net [[lindex $loads 0] getInst]]
-  if {$top eq ""} {
-    return 0
-  }
-  set count 0
-  set queue [list $top]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    foreach iterm [input_loads $net] {
-      set inst [$iterm getInst]
-      if {![is_tree_cell $inst]} {
-        continue
-      }
-      set below [driven_net $inst]
-      if {$below eq "" && [string match clkload* [$inst getName]]} {
-        odb::dbInst_destroy $inst
-        incr count
-      } elseif {$below ne "" && [is_buffer $inst]} {
-        lappend queue $below
-      }
-    }
-    if {$count} {
-      estimate_net $net
-    }
-  }
-  return $count
-}
-
-# Connects the registers below a gate's buffers to the gate's net and
-# removes the buffers, where every load of the net is a buffer that drives
-# registers only. Returns what restore_buffers needs to put them back.
-proc bypass_buffers {net} {
-  set saved {}
-  foreach iterm [input_loads $net] {
-    set inst [$iterm getInst]
-    if {![is_buffer $inst]} {
-      return {}
-    }
-    set loads [input_loads [driven_net $inst]]
-    foreach load $loads {
-      if {[is_tree_cell [$load getInst]]} {
-        return {}
-      }
-    }
-    lappend saved [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] \
-      [$inst getOrient] [[driven_net $inst] getName] $loads]
-  }
-  foreach record $saved {
-    lassign $record name master_name location orient net_name loads
-    set inst [[ord::get_db_block] findInst $name]
-    set below [driven_net $inst]
-    foreach load $loads {
-      $load disconnect
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $below
-    foreach load $loads {
-      $load connect $net
-    }
-  }
-  estimate_net $net
-  return $saved
-}
-
-proc restore_buffers {net saved} {
-  set block [ord::get_db_block]
-  foreach record $saved {
-    lassign $record name master_name location orient net_name loads
-    set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-    set below [odb::dbNet_create $block $net_name]
-    $below setSigType CLOCK
-    foreach load $loads {
-      $load disconnect
-      $load connect $below
-    }
-    [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $below
-    $inst setOrient $orient
-    $inst setLocation {*}$location
-    $inst setPlacementStatus PLACED
-    estimate_net $below
-  }
-  estimate_net $net
-}
-
 # Sizes the cells ahead of a unit so that its first register arrives at
-# the aim, and returns its new {low high}
-# A head unit's gate shares its clock net with the tap of clk1, so a new
-# cell goes ahead of that whole net and clk1 follows the heads.
+# the aim, and returns its new {low high}. Where that is not enough, a new
+# cell goes below the unit's entry cell (its gate or leaf buffer), on that
+# cell's own short net: a net whose pins change loses its extracted
+# parasitics for the placement estimate, which on a long clock net read up
+# to 1 ns early in a trial on R15's layout. Head units take no new cell,
+# since clk1 is tapped above their gates.
 proc raise_unit {loads members floor aim} {
   set cells [unit_cells $loads]
   set cost  [list unit_error $members $aim]
   if {[llength $cells]} {
-    trim_sizes $cells $::delay_masters $cost
+    trim_sizes $cells $::delay_masters $cost 1
   }
   lassign [unit_bounds $members] low high
-  if {$low < $floor - 0.03} {
-    set net [[lindex $loads 0] getNet]
-    if {[is_head_unit $members]} {
-      lappend cells [add_delay_cell sky130_fd_sc_hd__clkbuf_2 $net]
-    } else {
-      lappend cells [add_delay_cell sky130_fd_sc_hd__clkbuf_2 $net $loads]
+  if {$low < $floor - 0.03 && [llength $loads] == 1 && ![is_head_unit $members]} {
+    set below [driven_net [[lindex $loads 0] getInst]]
+    if {$below ne ""} {
+      set cell [add_delay_cell sky130_fd_sc_hd__clkbuf_2 $below]
+      incr ::unit_added
+      trim_sizes [list $cell] $::delay_masters $cost 1
     }
-    incr ::unit_added
-    trim_sizes $cells $::delay_masters $cost
   }
   return [unit_bounds $members]
 }
 
+# Distance of the unit's first register from the aim, with heavy counts
+# for its latest register over the domain's latest and for a clock pin
+# slew over 0.215 ns at ss (the worst pin of run R15, 134 ps at tt against
+# sign-off's 150 ps)
 proc unit_error {members aim} {
   lassign [unit_bounds $members] low high
-  return [expr {abs($low - $aim) + 10 * max(0.0, $high - $::unit_ceiling)}]
+  set slew [tcl::mathfunc::max {*}[lmap member $members {
+    get_property [sta_pin $member] slew_max_rise}]]
+  return [expr {abs($low - $aim) + 10 * max(0.0, $high - $::unit_ceiling)
+                + 10 * max(0.0, $slew - 0.215)}]
 }
 
 # Units that hold head registers of an SRAM
@@ -407,7 +269,6 @@ proc is_head_unit {members} {
 
 proc balance_units {root clock} {
   set ::unit_clock $clock
-  set ::unit_root  $root
   set units  [domain_units $root]
   set first  [tcl::mathfunc::min {*}[lmap unit $units {lindex $unit 2}]]
   set latest [tcl::mathfunc::max {*}[lmap unit $units {lindex $unit 3}]]
@@ -442,11 +303,11 @@ proc balance_units {root clock} {
     lassign $unit loads members low high
     set head [is_head_unit $members]
     if {$low < $floor || ($head && $low > $aim + 0.05)} {
-      if {$head && $low > $aim + 0.05 && ![llength [unit_cells $loads]]} {
-        lower_unit $loads $members $high
-      }
       raise_unit $loads $members $floor $aim
-      incr raised
+      if {[incr raised] % 50 == 0} {
+        puts "balance $clock: $raised units sized"
+        flush stdout
+      }
     }
   }
   set units [domain_units $root]
@@ -493,19 +354,6 @@ foreach sram [sram_insts] {
   set cost [list head_lead_error $sram]
   lassign [trim_sizes $pads $clk1_masters $cost] before after
 
-  # The unit balance above can move the heads later than the pads reach:
-  # a delay cell at the macro's pin then takes up the rest, kept where it
-  # helps
-  if {$after > 0.05} {
-    set extra [add_delay_cell sky130_fd_sc_hd__clkbuf_2 "" [list [$sram findITerm clk1]]]
-    set value [lindex [trim_sizes [list $extra] $pad_masters $cost] 1]
-    if {$value < $after - 0.01} {
-      lappend pads $extra
-      set after [lindex [trim_sizes $pads [concat $clk1_masters $pad_masters] $cost] 1]
-    } else {
-      remove_delay_cell $extra
-    }
-  }
   set lead [head_lead $sram]
   trim_note [format "clk1 %-32s pads %d  cost %.3f -> %.3f  lead ss %.3f..%.3f ff %.3f..%.3f" \
     [$sram getName] [llength $pads] $before $after \
