@@ -20,10 +20,43 @@ foreach controller {u_occ_core u_occ_evt} {
   }
 }
 
+# Pins in groups, each within the distance of its first pin
+proc near_groups {loads distance} {
+  set groups {}
+  foreach load $loads {
+    lassign [pin_center $load] x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [pin_center [lindex $groups $index 0]] first_x first_y
+      if {abs($x - $first_x) + abs($y - $first_y) <= $distance} {
+        lset groups $index [concat [lindex $groups $index] [list $load]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $load]
+    }
+  }
+  return $groups
+}
+
 # Cells that delay a group of sinks. Registers that share a net first get a
 # buffer of their own, so that the delay cells ahead of it drive one pin and
 # keep their nominal delays (about 0.9, 0.55 and 0.22 ns at ss).
+#
+# Registers of one unit that lie apart are delayed in groups within 100 um
+# of each other: one buffer at the centre of registers 450 um apart left
+# the far one at 367 ps of clock slew at tt (run R19).
 proc delay_unit {loads need} {
+  set groups [near_groups $loads [expr {100 * [[ord::get_db_block] getDbUnitsPerMicron]}]]
+  if {[llength $groups] > 1} {
+    set count 0
+    foreach group $groups {
+      incr count [delay_unit $group $need]
+    }
+    return $count
+  }
   set count 0
   if {[llength $loads] > 1} {
     set buffer [add_delay_cell sky130_fd_sc_hd__clkbuf_8 "" $loads]
@@ -51,14 +84,25 @@ proc delay_unit {loads need} {
 # and its sequencer, two buffer levels ahead of every register. One strong
 # buffer by the pin drives the 0.3 to 0.6 mm to the controller instead.
 # u_occ_evt stands beside its pin, where such a buffer only adds delay
-# (clk_evt 0.15 ns over its insertion target on run R14).
+# (clk_evt 0.15 ns over its insertion target on run R14): there the port
+# drives the controller's multiplexer itself, and a small buffer drives the
+# sequencer's registers, which sign-off wants behind a tree cell (run R19:
+# "clk_evt drives 9 registers with no tree between").
 foreach port {clk_core clk_evt clk_shift} {
   set net [[$block findBTerm $port] getNet]
   flatten_buffers $net
   if {$port eq "clk_evt"} {
     set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-    lassign [[$block findInst u_occ_evt.u_mode_mux.u_cell] getLocation] x y
+    set mux [$block findInst u_occ_evt.u_mode_mux.u_cell]
+    lassign [$mux getLocation] x y
     if {abs($x - [$box xMin]) + abs($y - [$box yMin]) < 100 * [$block getDbUnitsPerMicron]} {
+      set others [lmap load [input_loads $net] {
+        if {[$load getInst] eq $mux} continue
+        set load
+      }]
+      if {[llength $others]} {
+        add_delay_cell sky130_fd_sc_hd__clkbuf_4 $net $others
+      }
       continue
     }
   }
