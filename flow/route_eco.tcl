@@ -163,6 +163,48 @@ foreach bterm [$block getBTerms] {
 lappend lines "output repeaters $repeaters"
 puts [lindex $lines end]
 
+# SRAM input drivers
+# The SRAMs' data and control inputs are held to 0.2 ns of transition at ss
+# (the specification, section "Liberty view"). On the routed layout of run
+# R19, 360 of them missed it after this stage's repair, which had put a
+# buffer ahead of each on estimated wires: most were driven by a clkbuf_1,
+# such as u_engine_1/u_grid_sram.u_macro/addr0[0] at 0.455 ns, 35 um from
+# its clkbuf_1. Every buffer or inverter that drives such a pin at over
+# 0.17 ns here takes the strongest size of its kind; other drivers are left
+# to the repair below.
+set strong_masters {buf sky130_fd_sc_hd__buf_8 clkbuf sky130_fd_sc_hd__buf_8
+                    inv sky130_fd_sc_hd__inv_8 clkinv sky130_fd_sc_hd__inv_8}
+set resized_drivers 0
+set other_drivers   0
+sta::worst_slack_cmd max
+foreach sram [sram_insts] {
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"
+        || [[$iterm getMTerm] getName] in {clk0 clk1}} {
+      continue
+    }
+    set pin  [sta_pin $iterm]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set driver [$net getFirstOutput]
+    if {$slew <= 0.17 || $driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![regexp {__(buf|clkbuf|inv|clkinv)_\d+$} [[$inst getMaster] getName] -> kind]} {
+      incr other_drivers
+      continue
+    }
+    set target [dict get $strong_masters $kind]
+    if {[[$inst getMaster] getName] ne $target} {
+      $inst swapMaster [[ord::get_db] findMaster $target]
+      incr resized_drivers
+    }
+  }
+}
+lappend lines "SRAM input drivers resized $resized_drivers, other drivers over 0.17 ns $other_drivers"
+puts [lindex $lines end]
+
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -hold -hold_margin 0.02 -verbose
 
