@@ -61,7 +61,7 @@ from the first routing attempts.
        through a multiplexer. The reset pins are held high in shift and
        capture.
      - ``scripts/scan_flush`` in ``make signoff``. On the routed netlists of
-       runs R11, R13 and R14 all 16 chains shift random data with no
+       runs R11, R13, R14 and R19 all 16 chains shift random data with no
        mismatch.
    * - 5
      - The flops of the clock controllers are neither scanned nor reset.
@@ -72,7 +72,7 @@ from the first routing attempts.
        is low.
      - ``signoff`` gatesim from random and all-ones starts (run R06, placed
        netlist), testbench run ``capture``, and ``scripts/capture_sim`` on
-       the routed netlists of runs R11, R13 and R14 (both domains, no
+       the routed netlists of runs R11, R13, R14 and R19 (both domains, no
        failure)
    * - 6
      - Pulse times compared as plain numbers make a hit just after the
@@ -95,9 +95,10 @@ from the first routing attempts.
      - Medium
      - The flow constraints leave ``test_mode`` and ``scan_en`` free for
        hold repair, and the two trees are balanced at ff as well as at ss.
-     - Hold in shift on the routed layout of run R14 (sign-off, extracted):
-       +0.159 ns at ss, +0.073 ns at tt and +0.027 ns at ff, with 7 hold
-       buffers between the domains after the tree. On run R13 it missed by
+     - Hold in shift on the routed layout of run R19 (sign-off,
+       extracted): +0.252 ns at ss, +0.056 ns at tt and +0.028 ns at ff,
+       with 8 hold buffers between the domains after the tree; on run R14
+       +0.159, +0.073 and +0.027 ns with 7. On run R13 it missed by
        0.456 ns at ss, since ``clk_shift`` reached ``u_occ_evt`` through a
        weak multiplexer on a 1.9 ns wire; on run R11 by 0.036 ns at ss on an
        input and by 0.110 ns at ff on SRAM ``addr1``
@@ -173,10 +174,11 @@ from the first routing attempts.
        outside -0.6 to -0.1 ns.
      - ``scripts/clock_report`` in ``make signoff``. On the tree of run R07
        it rejected the grid SRAM of engine 2 (-0.755 ns at ss). On the
-       routed layout of run R15, read on sign-off's parasitics, every
-       SRAM's head registers lead ``clk1`` by 0.228 to 0.519 ns at ss and
-       by 0.116 to 0.246 ns at ff. The ECO stage resizes the ``clk1`` pads
-       on extracted delays since commit 97fdd17.
+       routed layout of run R19 (commit e0b893e), read on sign-off's
+       parasitics, every SRAM's head registers lead ``clk1`` by 0.261 to
+       0.454 ns at ss and by 0.124 to 0.198 ns at ff, with the ECO stage
+       resizing the ``clk1`` pads on extracted delays (on run R15, without
+       that step: 0.228 to 0.519 ns at ss, 0.116 to 0.246 ns at ff).
    * - 17
      - Hits accepted before the first T0 after a reset got a time of flight
        from a pulse time that was never loaded.

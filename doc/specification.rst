@@ -924,6 +924,12 @@ controllers with equal delay. In shift the two domains then differ only by
 the imbalance of their trees. The timing of the head registers against the
 SRAM clock pins is given in section 9.7.
 
+A ``clkbuf_16`` by the ``clk_core`` pin drives ``u_occ_core``, 0.3 to
+0.6 mm away. ``u_occ_evt`` stands beside the ``clk_evt`` pin, so that port
+drives the controller's mode multiplexer itself, and a ``clkbuf_4`` drives
+the sequencer's flops and its clock gate, which sign-off wants behind a
+tree cell.
+
 ``clk_shift`` enters on the south edge beside ``u_occ_core``. A
 ``clkbuf_16`` by the pin drives the near controller's shift input and a
 second ``clkbuf_16`` halfway along the 1.8 mm path to ``u_occ_evt``, and

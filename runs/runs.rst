@@ -48,9 +48,20 @@ R16   make signoff, empty build:    global     not read     --       not read   
       pins in the middle gap        route      (stopped)
 R17   As R16, output registers      CTS        not read     --       not read   not routed --     --
       moved without their logic     (stopped)
-R18   make signoff, empty build:    global     +0.041 ns    --       +0.050 ns  0          --     --
+R18   make signoff, empty build:    detailed   +0.041 ns    --       +0.050 ns  0          --     --
       output registers left to the  route      (flow)                (flow, ff)
-      placer                        (running)
+      placer                        (lost)
+R19   make signoff, empty build at  GDS,       +0.973 ns    0        +0.028 ns  0          0      50.4%
+      e0b893e (run of record)       sign-off
+R20   Unit balance with moved pins  placement  --           --       --         --         --     --
+                                    (stopped)
+R20t  Unit balance by cell sizes    GDS,       +0.751 ns    --       -0.184 ns  --         --     --
+      on the R19 layout             sign-off
+R21a  Tree fixes: delay groups      CTS        not read     --       not read   not routed --     --
+      within 100 µm, clk_evt
+      sequencer buffer
+R21b  SRAM input drivers sized up   GDS,       +0.945 ns    --       +0.028 ns  --         0      --
+      on the R19 layout             sign-off
 ===== ============================= ========== ============ ======== ========== ========== ====== ============
 
 The records are titled by run number (for example "R04: placement at
