@@ -174,38 +174,63 @@ puts [lindex $lines end]
 # to the repair below.
 set strong_masters {buf sky130_fd_sc_hd__buf_8 clkbuf sky130_fd_sc_hd__buf_8
                     inv sky130_fd_sc_hd__inv_8 clkinv sky130_fd_sc_hd__inv_8}
-set resized_drivers 0
-set other_drivers   0
-sta::worst_slack_cmd max
-foreach sram [sram_insts] {
-  foreach iterm [$sram getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL"
-        || [[$iterm getMTerm] getName] in {clk0 clk1}} {
-      continue
-    }
-    set pin  [sta_pin $iterm]
-    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    set driver [$net getFirstOutput]
-    if {$slew <= 0.17 || $driver eq "NULL"} {
-      continue
-    }
-    set inst [$driver getInst]
-    if {![regexp {__(buf|clkbuf|inv|clkinv)_\d+$} [[$inst getMaster] getName] -> kind]} {
-      incr other_drivers
-      continue
-    }
-    set target [dict get $strong_masters $kind]
-    if {[[$inst getMaster] getName] ne $target} {
-      $inst swapMaster [[ord::get_db] findMaster $target]
-      incr resized_drivers
+# Sizes the buffer or inverter that drives each SRAM data or control input
+# for which {condition iterm driver_inst slew} holds; returns the number of
+# cells resized and of drivers that qualify but are no buffer or inverter.
+proc size_sram_drivers {condition} {
+  set resized 0
+  set other   0
+  sta::worst_slack_cmd max
+  foreach sram [sram_insts] {
+    foreach iterm [$sram getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"
+          || [[$iterm getMTerm] getName] in {clk0 clk1}} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      set pin  [sta_pin $iterm]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {![{*}$condition $iterm $inst $slew]} {
+        continue
+      }
+      if {![regexp {__(buf|clkbuf|inv|clkinv)_\d+$} [[$inst getMaster] getName] -> kind]} {
+        incr other
+        continue
+      }
+      set target [dict get $::strong_masters $kind]
+      if {[[$inst getMaster] getName] ne $target} {
+        $inst swapMaster [[ord::get_db] findMaster $target]
+        incr resized
+      }
     }
   }
+  return [list $resized $other]
 }
+proc slow_driver {iterm inst slew} {
+  return [expr {$slew > 0.17}]
+}
+proc new_driver {iterm inst slew} {
+  return [expr {![dict exists $::before_insts [$inst getName]]}]
+}
+lassign [size_sram_drivers slow_driver] resized_drivers other_drivers
 lappend lines "SRAM input drivers resized $resized_drivers, other drivers over 0.17 ns $other_drivers"
 puts [lindex $lines end]
 
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# The repair judges the wires that it adds on estimates, and on R19's layout
+# (trial R21b) it put a clkbuf_1 of its own 216 um ahead of
+# u_engine_1/u_wire_sram.u_macro/din0[16], which then read 0.279 ns at ss
+# on extracted wires. Every buffer or inverter that the repair has put
+# ahead of an SRAM data or control input takes the strongest size too.
+lassign [size_sram_drivers new_driver] resized_drivers other_drivers
+lappend lines "SRAM input drivers added by the repair and resized $resized_drivers, others $other_drivers"
+puts [lindex $lines end]
 repair_timing -hold -hold_margin 0.02 -verbose
 
 # Only new and resized cells move in the legalization, and the tie cells,
