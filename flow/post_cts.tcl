@@ -220,6 +220,55 @@ foreach gate $gates {
 }
 utl::info FLW 945 "Buffers under clock gates removed: $flattened"
 
+# Far loads
+# A gate lifted onto a higher net can stand far from that net's driver: on
+# run R22 the leaf buffer clkbuf_5_3__f_clk_core_domain drove 25 gates and
+# balance cells 0.6 to 1.35 mm away. The global router holds to the clock
+# layers (met2 to met4) only the clock nets that reach no clock pin of a
+# register or gate (R22: met1 made 17% of their guides and 54% of the other
+# clock nets'), and the detailed router took that net over 1.0 mm of met2,
+# whose resistance is about five times that of met3: 1.13 ns of transition
+# at ss, over the 1 ns limit. Loads more than
+# 300 um from their driver get a clkbuf_16 for each group within 200 um, at
+# the group's centre, so that the long wire carries one buffer pin. Trunk
+# lines, whose repeaters stand 1.5 mm apart by design, and groups that hold
+# only buffers (the branch buffers that the trunk lines end on) are left as
+# they are.
+set far_buffers 0
+set micron [$block getDbUnitsPerMicron]
+foreach root [list $::core_root $::evt_root] {
+  foreach cell [tree_cells_below $root] {
+    if {[regexp {_trunk_\d+(_\d+)?$} [$cell getName]]} {
+      continue
+    }
+    set net [driven_net $cell]
+    if {$net eq ""} {
+      continue
+    }
+    lassign [pin_center [$net getFirstOutput]] x0 y0
+    set far {}
+    foreach load [input_loads $net] {
+      lassign [pin_center $load] x y
+      if {abs($x - $x0) + abs($y - $y0) > 300 * $micron} {
+        lappend far $load
+      }
+    }
+    foreach group [near_groups $far [expr {200 * $micron}]] {
+      set others 0
+      foreach load $group {
+        if {![is_buffer [$load getInst]]} {
+          incr others
+        }
+      }
+      if {$others} {
+        add_delay_cell sky130_fd_sc_hd__clkbuf_16 "" $group
+        incr far_buffers
+      }
+    }
+  }
+}
+utl::info FLW 954 "Buffers for far clock loads: $far_buffers"
+
 # The trunk cells stand where they were put, several on one site. They are
 # legalized first, so that the balance below sees their final wires.
 global_connect
