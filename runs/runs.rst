@@ -62,6 +62,12 @@ R21a  Tree fixes: delay groups      CTS        not read     --       not read   
       sequencer buffer
 R21b  SRAM input drivers sized up   GDS,       +0.945 ns    --       +0.028 ns  --         0      --
       on the R19 layout             sign-off
+R21c  As R21b, with the repair's    GDS,       +0.946 ns    --       +0.028 ns  --         0      --
+      SRAM drivers sized too        sign-off
+R22   make signoff, empty build at  GDS,       +0.879 ns    0        -0.441 ns  0          0      50.5%
+      517635e (run of record)       sign-off                         (shift)
+R23a  Far clock loads buffered      CTS        not read     --       not read   not routed --     --
+      (tree only)
 ===== ============================= ========== ============ ======== ========== ========== ====== ============
 
 The records are titled by run number (for example "R04: placement at

@@ -13,40 +13,39 @@ design is SystemVerilog, implemented flat in sky130 (sky130hd cells and
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros) with OpenROAD-flow-scripts and
 the project's own hooks.
 
-![Routed layout of run R19](runs/r19_layout.png)
+![Routed layout of run R22](runs/r22_layout.png)
 
-Routed layout of run R19 (placement density drawn): eight SRAMs in two
+Routed layout of run R22 (placement density drawn): eight SRAMs in two
 columns and four rows with a 400 µm central channel, the engines' logic in
 the channel and the row gaps, ingest and `u_occ_evt` on the west edge, the
 event-stream pins on the east edge level with the middle row gap.
 
 ## Status
 
-The design is **not signed off**. The run of record is R19, a
-`make signoff` from an empty build at commit e0b893e (record "R19: make
-signoff from an empty build at commit e0b893e"). It ended with SIGNOFF
-FAIL on three checks:
-- clocks: the `clk_evt` port drove `u_occ_evt`'s 9 sequencer registers
-  with no tree cell between, and 4 clock pins were over 150 ps at tt
-  (367 ps worst), behind one balance buffer shared by two registers
-  450 µm apart;
-- electrical: 360 SRAM data and control inputs over the 0.2 ns of the
-  specification at ss (0.455 ns worst), 14 at tt;
-- antenna: no net breaks a rule, so its pending row went.
+The design is **not signed off**. The run of record is R22, a
+`make signoff` from an empty build whose every stage from the clock tree
+on ran at commit 517635e (record "R22: make signoff from an empty build at
+commit 517635e"; synthesis, floorplan and placement, whose inputs that
+commit left unchanged, come from its first start at 2988ffa). It ended with
+SIGNOFF FAIL on three checks:
+- slack: hold in shift mode from the `evt_grid_data` inputs to
+  `u_ingest_grid`'s first stage, -0.441 ns at ss (15 endpoints), behind a
+  `clk_shift` net that antenna repair had rerouted over 842 µm of met1;
+- clocks: 2 clock pins over 150 ps at tt (170 ps), on a leaf that also
+  drives an SRAM's `clk0`; the clock tree check now passes, so its pending
+  row went;
+- electrical: 27 pins over 1 ns at ss, all on two clock nets (the same
+  `clk_shift` net, and a leaf net whose gates stand up to 1.35 mm from its
+  buffer); no SRAM input is over its 0.2 ns any more (360 on R19).
 
 Of the own checks, scan flush, the four-state reset check and the capture
-simulation passed; the clock report failed on `clk_core` skew (1.066 ns),
-shift skew (1.066 ns) and both insertion delays.
+simulation passed; the clock report failed on `clk_core` skew (0.801 ns),
+shift skew (1.344 ns) and `clk_core` insertion (4.187 ns). `clk_evt`
+insertion is within its band (3.963 ns).
 
-Commits after e0b893e change the flow in ways that no full run has yet
-confirmed: the tree stage delays the registers of one unit in groups
-within 100 µm and buffers the sequencer registers of `u_occ_evt`
-(commit 1122d06, trial R21a at the tree stage), and the ECO stage sizes up
-the drivers of the SRAM inputs (commit ad25858; trial R21b on R19's
-layout, signed off: 1 SRAM input over 0.2 ns at ss, from 360). A balance of
-whole clock units in the ECO stage, the third attempt on the `clk_core`
-skew, was tried on R19's layout (trial R20t: skew 0.727 ns, hold
--0.184 ns) and withdrawn.
+The commit after 517635e adds a step to the tree stage that gives clock
+loads more than 300 µm from their driver a buffer of their own (trial
+R23a, tree stage only); no full run has confirmed it.
 
 Closed:
 - Specification, interface and register map, design review table (doc/),
@@ -62,71 +61,74 @@ Closed:
   replacement and 16 stitched chains; the placed-design gate; CI.
 - Clock trees from both controllers with trunk lines and gate clones; each
   SRAM's `clk1` on an ungated tap, fitted at the tree stage and trimmed on
-  extracted delays in the ECO stage (run R19: every head lead within 0.26
-  to 0.46 ns at ss and 0.12 to 0.20 ns at ff); a latency budget of the
+  extracted delays in the ECO stage (run R22: every head lead within 0.25
+  to 0.48 ns at ss); a latency budget of the
   trees by segment (`scripts/clock_budget.tcl`).
-- On the final layout of run R19: global and detailed routing without
+- On the final layout of run R22: global and detailed routing without
   overflow or router violations, no antenna net, DRC and LVS clean, GDS;
-  setup and hold in every mode and corner, output transitions, gate-level
+  setup in every mode and corner, hold in func and capture, output
+  transitions, SRAM input transitions, the clock tree check, gate-level
   bench, equivalence with the synthesized netlist and the RTL, power
-  (125.7 mW) and static IR drop (0.30%), port skew.
+  (125.0 mW) and static IR drop (0.30%), port skew, `clk_evt` insertion.
 - Own checks, each rejecting its bad case and each run by `make signoff`:
   scan flush and capture pattern (both pass on the final netlist of run
-  R19), four-state reset check of the RTL, clock report.
+  R22), four-state reset check of the RTL, clock report.
 
 Open (figures and causes in signoff/pending and the run records):
-- A `make signoff` from an empty build at the last commit, to confirm the
-  fixes of the clock tree and the SRAM input drivers.
-- SRAM data and control inputs over 0.2 ns (360 at ss on R19, 1 on the
-  trial R21b).
-- Clock tree check and clock pin slew (R19), fixed at the tree stage.
-- Insertion delay: `clk_core` missed by four attempts (4.238 ns against
-  3.5 ns), `clk_evt` 4.156 ns against 4.0 ± 0.15 ns (0.13 ns lower on the
-  tree of trial R21a, not yet routed); skew of `clk_core`
-  missed by three attempts (1.066 ns on R19, 0.784 ns without its two far
-  registers, against 0.6 ns); shift skew 1.066 ns against 0.8 ns.
-- The hand-off views (`make handoff`, tried once at ss on the layout of
-  run R11; it now takes `signoff`'s parasitics of each corner).
+- Hold in shift mode at the `evt_grid_data` inputs (-0.441 ns at ss on
+  R22), and the `clk_shift` port net behind it: no fix yet.
+- Clock nets over 1 ns at ss (27 pins on R22): the far gate loads have a
+  fix at the tree stage (trial R23a), the `clk_shift` net none yet.
+- Clock pin slew at tt (2 pins, 170 ps on R22), on a leaf with an SRAM's
+  `clk0`: no fix yet.
+- Insertion delay: `clk_core` missed by four attempts (4.187 ns against
+  3.5 ns); skew of `clk_core` missed by three attempts (0.801 ns on R22,
+  against 0.6 ns); shift skew 1.344 ns against 0.8 ns.
+- A `make signoff` from an empty build at the last commit.
+- Hand-off views of a signed-off layout. `make handoff` ran on the layout
+  of run R22 (GDS, abstract LEF, netlist, timing models at ss and ff, each
+  written in a session of its own, `signoff`'s SPEF of both corners and the
+  mode constraints, in 3 minutes); those views carry R22's misses above.
 
 ## Targets and results
 
 The targets of the requirements are compared with the latest measured
-figures in the next table. Figures on the routed layout come from run R19
-(commit e0b893e), read by `signoff` and, for the clocks, by the clock
+figures in the next table. Figures on the routed layout come from run R22
+(commit 517635e), read by `signoff` and, for the clocks, by the clock
 report on `signoff`'s parasitics. Figures on paths into or out of the
 SRAMs rest on the macro's typical-only timing view, derated by 10%, and
 are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup, every mode, ss, tt and ff | slack >= 0 | met; worst +0.973 ns (capture, ss); SRAM paths are estimates | R19 |
-| Hold, every mode, ss, tt and ff | slack >= 0 | met; worst +0.028 ns (ff); SRAM paths are estimates | R19 |
-| Insertion delay through each controller | 3.5 ns core, 4.0 ns evt, within 0.15 ns | 4.238 ns core, 4.156 ns evt at ss (both missed); core missed by four attempts (R07, R10, R12, R16a) | R19 |
-| Skew | 0.6 ns per fast domain, 0.8 ns in shift | 1.066 ns core (missed by three attempts), 0.380 ns evt; shift 1.066 ns at ss (missed) | R19 |
-| Head registers against `clk1` | lead 0.1 to 0.6 ns at ss and ff | 0.261 to 0.454 ns at ss, 0.124 to 0.198 ns at ff | R19 |
-| Clock slew, port skew | 150 ps at tt, 0.5 ns | 367 ps, 4 pins over (missed); port skew 0.442 ns at most | R19 |
-| Transition and capacitance | 1 ns at ss; SRAM data and control inputs 0.2 ns | no output pin over; 360 SRAM inputs over 0.2 ns at ss, 14 at tt (missed) | R19 |
-| Global routing | no overflow | 0 overflowing edges | R19 |
-| Routing, antennas | no violation | 0 router violations, opens or shorts; 0 antenna nets | R19 |
-| LVS | clean | passes | R19 |
-| DRC | clean | passes (the kit's deck) | R19 |
-| Power | reported | 125.7 mW on the workload at tt (81.3 mW in the SRAMs, an estimate) | R19 |
-| Static IR drop | 3% per rail | 0.301% VGND, 0.297% VPWR | R19 |
-| Gate-level bench on the final netlist | every run passes | passes | R19 |
-| Equivalence, final netlist to synthesis and RTL | proved | passes | R19 |
-| Crossings and structure | every crossing listed with its scheme | pass | R19 |
+| Setup, every mode, ss, tt and ff | slack >= 0 | met; worst +0.879 ns (capture, ss); SRAM paths are estimates | R22 |
+| Hold, every mode, ss, tt and ff | slack >= 0 | func and capture met, worst +0.021 ns (ff); shift missed, -0.441 ns at ss, -0.320 ns at tt, -0.224 ns at ff (`evt_grid_data` inputs); SRAM paths are estimates | R22 |
+| Insertion delay through each controller | 3.5 ns core, 4.0 ns evt, within 0.15 ns | 4.187 ns core at ss (missed by four attempts: R07, R10, R12, R16a); 3.963 ns evt (met) | R22 |
+| Skew | 0.6 ns per fast domain, 0.8 ns in shift | 0.801 ns core (missed by three attempts), 0.312 ns evt; shift 1.344 ns at ss (missed) | R22 |
+| Head registers against `clk1` | lead 0.1 to 0.6 ns at ss and ff | 0.247 to 0.484 ns at ss, 0.123 to 0.210 ns at ff | R22 |
+| Clock slew, port skew | 150 ps at tt, 0.5 ns | 170 ps, 2 pins over (missed); port skew 0.380 ns at most | R22 |
+| Transition and capacitance | 1 ns at ss; SRAM data and control inputs 0.2 ns | no SRAM input over 0.2 ns and no output pin over; 27 clock pins over 1 ns at ss, worst 1.128 ns (missed) | R22 |
+| Global routing | no overflow | 0 overflowing edges | R22 |
+| Routing, antennas | no violation | 0 router violations, opens or shorts; 0 antenna nets | R22 |
+| LVS | clean | passes | R22 |
+| DRC | clean | passes (the kit's deck) | R22 |
+| Power | reported | 125.0 mW on the workload at tt (81.3 mW in the SRAMs, an estimate) | R22 |
+| Static IR drop | 3% per rail | 0.301% VGND, 0.295% VPWR | R22 |
+| Gate-level bench on the final netlist | every run passes | passes | R22 |
+| Equivalence, final netlist to synthesis and RTL | proved | passes | R22 |
+| Crossings and structure | every crossing listed with its scheme | pass | R22 |
 | Sustained rate, stall cycles | 0 | 0 | bench, RTL |
 | Sustained rate, dropped hits | 0 | 0 | bench, RTL |
 | Capacity | >= 1,000 hits per 1,000 core cycles | 1,980 | bench, RTL |
-| Capture pattern, each domain | two pulses, none in the other, no runt | passes | capture-sim, routed netlist R19 |
-| Scan | 16 balanced chains | 16 chains of 829 to 830 flops, flush passes | routed netlist R19 |
-| Utilization | 45% at the start | 50.4% with the SRAMs on the routed layout | R19 |
+| Capture pattern, each domain | two pulses, none in the other, no runt | passes | capture-sim, routed netlist R22 |
+| Scan | 16 balanced chains | 16 chains of 829 to 830 flops, flush passes | routed netlist R22 |
+| Utilization | 45% at the start | 50.5% with the SRAMs on the routed layout | R22 |
 | Die area | 6,140,000 to 6,200,000 µm² (locked) | 6,168,133 µm² | RTL freeze |
 | Aspect ratio | 1.15 to 1.25 | 1.199 | RTL freeze |
 | SRAM area | >= 2,276,000 µm² | 2,276,308 µm² | RTL freeze |
-| Cells | at most 102,000 (1.5 x 68,000) | 56,882 after synthesis, 78,143 placed | R19 |
-| Coverage | 90% lines and branches | 99.6% lines, 99.4% branches | R19 |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | R19 |
+| Cells | at most 102,000 (1.5 x 68,000) | 56,882 after synthesis, 77,606 on the routed layout | R22 |
+| Coverage | 90% lines and branches | 99.6% lines, 99.4% branches | R22 |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | R22 |
 
 ## Tools
 
