@@ -144,7 +144,7 @@ the trial kept. R22 then carried the change.
 Far clock loads at the tree stage (trial R23a)
 ----------------------------------------------
 
-The commit after 517635e adds a step to the tree stage, after the gate lift and
+Commit 6fe8188 adds a step to the tree stage, after the gate lift and
 before the first legalization: every load more than 300 µm from its clock
 driver is grouped with others within 200 µm, and each group that holds
 more than buffers gets a ``clkbuf_16`` at its centre, so that the long wire

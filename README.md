@@ -43,7 +43,7 @@ simulation passed; the clock report failed on `clk_core` skew (0.801 ns),
 shift skew (1.344 ns) and `clk_core` insertion (4.187 ns). `clk_evt`
 insertion is within its band (3.963 ns).
 
-The commit after 517635e adds a step to the tree stage that gives clock
+Commit 6fe8188, after 517635e, adds a step to the tree stage that gives clock
 loads more than 300 µm from their driver a buffer of their own (trial
 R23a, tree stage only); no full run has confirmed it.
 
