@@ -66,8 +66,8 @@ R21c  As R21b, with the repair's    GDS,       +0.946 ns    --       +0.028 ns  
       SRAM drivers sized too        sign-off
 R22   make signoff, empty build at  GDS,       +0.879 ns    0        -0.441 ns  0          0      50.5%
       517635e (run of record)       sign-off                         (shift)
-R23a  Far clock loads buffered      CTS        not read     --       not read   not routed --     --
-      (tree only)
+R23a  Far clock loads buffered      global     +1.848 ns    --       +0.050 ns  0          --     --
+      (tree and global route)       route      (flow)                (flow, ff)
 ===== ============================= ========== ============ ======== ========== ========== ====== ============
 
 The records are titled by run number (for example "R04: placement at

@@ -45,7 +45,7 @@ insertion is within its band (3.963 ns).
 
 Commit 6fe8188, after 517635e, adds a step to the tree stage that gives clock
 loads more than 300 µm from their driver a buffer of their own (trial
-R23a, tree stage only); no full run has confirmed it.
+R23a, through global routing); no full run has confirmed it.
 
 Closed:
 - Specification, interface and register map, design review table (doc/),
