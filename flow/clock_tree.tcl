@@ -7,6 +7,7 @@
 set ::tree_cells {*__dlclkp_* *__sdlclkp_* *__mux2_*}
 
 set ::delay_count 0
+set ::diode_count 0
 
 #-------------------------------------------------------------------------------
 # Tree queries
@@ -48,10 +49,13 @@ proc driven_net {inst} {
   return ""
 }
 
+# Antenna diodes, whether the tree stage or the router put them there, are
+# no loads: they pass no clock on, and a walk along a line of buffers that
+# counted them would stop at the first net that carries one.
 proc input_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && ![string match *ANTENNA* [[[$iterm getInst] getMaster] getType]]} {
       lappend loads $iterm
     }
   }
@@ -519,6 +523,21 @@ proc add_delay_cell {master_name net {loads {}}} {
   estimate_net $net
   estimate_net $output
   return $inst
+}
+
+# An antenna diode beside a pin, on the pin's net. Placed, not legal: the
+# next legalization moves it to a free site.
+proc add_input_diode {iterm} {
+  set block  [ord::get_db_block]
+  set inst   [$iterm getInst]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  set diode  [odb::dbInst_create $block $master clock_diode_$::diode_count]
+  incr ::diode_count
+  [$diode findITerm DIODE] connect [$iterm getNet]
+  lassign [$inst getLocation] x y
+  $diode setLocation [expr {max(0, $x - [$master getWidth])}] $y
+  $diode setPlacementStatus PLACED
+  return $diode
 }
 
 proc remove_delay_cell {inst} {

@@ -159,3 +159,43 @@ foreach {port controller target} {clk_core u_occ_core 3.5 clk_evt u_occ_evt 4.0}
   trim_note [format "insertion %-8s pads %d  mean %.3f ns  error %.3f -> %.3f" $port \
     [llength $pads] [mean_arrival $registers $port slow] $before $after]
 }
+
+#===============================================================================
+# clk_shift to both controllers
+#===============================================================================
+
+# The tree stage pads the shift input of the controller whose registers
+# start earlier in shift, on placement estimates (run R22: registers 4.898
+# to 5.411 ns at ss there, 4.877 to 6.220 ns on sign-off's parasitics). The
+# pads, the cells between each controller's shift input and the first
+# clkbuf_16 ahead of it, take the size that makes the shift skew of every
+# second register of both domains least at ss.
+proc shift_skew {registers} {
+  set values [dict values [dict get [arrivals $registers clk_shift] slow]]
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+set shift_registers {}
+set count 0
+foreach controller {u_occ_core u_occ_evt} {
+  foreach register [register_sinks [driven_net [$block findInst $controller.u_mode_mux.u_cell]]] {
+    if {[incr count] % 2 == 0} {
+      lappend shift_registers $register
+    }
+  }
+}
+set shift_pads {}
+foreach controller {u_occ_core u_occ_evt} {
+  foreach cell [chain_to [[$block findInst $controller.u_shift_mux.u_cell] findITerm A1]] {
+    if {[[$cell getMaster] getName] eq "sky130_fd_sc_hd__clkbuf_16"} {
+      break
+    }
+    lappend shift_pads $cell
+  }
+}
+if {[llength $shift_pads]} {
+  lassign [trim_sizes $shift_pads $pad_masters [list shift_skew $shift_registers]] before after
+} else {
+  set before [shift_skew $shift_registers]
+  set after  $before
+}
+trim_note [format "shift pads %d  skew ss %.3f -> %.3f ns" [llength $shift_pads] $before $after]

@@ -127,6 +127,24 @@ if {$length > 600 * $::trunk_micron} {
   utl::info FLW 947 "clk_shift repeater at [expr {$length / 2 / $::trunk_micron}] um of [expr {$length / $::trunk_micron}] um to u_occ_evt"
 }
 
+# Each controller's shift input gets a clkbuf_16 beside it when its wire is
+# long. The multiplexer's input (mux2_4, 0.25 um2 of gate) holds the side
+# area of about 80 um of met3 without a diode and 430 um with one, and the
+# clkbuf_16 (0.85 um2) about 1,500 um with one. On run R22 global routing's
+# antenna repair put 22 diodes on the 870 um from clk_shift_repeater to
+# u_occ_evt's multiplexer and 12 on the port buffer's net, and routed the
+# latter again over 995 um of met1: its stage took 1.345 ns at ss, and shift
+# hold at the evt_grid_data inputs missed by 0.441 ns.
+foreach controller {u_occ_core u_occ_evt} {
+  set input [[$block findInst $controller.u_shift_mux.u_cell] findITerm A1]
+  lassign [pin_center [[$input getNet] getFirstOutput]] x0 y0
+  lassign [pin_center $input] x y
+  if {abs($x - $x0) + abs($y - $y0) > 100 * $::trunk_micron} {
+    add_delay_cell sky130_fd_sc_hd__clkbuf_16 "" [list $input]
+    utl::info FLW 955 "clk_shift: clkbuf_16 beside $controller's shift input, [expr {(abs($x - $x0) + abs($y - $y0)) / $::trunk_micron}] um from its driver"
+  }
+}
+
 #===============================================================================
 # Trunk lines
 #===============================================================================
@@ -366,10 +384,30 @@ balance_domain $::evt_root clk_evt
 # that the gates on that net keep their arrivals. Connected straight to the
 # gates' net, the macro's pin and wire moved the head registers of one SRAM
 # up to 1.15 ns behind clk1 at ss (tree run after R13).
+#
+# A leaf whose buffer stands more than 200 um from clk0 does not take the
+# pin: its wire would load every register of the leaf (run R22: two
+# registers at 170 ps of clock transition at tt on the leaf that carried
+# u_engine_0/u_grid_sram's clk0; trial R23a: two clk0 pins 531 um from their
+# leaf buffer). A clkbuf_16 beside the pin, on the net that feeds that leaf
+# buffer, drives clk0 instead, so the long wire is on a net that carries
+# only buffers, which the global router keeps on met2 to met4.
 set leaves [tree_leaves $::core_root]
+set clk0_buffers 0
 foreach sram [sram_insts] {
   set clk0 [$sram findITerm clk0]
-  $clk0 connect [nearest_net $leaves $clk0]
+  set leaf [nearest_net $leaves $clk0]
+  set leaf_driver [[$leaf getFirstOutput] getInst]
+  lassign [$leaf_driver getLocation] driver_x driver_y
+  lassign [pin_center $clk0] pin_x pin_y
+  if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) > 200 * [$block getDbUnitsPerMicron]
+      && [is_buffer $leaf_driver]} {
+    $clk0 connect [[$leaf_driver findITerm A] getNet]
+    add_delay_cell sky130_fd_sc_hd__clkbuf_16 "" [list $clk0]
+    incr clk0_buffers
+  } else {
+    $clk0 connect $leaf
+  }
   estimate_net [$clk0 getNet]
 
   set heads [head_clock_pins $sram]
@@ -408,6 +446,8 @@ foreach sram [sram_insts] {
   estimate_net $free_net
   estimate_net [driven_net $tap]
 }
+
+utl::info FLW 956 "SRAM clk0 pins on a buffer of their own: $clk0_buffers"
 
 # The cells go in front of clk1 in the order clkbuf_16, clkbuf_8, clkbuf_2,
 # so the last of them drives the macro's pin. A clkbuf_2 there takes about
@@ -539,6 +579,36 @@ dict for {name pads} $::clk1_pads {
   }
 }
 fit_clk1
+
+# Antenna diodes on long clock inputs
+# Global routing's antenna repair adds a diode beside a gate whose wire
+# breaks the side-area ratio, routes that net again, and may lower it to
+# met1 to do so (run R22: clk_shift's port buffer net, 995 um of met1 after
+# 12 diodes, 1.345 ns at ss). One diode_2 beside a clkbuf_16 input raises
+# the met3 length that the input holds from about 210 to about 1,500 um, so
+# every clock input more than 250 um from its net's driver gets one here,
+# where the tree is final, and the repair finds nothing on these nets.
+set diodes 0
+set micron [$block getDbUnitsPerMicron]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [pin_center $driver] x0 y0
+  foreach load [input_loads $net] {
+    lassign [pin_center $load] x y
+    if {abs($x - $x0) + abs($y - $y0) > 250 * $micron && ![[[$load getInst] getMaster] isBlock]} {
+      add_input_diode $load
+      incr diodes
+    }
+  }
+}
+utl::info FLW 957 "Antenna diodes on clock inputs over 250 um from their driver: $diodes"
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
