@@ -21,8 +21,9 @@ with the data unchanged, until the transfer. Ready may change at any time.
 Ports
 =====
 
-The ports are listed by edge in the next table. All inputs are sampled on the
-rising edge of the clock named in the table.
+The ports are listed in the next table in the order of the RTL, and their
+edges are given in section 2.1. All inputs are sampled on the rising edge of
+the clock named in the table.
 
 ================== ===== ===== =========== ==========================================
 Port               Dir   Width Clock       Function
@@ -66,28 +67,44 @@ held at 0. In scan shift and capture the reset pins are held high.
 Pin order
 ---------
 
-The pins are placed on the edges below. Buses are placed in bit order, bit 0
-first, from west to east on the north and south edges and from south to north
-on the west and east edges.
+Each port stands on the edge given in the next table. The pins on the north
+and south edges are on met2, and those on the west and east edges on met3.
+Three groups have fixed places. The pin placer chooses the place of every
+other pin on its edge from the cell placement, and the order of those pins,
+and of the bits of their buses, is not fixed. The positions of a layout are
+those of its abstract LEF.
 
-======== ==================================================================
-Edge     Pins, in order
-======== ==================================================================
-West     ``clk_evt``, ``rst_evt_n``, ``evt_t0_strobe``, ``evt_pulse_time``,
-         ``evt_wire_valid``, ``evt_wire_ready``, ``evt_wire_data``,
-         ``evt_grid_valid``, ``evt_grid_ready``, ``evt_grid_data``
-East     ``out_valid``, ``out_ready``, ``out_data``
-South    ``clk_core``, ``rst_core_n``, ``clk_shift``, ``test_mode``,
-         ``scan_en``, ``test_capture_sel``, ``scan_in``, then
-         ``bm_in_valid`` and ``bm_in_data`` over the central channel
-North    ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``,
-         ``reg_ack``, ``reg_rdata``, ``scan_out``, then ``bm_out_valid``
-         and ``bm_out_data`` over the central channel
-======== ==================================================================
+======== ======= =============================================================
+Edge     Layer   Pins
+======== ======= =============================================================
+West     met3    ``clk_evt`` (fixed), ``rst_evt_n``, ``evt_t0_strobe``,
+                 ``evt_pulse_time``, ``evt_wire_valid``, ``evt_wire_ready``,
+                 ``evt_wire_data``, ``evt_grid_valid``, ``evt_grid_ready``,
+                 ``evt_grid_data``
+East     met3    ``out_valid``, ``out_ready``, ``out_data`` (fixed)
+South    met2    ``bm_in_valid``, ``bm_in_data`` (fixed), ``clk_core``,
+                 ``rst_core_n``, ``clk_shift``, ``test_mode``, ``scan_en``,
+                 ``test_capture_sel``, ``scan_in``
+North    met2    ``bm_out_valid``, ``bm_out_data`` (fixed), ``reg_req``,
+                 ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
+                 ``reg_rdata``, ``scan_out``
+======== ======= =============================================================
 
-The event-stream pins stand on met3, two tracks (1.36 µm) apart, centred on
-the gap between the second and third SRAM rows, so that their wires reach
-the core through that gap and not across a macro.
+The fixed groups are placed as follows:
+
+* ``clk_evt`` stands on the west edge, level with the middle of the gap
+  between the SRAM rows of engines 0 and 1, where the registers of its
+  domain gather.
+* The event-stream pins stand on the east edge in the order ``out_valid``,
+  ``out_ready``, ``out_data[0]`` to ``out_data[63]`` from south to north,
+  two met3 tracks (1.36 µm) apart. They are centred on the gap between the
+  second and third SRAM rows, so that their wires reach the core through that
+  gap and not across a macro.
+* The pass-through pins stand in the order ``bm_in_valid``, ``bm_in_data[0]``
+  to ``bm_in_data[95]`` from west to east on the south edge, three met2
+  tracks (1.38 µm) apart and centred over the central channel. Each
+  ``bm_out_*`` pin stands on the north edge at the x of its ``bm_in_*`` pin.
+  The pin placer may put other pins of the edge between them.
 
 Timing budgets
 --------------
