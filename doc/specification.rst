@@ -1157,8 +1157,8 @@ Window depth
 
 ``WINDOW_DEPTH`` may lie between 6 and 12, and is set to the depth whose
 cell count at the first synthesis lies nearest the planned 34,000 cells. The
-counts measured with the flow's synthesis settings are given in the next
-table (run R01).
+counts measured with the flow's synthesis settings (section 10.1) are given
+in the next table (run R01).
 
 =========== ============ ============
 Depth       Cells        Registers
@@ -1174,3 +1174,102 @@ the first stage of the comparison trees. The depth is therefore 6. A 2+2
 cluster needs two entries a stream, so a window takes four further hits a
 stream before it overflows. A depth above 8 needs a fourth stage in each
 comparison tree.
+
+Synthesis
+=========
+
+Settings
+--------
+
+The block is synthesized by the flow's Yosys script on the SystemVerilog RTL.
+The project's own settings are listed in the next table, each with its
+effect and the reason recorded for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 34 24
+
+   * - Setting
+     - Value
+     - Effect
+     - Reason
+   * - ``SYNTH_HDL_FRONTEND``
+     - ``slang``
+     - The RTL is read by ``read_slang``.
+     - Not recorded
+   * - ``SYNTH_CANONICALIZE_TCL``
+     - ``keep_hierarchy`` on ``evb_engine*``
+     - The four engines stay modules of their own in the netlist.
+     - Not recorded
+   * - ``SYNTH_ARGS``
+     - ``-noabc``
+     - Yosys's generic synthesis script runs without its ABC pass.
+       Technology mapping still runs ABC afterwards.
+     - Not recorded (section 10.2)
+   * - ``ABC_AREA``
+     - 1
+     - Technology mapping uses the flow's area script.
+     - Not recorded
+   * - ``ADDER_MAP_FILE``
+     - empty
+     - Full adders are not extracted and mapped ahead of ABC.
+     - Not recorded
+   * - ``ABC_CLOCK_PERIOD_IN_PS``
+     - 11356
+     - ABC maps for the ``clk_evt`` period, the shorter of the two
+       functional periods.
+     - Not recorded
+   * - ``DONT_USE_CELLS``
+     - adds ``edfxtp_1`` and ``edfxbp_1``
+     - No enable flop is used.
+     - An enable flop would become ``sedfxtp`` after scan replacement,
+       which is slower than a multiplexer ahead of ``sdfxtp``.
+
+The synthesis log of run R22 shows one ABC pass, the technology mapping,
+with the area script, the kit's typical Liberty and a period of 11,356 ps.
+
+Mapping
+-------
+
+The flow's mapping gives more cells than a plain one. At
+``WINDOW_DEPTH`` = 8 it gave 62,896 cells, 1.6 times the 38,800 cells of a
+plain ABC mapping for area of the same RTL (run R01). The plain mapping was
+a scratch synthesis with the kit's typical Liberty, and no other figure of
+it is recorded. The design review expects synthesis settings to move the
+cell count by up to 1.8 times at nearly the same area (mg_evb design review,
+section 1, row 10), but no run has measured the area of another mapping.
+
+The mapping is kept for these reasons:
+
+* The window depth (section 9.8) and the outline (section 6.1) were set from
+  the counts and the area of this mapping, and the outline has been a limit
+  of the block since RTL freeze (section 6.2). A smaller netlist would not
+  make the block smaller.
+* The cell count stays below the locked ceiling of 102,000 cells (1.5 times
+  68,000), at 56,882 after synthesis and 77,606 on the routed layout of run
+  R22.
+* Every layout run from R04 to R22 was made with this mapping, and
+  sign-off proves the final netlist of run R22 equivalent to its
+  synthesized netlist in functional mode. Another mapping would need a
+  full run of its own, which has not been made.
+
+The figures that the runs give for this mapping and for the plain one are
+listed in the next table.
+
+=============================================== ============== ============== =====
+Figure                                          Flow mapping   Plain mapping  Run
+=============================================== ============== ============== =====
+Cells after synthesis, ``WINDOW_DEPTH`` = 8     62,896         38,800         R01
+Cells after synthesis, ``WINDOW_DEPTH`` = 6     56,882         not measured   R01
+Standard-cell area after synthesis              473,470 µm²    not measured   R22
+Sequential cells in that area                   272,021 µm²    not measured   R22
+Standard-cell area on the routed layout         747,379 µm²    not measured   R22
+Power on the workload at tt (estimate)          125.0 mW       not measured   R22
+Power of the combinational cells at tt          9.3 mW         not measured   R22
+=============================================== ============== ============== =====
+
+The cost of the mapping in area is therefore not known. Its cost in power
+is not known either, because no run has measured the power of another
+mapping. Of the 125.0 mW of run R22, 81.3 mW are the SRAMs (an estimate on
+their typical view), 25.1 mW the clock network, 9.2 mW the sequential cells
+and 9.3 mW the combinational cells.
