@@ -157,9 +157,12 @@ rebuilt when the content of its inputs changes.
 
 ## Documents
 
-The folder doc/ holds the block specification (floorplan, clocking, budgets
-and derived sizes), the interface and register map (ports, pin order,
-registers and the outcome of requests that meet) and the design review (the
-faults found in the plan and the test or run that covers each). The folder
+The folder doc/ holds the block specification (floorplan, clocking, budgets,
+derived sizes and synthesis settings), the interface and register map
+(ports, pin edges, registers and the outcome of requests that meet), the
+design review (the faults found in the plan and the test or run that covers
+each) and the integration datasheet (clocks, insertion delay, resets, test
+sequences, pins, power and hand-off views, with the figures of the run of
+record). The folder
 runs/ holds the table of runs and a record of each run that decided
 something.
