@@ -534,18 +534,21 @@ project.
        endpoints). The ``clk_shift`` port net to ``clk_shift_repeater`` was
        rerouted over 842 µm of met1 after antenna repair (1.345 ns at ss).
      - R22
-     - No fix yet
+     - Tree-stage and ECO changes made after run R22 (buffers beside the
+       controllers' shift inputs, diodes on long clock inputs, shift pads
+       trimmed on extracted delays), not yet run
    * - Transition over 1 ns at ss
      - 27 clock pins on two clock nets, worst 1.128 ns
      - R22
      - A tree-stage change for the far gate loads, tried on the placement
-       of run R22 (trial R23a) and not yet confirmed by a full run. No fix
-       yet for the ``clk_shift`` net.
+       of run R22 (trial R23a) and not yet confirmed by a full run. The
+       changes for the ``clk_shift`` net in the row above, not yet run.
    * - Clock pin slew at tt
      - 2 pins at 170 ps against 150 ps, on a leaf that also drives an
        SRAM's ``clk0``
      - R22
-     - No fix yet
+     - A tree-stage change made after run R22 (each SRAM's ``clk0`` on a
+       buffer of its own where the leaf buffer is far), not yet run
    * - ``clk_core`` insertion delay
      - 4.187 ns against 3.5 ns within 0.15 ns
      - R22
