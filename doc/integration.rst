@@ -210,8 +210,8 @@ In capture the controller that ``test_capture_sel`` selects (0 for
 ``clk_core``, 1 for ``clk_evt``) synchronizes the fall of ``scan_en``
 through two stages, waits 4 cycles and then gives exactly two pulses of its
 functional clock at the functional period. The pulses start within 8
-functional cycles of the fall. The other domain gets no pulse, so one
-pattern tests one domain, and paths between the domains are not tested at
+functional cycles of the fall. The other domain gets no pulse. One
+pattern thus tests one domain, and paths between the domains are not tested at
 speed. ``clk_shift`` must stay low through the capture, and ``scan_en`` must
 not rise before the second pulse has ended, because the shift multiplexer
 switches without a runt only while the clock gate is closed. The sequencer
@@ -270,7 +270,7 @@ Pin edges
 The pins stand on the edges given in the next table, on met2 on the north
 and south edges and on met3 on the west and east edges. The fixed pins are
 placed by the flow's pin script. The pin placer puts every other pin on its
-edge from the cell placement, so the order of those pins is not fixed, and
+edge from the cell placement. The order of those pins is not fixed, and
 the abstract LEF of the release gives their positions. Positions are pin
 centres in die coordinates.
 
@@ -342,7 +342,7 @@ between the SRAM rows of engines 0 and 1. The others are the pin placer's.
 
 Signal routing inside the block uses met1 to met4, and met5 carries only
 the supply straps. The abstract LEF obstructs every layer from li1 to met5
-over the whole block, so no chip-level wire can cross it.
+over the whole block, and no chip-level wire can cross it.
 
 Port budgets
 ------------
