@@ -1205,7 +1205,7 @@ effect and the reason recorded for it.
      - ``-noabc``
      - Yosys's generic synthesis script runs without its ABC pass.
        Technology mapping still runs ABC afterwards.
-     - Not recorded (section 10.2)
+     - Kept at a cost of 0.4% of the die area (section 10.2)
    * - ``ABC_AREA``
      - 1
      - Technology mapping uses the flow's area script.
@@ -1231,45 +1231,33 @@ with the area script, the kit's typical Liberty and a period of 11,356 ps.
 Mapping
 -------
 
-The flow's mapping gives more cells than a plain one. At
-``WINDOW_DEPTH`` = 8 it gave 62,896 cells, 1.6 times the 38,800 cells of a
-plain ABC mapping for area of the same RTL (run R01). The plain mapping was
-a scratch synthesis with the kit's typical Liberty, and no other figure of
-it is recorded. The design review expects synthesis settings to move the
-cell count by up to 1.8 times at nearly the same area (mg_evb design review,
-section 1, row 10), but no run has measured the area of another mapping.
-
-The mapping is kept for these reasons:
-
-* The window depth (section 9.8) and the outline (section 6.1) were set from
-  the counts and the area of this mapping, and the outline has been a limit
-  of the block since RTL freeze (section 6.2). A smaller netlist would not
-  make the block smaller.
-* The cell count stays below the locked ceiling of 102,000 cells (1.5 times
-  68,000), at 56,882 after synthesis and 77,606 on the routed layout of run
-  R22.
-* Every layout run from R04 to R22 was made with this mapping, and
-  sign-off proves the final netlist of run R22 equivalent to its
-  synthesized netlist in functional mode. Another mapping would need a
-  full run of its own, which has not been made.
-
-The figures that the runs give for this mapping and for the plain one are
-listed in the next table.
+With ``-noabc`` the generic synthesis skips its own ABC pass, and the
+flow's technology mapping (ABC with the area script at the ``clk_evt``
+period) is the only logic optimization. At ``WINDOW_DEPTH`` = 8 the R01
+record gives 62,896 cells against 38,800 for a plain ABC area mapping of
+the same RTL with the kit's typical Liberty, 1.6 times as many. Run R24s synthesized the RTL of the
+release with the flow's settings except ``SYNTH_ARGS``, left empty so that
+the generic synthesis runs ABC as well, and compared it with the synthesis
+of run R22 in the next table.
 
 =============================================== ============== ============== =====
-Figure                                          Flow mapping   Plain mapping  Run
+Figure                                          Flow mapping   ABC in both    Run
+                                                (``-noabc``)   passes
 =============================================== ============== ============== =====
-Cells after synthesis, ``WINDOW_DEPTH`` = 8     62,896         38,800         R01
-Cells after synthesis, ``WINDOW_DEPTH`` = 6     56,882         not measured   R01
-Standard-cell area after synthesis              473,470 µm²    not measured   R22
-Sequential cells in that area                   272,021 µm²    not measured   R22
-Standard-cell area on the routed layout         747,379 µm²    not measured   R22
-Power on the workload at tt (estimate)          125.0 mW       not measured   R22
-Power of the combinational cells at tt          9.3 mW         not measured   R22
+Cells after synthesis                           56,890         49,975         R22, R24s
+Standard-cell area after synthesis              473,470 µm²    447,492 µm²    R22, R24s
+Sequential area                                 272,021 µm²    272,021 µm²    R22, R24s
+Combinational area                              201,449 µm²    175,471 µm²    R22, R24s
 =============================================== ============== ============== =====
 
-The cost of the mapping in area is therefore not known. Its cost in power
-is not known either, because no run has measured the power of another
-mapping. Of the 125.0 mW of run R22, 81.3 mW are the SRAMs (an estimate on
-their typical view), 25.1 mW the clock network, 9.2 mW the sequential cells
-and 9.3 mW the combinational cells.
+The flow's mapping therefore costs 6,915 cells (14%) and 25,978 µm² of
+combinational area (15%), which is 0.4% of the die area. Its cost in power has not been measured, because the other
+mapping was not placed or simulated. Scaled by combinational area from the
+9.3 mW of combinational power of run R22, it is about 1.2 mW of the
+125.0 mW on the workload, an estimate.
+
+The mapping is kept because its cost is small against the outline, which
+was set from it and has been a limit of the block since RTL freeze
+(section 6.2), and because the clock trees, the hold repair and every
+closure figure of runs R13 to R22 rest on its netlist. A change of mapping
+would start the closure again for a gain of 0.4% of the die area.
