@@ -385,13 +385,14 @@ balance_domain $::evt_root clk_evt
 # gates' net, the macro's pin and wire moved the head registers of one SRAM
 # up to 1.15 ns behind clk1 at ss (tree run after R13).
 #
-# A leaf whose buffer stands more than 200 um from clk0 does not take the
-# pin: its wire would load every register of the leaf (run R22: two
-# registers at 170 ps of clock transition at tt on the leaf that carried
-# u_engine_0/u_grid_sram's clk0; trial R23a: two clk0 pins 531 um from their
-# leaf buffer). A clkbuf_16 beside the pin, on the net that feeds that leaf
-# buffer, drives clk0 instead, so the long wire is on a net that carries
-# only buffers, which the global router keeps on met2 to met4.
+# A leaf whose buffer stands more than 200 um from clk0 drives the pin
+# through a clkbuf_16 beside that buffer, so that the long wire is not on
+# the leaf (run R22: two registers at 170 ps of clock transition at tt on
+# the leaf that carried u_engine_0/u_grid_sram's clk0; trial R23a: two clk0
+# pins 531 um from their leaf buffer). Fed from the leaf buffer's input net
+# instead (trial R24a), the buffer and its wire loaded the balance cell
+# that drives that net, and clk0 with the leaf's registers came 0.8 ns
+# after the rest of the domain at ss.
 set leaves [tree_leaves $::core_root]
 set clk0_buffers 0
 foreach sram [sram_insts] {
@@ -402,8 +403,11 @@ foreach sram [sram_insts] {
   lassign [pin_center $clk0] pin_x pin_y
   if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) > 200 * [$block getDbUnitsPerMicron]
       && [is_buffer $leaf_driver]} {
-    $clk0 connect [[$leaf_driver findITerm A] getNet]
-    add_delay_cell sky130_fd_sc_hd__clkbuf_16 "" [list $clk0]
+    $clk0 connect $leaf
+    set buffer [add_delay_cell sky130_fd_sc_hd__clkbuf_16 "" [list $clk0]]
+    $buffer setLocation $driver_x $driver_y
+    estimate_net $leaf
+    estimate_net [driven_net $buffer]
     incr clk0_buffers
   } else {
     $clk0 connect $leaf
