@@ -190,26 +190,43 @@ power-sources: $(STAMPS)/floorplan.done
 	SOURCES_ODB=$(RESULTS)/2_floorplan.odb SOURCES_FILE=signoff/mg_evb.sources.toml \
 	  openroad -exit -no_init -no_splash scripts/power_sources.tcl
 
-# Hand-off views of the finished layout: GDS, abstract LEF, a timing model
-# at each corner from the functional constraints, netlist, parasitics and
-# the constraints of every mode. The models and parasitics are sign-off's
-# extraction of each corner (the kit's maximum RC rules at ss, minimum at
-# ff), so make signoff comes first.
-HANDOFF   := build/handoff
+# Hand-off views of the finished layout: GDS, abstract LEF, netlists with and
+# without supply pins, a timing model at each corner from the functional
+# constraints, parasitics and the constraints of every mode. The models and
+# parasitics are sign-off's extraction of each corner (the kit's maximum RC
+# rules at ss, nominal at tt, minimum at ff), so make signoff comes first.
+HANDOFF            := build/handoff
 SIGNOFF_PARASITICS := build/signoff/mg_evb/parasitics
+HANDOFF_CORNERS    := ss:ss_100C_1v60 tt:tt_025C_1v80 ff:ff_n40C_1v95
+HANDOFF_SRAM_LIB   := $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
 
-handoff: $(STAMPS)/finish.done
+# The target rebuilds no stage. The views pair the layout with sign-off's
+# extraction of it, and a layout rebuilt here would go out with the
+# parasitics of the one before, so a layout newer than its extraction stops
+# the target.
+handoff:
+	for file in $(FINAL_ODB) $(RESULTS)/6_final.gds; do \
+	  test -f $$file || { echo "handoff: no $$file, run make signoff first"; exit 1; }; \
+	done
+	for pair in $(HANDOFF_CORNERS); do \
+	  spef=$(SIGNOFF_PARASITICS)/$${pair#*:}.spef; \
+	  test -f $$spef || { echo "handoff: no sign-off parasitics at $$spef"; exit 1; }; \
+	  test $$spef -nt $(FINAL_ODB) || { echo "handoff: $$spef is older than $(FINAL_ODB)"; exit 1; }; \
+	done
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/constraints
-	for pair in ss:ss_100C_1v60 ff:ff_n40C_1v95; do \
+	for pair in $(HANDOFF_CORNERS); do \
 	  corner=$${pair%%:*}; spef=$(SIGNOFF_PARASITICS)/$${pair#*:}.spef; \
-	  test -f $$spef || { echo "no sign-off parasitics at $$spef"; exit 1; }; \
-	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_ODB=$(RESULTS)/6_final.odb \
-	    HANDOFF_SPEF=$$spef HANDOFF_SRAM_LIB=$(VIEWS)/$(SRAM)_TT_1p8V_25C.lib \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_ODB=$(FINAL_ODB) \
+	    HANDOFF_SPEF=$$spef HANDOFF_SRAM_LIB=$(HANDOFF_SRAM_LIB) \
 	    openroad -exit -no_init -no_splash -threads 1 scripts/handoff_views.tcl \
-	    > $(HANDOFF)/views_$$corner.log || exit 1; \
+	    > $(HANDOFF)/views_$$corner.log 2>&1 || { tail -5 $(HANDOFF)/views_$$corner.log; exit 1; }; \
+	  awk -f scripts/handoff_supply_pins.awk $(HANDOFF)/mg_evb_$$corner.raw.lib > $(HANDOFF)/mg_evb_$$corner.lib; \
+	  rm $(HANDOFF)/mg_evb_$$corner.raw.lib; \
 	  cp $$spef $(HANDOFF)/mg_evb_$$corner.spef; \
 	done
+	awk -f scripts/handoff_obstructions.awk $(HANDOFF)/mg_evb.raw.lef > $(HANDOFF)/mg_evb.lef
+	rm $(HANDOFF)/mg_evb.raw.lef
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/mg_evb.gds
 	cp constraints/mg_evb_func.sdc constraints/mg_evb_shift.sdc constraints/mg_evb_capture.sdc \
 	  $(HANDOFF)/constraints/
