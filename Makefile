@@ -383,6 +383,102 @@ clock-report-bad-case:
 	CHECK_THREADS=$(CHECK_THREADS) scripts/expect_rejection clock_report \
 	  $(CHECKS)/clock_report_bad/run.log scripts/clock_report $(PLACED_ODB) $(CHECKS)/clock_report_bad
 
+#-------------------------------------------------------------------------------
+# Hand-off views
+#-------------------------------------------------------------------------------
+
+HANDOFF_CHECKS  := $(CHECKS)/handoff
+HANDOFF_THREADS := 2
+PYTHON_EXE      ?= python3
+
+.PHONY: handoff-check handoff-lef handoff-gds handoff-netlist handoff-arcs
+.PHONY: handoff-check-bad-cases handoff-lef-bad-case handoff-gds-bad-case
+.PHONY: handoff-netlist-bad-case handoff-arcs-bad-case
+
+# Each view once in the tool that reads it, after make handoff
+handoff-check:
+	scripts/ci_steps.sh \
+	  "handoff_lef=$(MAKE) --no-print-directory handoff-lef" \
+	  "handoff_gds=$(MAKE) --no-print-directory handoff-gds" \
+	  "handoff_netlist=$(MAKE) --no-print-directory handoff-netlist" \
+	  "handoff_arcs=$(MAKE) --no-print-directory handoff-arcs"
+
+handoff-lef:
+	HANDOFF_THREADS=$(HANDOFF_THREADS) scripts/handoff_lef $(HANDOFF) $(HANDOFF_CHECKS)/lef
+
+handoff-gds:
+	$(PYTHON_EXE) scripts/handoff_gds.py $(HANDOFF)/mg_evb.gds $(HANDOFF)/mg_evb.lef
+
+handoff-netlist:
+	scripts/handoff_netlist $(HANDOFF) $(HANDOFF_SRAM_LIB) $(HANDOFF_CHECKS)/netlist
+
+handoff-arcs:
+	scripts/handoff_arcs $(HANDOFF) $(HANDOFF_SRAM_LIB) $(HANDOFF_CHECKS)/arcs
+
+handoff-check-bad-cases:
+	scripts/ci_steps.sh \
+	  "handoff_lef_bad=$(MAKE) --no-print-directory handoff-lef-bad-case" \
+	  "handoff_gds_bad=$(MAKE) --no-print-directory handoff-gds-bad-case" \
+	  "handoff_netlist_bad=$(MAKE) --no-print-directory handoff-netlist-bad-case" \
+	  "handoff_arcs_bad=$(MAKE) --no-print-directory handoff-arcs-bad-case"
+
+# Each case damages one view of the hand-off: the LEF cases the abstract,
+# the Liberty cases the slow model.
+handoff-lef-bad-case:
+	for case in tests/cases/handoff_lef_*.sed tests/cases/handoff_lib_*.sed; do \
+	  name=$$(basename $$case .sed); bad=$(HANDOFF_CHECKS)/$$name; \
+	  view=$$([[ $$name = handoff_lef_* ]] && echo mg_evb.lef || echo mg_evb_ss.lib); \
+	  rm -rf $$bad; mkdir -p $$bad/views; \
+	  for file in mg_evb.lef mg_evb_ss.lib mg_evb_tt.lib mg_evb_ff.lib; do \
+	    ln -s $(CURDIR)/$(HANDOFF)/$$file $$bad/views/$$file; \
+	  done; \
+	  rm $$bad/views/$$view; \
+	  sed -f $$case $(HANDOFF)/$$view > $$bad/views/$$view; \
+	  if cmp -s $(HANDOFF)/$$view $$bad/views/$$view; then echo "$$name: changes nothing"; exit 1; fi; \
+	  echo "$$name:"; \
+	  HANDOFF_THREADS=$(HANDOFF_THREADS) scripts/expect_rejection handoff_lef $$bad/run.log \
+	    scripts/handoff_lef $$bad/views $$bad/work || exit 1; \
+	done
+
+handoff-gds-bad-case:
+	rm -rf $(HANDOFF_CHECKS)/gds_bad
+	mkdir -p $(HANDOFF_CHECKS)/gds_bad
+	$(PYTHON_EXE) tests/cases/handoff_gds_no_sram.py $(HANDOFF)/mg_evb.gds $(HANDOFF_CHECKS)/gds_bad/mg_evb.gds
+	scripts/expect_rejection handoff_gds $(HANDOFF_CHECKS)/gds_bad/run.log \
+	  $(PYTHON_EXE) scripts/handoff_gds.py $(HANDOFF_CHECKS)/gds_bad/mg_evb.gds $(HANDOFF)/mg_evb.lef
+	rm $(HANDOFF_CHECKS)/gds_bad/mg_evb.gds
+
+handoff-netlist-bad-case:
+	rm -rf $(HANDOFF_CHECKS)/netlist_bad
+	mkdir -p $(HANDOFF_CHECKS)/netlist_bad/views/constraints
+	for file in mg_evb.v mg_evb.pg.v constraints/mg_evb_func.sdc; do \
+	  ln -s $(CURDIR)/$(HANDOFF)/$$file $(HANDOFF_CHECKS)/netlist_bad/views/$$file; \
+	done
+	awk -f tests/cases/handoff_spef_dropped_net.awk $(HANDOFF)/mg_evb_ss.spef \
+	  > $(HANDOFF_CHECKS)/netlist_bad/views/mg_evb_ss.spef
+	if cmp -s $(HANDOFF)/mg_evb_ss.spef $(HANDOFF_CHECKS)/netlist_bad/views/mg_evb_ss.spef; then \
+	  echo "handoff_spef_dropped_net: changes nothing"; exit 1; \
+	fi
+	HANDOFF_CORNERS=ss HANDOFF_MODES= scripts/expect_rejection handoff_netlist $(HANDOFF_CHECKS)/netlist_bad/run.log \
+	  scripts/handoff_netlist $(HANDOFF_CHECKS)/netlist_bad/views $(HANDOFF_SRAM_LIB) \
+	  $(HANDOFF_CHECKS)/netlist_bad/work
+	rm $(HANDOFF_CHECKS)/netlist_bad/views/mg_evb_ss.spef
+
+# The slow model written again with the case's damage, then compared
+handoff-arcs-bad-case:
+	rm -rf $(HANDOFF_CHECKS)/arcs_bad
+	mkdir -p $(HANDOFF_CHECKS)/arcs_bad
+	HANDOFF_CORNER=ss HANDOFF_DIR=$(HANDOFF_CHECKS)/arcs_bad HANDOFF_ODB=$(FINAL_ODB) \
+	  HANDOFF_SPEF=$(SIGNOFF_PARASITICS)/ss_100C_1v60.spef HANDOFF_SRAM_LIB=$(HANDOFF_SRAM_LIB) \
+	  HANDOFF_CASE=tests/cases/handoff_arcs_ideal_clocks.tcl \
+	  openroad -exit -no_init -no_splash -threads 1 scripts/handoff_views.tcl \
+	  > $(HANDOFF_CHECKS)/arcs_bad/views.log 2>&1
+	awk -f scripts/handoff_supply_pins.awk $(HANDOFF_CHECKS)/arcs_bad/mg_evb_ss.raw.lib \
+	  > $(HANDOFF_CHECKS)/arcs_bad/mg_evb_ss.lib
+	scripts/expect_rejection handoff_arcs $(HANDOFF_CHECKS)/arcs_bad/run.log \
+	  scripts/handoff_arcs $(HANDOFF) $(HANDOFF_SRAM_LIB) $(HANDOFF_CHECKS)/arcs_bad/work \
+	  $(HANDOFF_CHECKS)/arcs_bad/mg_evb_ss.lib
+
 #===============================================================================
 # Full sign-off
 #===============================================================================
