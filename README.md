@@ -149,11 +149,27 @@ The project needs these installed tools:
 | `make place` | Synthesis, floorplan, power grid, scan and placement at both corners |
 | `make cts`, `make route`, `make finish` | Clock trees and repair; global and detailed routing with the ECO stage on the routed layout; fill and GDS |
 | `make signoff` | The whole flow to GDS, `signoff run` on it (recorded in runs/signoff.csv) and the own checks |
-| `make handoff` | After `make signoff`: GDS, abstract LEF, timing models at ss and ff, netlist, `signoff`'s SPEF of each corner and the mode constraints in build/handoff |
+| `make handoff` | After `make signoff`, from its layout and extraction, rebuilding neither: GDS, abstract LEF, netlists with and without supply pins, timing models at ss, tt and ff (each written in a session of its own), `signoff`'s SPEF of each corner and the mode constraints in build/handoff |
+| `make handoff-check` | After `make handoff`: each view read once by the tool that uses it, and the slow model's arcs against the block's own timing (`make handoff-check-bad-cases` runs each check on its bad case) |
 | `make scan-flush`, `make xcheck`, `make capture-sim`, `make clock-report` | Own checks (each has a `-bad-case` target that must be rejected) |
 
 Builds go to `build/`, which may be a link to a cache folder. Every stage is
 rebuilt when the content of its inputs changes.
+
+`make handoff-check` loads the abstract LEF and the three timing models in
+OpenROAD, where a top design places the block as a macro and routes a wire
+from a port of its own to each of the 503 signal pins. It reads the GDS in
+KLayout against the LEF, and both netlists in OpenSTA, the plain one with
+the SPEF of each corner, the functional constraints at every corner and the
+shift and capture constraints at ss. It then compares the slow model's
+clock-to-output arcs of `out_data` and `bm_out_data` and setup arcs of
+`evt_wire_data` and `bm_in_data` with the block's own timing at ss. The
+hold arcs and the tt and ff arcs are not compared with the block, the
+supply netlist is only linked, and the order that the pin placer gives the
+pins within an edge is reported but not checked. The constraint files source
+`/opt/signoff/sdc.tcl`, and the netlists need the run-time SRAM views in
+build/flow/views, which build/handoff does not hold. The run record "R22:
+hand-off views and their load checks" gives the figures.
 
 ## Documents
 
