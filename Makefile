@@ -190,26 +190,43 @@ power-sources: $(STAMPS)/floorplan.done
 	SOURCES_ODB=$(RESULTS)/2_floorplan.odb SOURCES_FILE=signoff/mg_evb.sources.toml \
 	  openroad -exit -no_init -no_splash scripts/power_sources.tcl
 
-# Hand-off views of the finished layout: GDS, abstract LEF, a timing model
-# at each corner from the functional constraints, netlist, parasitics and
-# the constraints of every mode. The models and parasitics are sign-off's
-# extraction of each corner (the kit's maximum RC rules at ss, minimum at
-# ff), so make signoff comes first.
-HANDOFF   := build/handoff
+# Hand-off views of the finished layout: GDS, abstract LEF, netlists with and
+# without supply pins, a timing model at each corner from the functional
+# constraints, parasitics and the constraints of every mode. The models and
+# parasitics are sign-off's extraction of each corner (the kit's maximum RC
+# rules at ss, nominal at tt, minimum at ff), so make signoff comes first.
+HANDOFF            := build/handoff
 SIGNOFF_PARASITICS := build/signoff/mg_evb/parasitics
+HANDOFF_CORNERS    := ss:ss_100C_1v60 tt:tt_025C_1v80 ff:ff_n40C_1v95
+HANDOFF_SRAM_LIB   := $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
 
-handoff: $(STAMPS)/finish.done
+# The target rebuilds no stage. The views pair the layout with sign-off's
+# extraction of it, and a layout rebuilt here would go out with the
+# parasitics of the one before, so a layout newer than its extraction stops
+# the target.
+handoff:
+	for file in $(FINAL_ODB) $(RESULTS)/6_final.gds; do \
+	  test -f $$file || { echo "handoff: no $$file, run make signoff first"; exit 1; }; \
+	done
+	for pair in $(HANDOFF_CORNERS); do \
+	  spef=$(SIGNOFF_PARASITICS)/$${pair#*:}.spef; \
+	  test -f $$spef || { echo "handoff: no sign-off parasitics at $$spef"; exit 1; }; \
+	  test $$spef -nt $(FINAL_ODB) || { echo "handoff: $$spef is older than $(FINAL_ODB)"; exit 1; }; \
+	done
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/constraints
-	for pair in ss:ss_100C_1v60 ff:ff_n40C_1v95; do \
+	for pair in $(HANDOFF_CORNERS); do \
 	  corner=$${pair%%:*}; spef=$(SIGNOFF_PARASITICS)/$${pair#*:}.spef; \
-	  test -f $$spef || { echo "no sign-off parasitics at $$spef"; exit 1; }; \
-	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_ODB=$(RESULTS)/6_final.odb \
-	    HANDOFF_SPEF=$$spef HANDOFF_SRAM_LIB=$(VIEWS)/$(SRAM)_TT_1p8V_25C.lib \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_ODB=$(FINAL_ODB) \
+	    HANDOFF_SPEF=$$spef HANDOFF_SRAM_LIB=$(HANDOFF_SRAM_LIB) \
 	    openroad -exit -no_init -no_splash -threads 1 scripts/handoff_views.tcl \
-	    > $(HANDOFF)/views_$$corner.log || exit 1; \
+	    > $(HANDOFF)/views_$$corner.log 2>&1 || { tail -5 $(HANDOFF)/views_$$corner.log; exit 1; }; \
+	  awk -f scripts/handoff_supply_pins.awk $(HANDOFF)/mg_evb_$$corner.raw.lib > $(HANDOFF)/mg_evb_$$corner.lib; \
+	  rm $(HANDOFF)/mg_evb_$$corner.raw.lib; \
 	  cp $$spef $(HANDOFF)/mg_evb_$$corner.spef; \
 	done
+	awk -f scripts/handoff_obstructions.awk $(HANDOFF)/mg_evb.raw.lef > $(HANDOFF)/mg_evb.lef
+	rm $(HANDOFF)/mg_evb.raw.lef
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/mg_evb.gds
 	cp constraints/mg_evb_func.sdc constraints/mg_evb_shift.sdc constraints/mg_evb_capture.sdc \
 	  $(HANDOFF)/constraints/
@@ -365,6 +382,102 @@ clock-report:
 clock-report-bad-case:
 	CHECK_THREADS=$(CHECK_THREADS) scripts/expect_rejection clock_report \
 	  $(CHECKS)/clock_report_bad/run.log scripts/clock_report $(PLACED_ODB) $(CHECKS)/clock_report_bad
+
+#-------------------------------------------------------------------------------
+# Hand-off views
+#-------------------------------------------------------------------------------
+
+HANDOFF_CHECKS  := $(CHECKS)/handoff
+HANDOFF_THREADS := 2
+PYTHON_EXE      ?= python3
+
+.PHONY: handoff-check handoff-lef handoff-gds handoff-netlist handoff-arcs
+.PHONY: handoff-check-bad-cases handoff-lef-bad-case handoff-gds-bad-case
+.PHONY: handoff-netlist-bad-case handoff-arcs-bad-case
+
+# Each view once in the tool that reads it, after make handoff
+handoff-check:
+	scripts/ci_steps.sh \
+	  "handoff_lef=$(MAKE) --no-print-directory handoff-lef" \
+	  "handoff_gds=$(MAKE) --no-print-directory handoff-gds" \
+	  "handoff_netlist=$(MAKE) --no-print-directory handoff-netlist" \
+	  "handoff_arcs=$(MAKE) --no-print-directory handoff-arcs"
+
+handoff-lef:
+	HANDOFF_THREADS=$(HANDOFF_THREADS) scripts/handoff_lef $(HANDOFF) $(HANDOFF_CHECKS)/lef
+
+handoff-gds:
+	$(PYTHON_EXE) scripts/handoff_gds.py $(HANDOFF)/mg_evb.gds $(HANDOFF)/mg_evb.lef
+
+handoff-netlist:
+	scripts/handoff_netlist $(HANDOFF) $(HANDOFF_SRAM_LIB) $(HANDOFF_CHECKS)/netlist
+
+handoff-arcs:
+	scripts/handoff_arcs $(HANDOFF) $(HANDOFF_SRAM_LIB) $(HANDOFF_CHECKS)/arcs
+
+handoff-check-bad-cases:
+	scripts/ci_steps.sh \
+	  "handoff_lef_bad=$(MAKE) --no-print-directory handoff-lef-bad-case" \
+	  "handoff_gds_bad=$(MAKE) --no-print-directory handoff-gds-bad-case" \
+	  "handoff_netlist_bad=$(MAKE) --no-print-directory handoff-netlist-bad-case" \
+	  "handoff_arcs_bad=$(MAKE) --no-print-directory handoff-arcs-bad-case"
+
+# Each case damages one view of the hand-off: the LEF cases the abstract,
+# the Liberty cases the slow model.
+handoff-lef-bad-case:
+	for case in tests/cases/handoff_lef_*.sed tests/cases/handoff_lib_*.sed; do \
+	  name=$$(basename $$case .sed); bad=$(HANDOFF_CHECKS)/$$name; \
+	  view=$$([[ $$name = handoff_lef_* ]] && echo mg_evb.lef || echo mg_evb_ss.lib); \
+	  rm -rf $$bad; mkdir -p $$bad/views; \
+	  for file in mg_evb.lef mg_evb_ss.lib mg_evb_tt.lib mg_evb_ff.lib; do \
+	    ln -s $(CURDIR)/$(HANDOFF)/$$file $$bad/views/$$file; \
+	  done; \
+	  rm $$bad/views/$$view; \
+	  sed -f $$case $(HANDOFF)/$$view > $$bad/views/$$view; \
+	  if cmp -s $(HANDOFF)/$$view $$bad/views/$$view; then echo "$$name: changes nothing"; exit 1; fi; \
+	  echo "$$name:"; \
+	  HANDOFF_THREADS=$(HANDOFF_THREADS) scripts/expect_rejection handoff_lef $$bad/run.log \
+	    scripts/handoff_lef $$bad/views $$bad/work || exit 1; \
+	done
+
+handoff-gds-bad-case:
+	rm -rf $(HANDOFF_CHECKS)/gds_bad
+	mkdir -p $(HANDOFF_CHECKS)/gds_bad
+	$(PYTHON_EXE) tests/cases/handoff_gds_no_sram.py $(HANDOFF)/mg_evb.gds $(HANDOFF_CHECKS)/gds_bad/mg_evb.gds
+	scripts/expect_rejection handoff_gds $(HANDOFF_CHECKS)/gds_bad/run.log \
+	  $(PYTHON_EXE) scripts/handoff_gds.py $(HANDOFF_CHECKS)/gds_bad/mg_evb.gds $(HANDOFF)/mg_evb.lef
+	rm $(HANDOFF_CHECKS)/gds_bad/mg_evb.gds
+
+handoff-netlist-bad-case:
+	rm -rf $(HANDOFF_CHECKS)/netlist_bad
+	mkdir -p $(HANDOFF_CHECKS)/netlist_bad/views/constraints
+	for file in mg_evb.v mg_evb.pg.v constraints/mg_evb_func.sdc; do \
+	  ln -s $(CURDIR)/$(HANDOFF)/$$file $(HANDOFF_CHECKS)/netlist_bad/views/$$file; \
+	done
+	awk -f tests/cases/handoff_spef_dropped_net.awk $(HANDOFF)/mg_evb_ss.spef \
+	  > $(HANDOFF_CHECKS)/netlist_bad/views/mg_evb_ss.spef
+	if cmp -s $(HANDOFF)/mg_evb_ss.spef $(HANDOFF_CHECKS)/netlist_bad/views/mg_evb_ss.spef; then \
+	  echo "handoff_spef_dropped_net: changes nothing"; exit 1; \
+	fi
+	HANDOFF_CORNERS=ss HANDOFF_MODES= scripts/expect_rejection handoff_netlist $(HANDOFF_CHECKS)/netlist_bad/run.log \
+	  scripts/handoff_netlist $(HANDOFF_CHECKS)/netlist_bad/views $(HANDOFF_SRAM_LIB) \
+	  $(HANDOFF_CHECKS)/netlist_bad/work
+	rm $(HANDOFF_CHECKS)/netlist_bad/views/mg_evb_ss.spef
+
+# The slow model written again with the case's damage, then compared
+handoff-arcs-bad-case:
+	rm -rf $(HANDOFF_CHECKS)/arcs_bad
+	mkdir -p $(HANDOFF_CHECKS)/arcs_bad
+	HANDOFF_CORNER=ss HANDOFF_DIR=$(HANDOFF_CHECKS)/arcs_bad HANDOFF_ODB=$(FINAL_ODB) \
+	  HANDOFF_SPEF=$(SIGNOFF_PARASITICS)/ss_100C_1v60.spef HANDOFF_SRAM_LIB=$(HANDOFF_SRAM_LIB) \
+	  HANDOFF_CASE=tests/cases/handoff_arcs_ideal_clocks.tcl \
+	  openroad -exit -no_init -no_splash -threads 1 scripts/handoff_views.tcl \
+	  > $(HANDOFF_CHECKS)/arcs_bad/views.log 2>&1
+	awk -f scripts/handoff_supply_pins.awk $(HANDOFF_CHECKS)/arcs_bad/mg_evb_ss.raw.lib \
+	  > $(HANDOFF_CHECKS)/arcs_bad/mg_evb_ss.lib
+	scripts/expect_rejection handoff_arcs $(HANDOFF_CHECKS)/arcs_bad/run.log \
+	  scripts/handoff_arcs $(HANDOFF) $(HANDOFF_SRAM_LIB) $(HANDOFF_CHECKS)/arcs_bad/work \
+	  $(HANDOFF_CHECKS)/arcs_bad/mg_evb_ss.lib
 
 #===============================================================================
 # Full sign-off
