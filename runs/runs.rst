@@ -68,6 +68,9 @@ R22   make signoff, empty build at  GDS,       +0.879 ns    0        -0.441 ns  
       517635e (run of record)       sign-off                         (shift)
 R23a  Far clock loads buffered      global     +1.848 ns    --       +0.050 ns  0          --     --
       (tree and global route)       route      (flow)                (flow, ff)
+R24a  Tree stage and global route   global     not read     --       not read   0          --     --
+      of 785621b; clock trim        route
+      (R24t) on R22's layout
 R24s  Synthesis with ABC in both    synthesis  not timed    --       --         --         --     49,975 cells
       passes (SYNTH_ARGS empty)                                                                   (56,890 with
                                                                                                   -noabc)
