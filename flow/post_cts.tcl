@@ -109,32 +109,39 @@ foreach port {clk_core clk_evt clk_shift} {
   set ::port_buffer($port) [add_delay_cell sky130_fd_sc_hd__clkbuf_16 $net]
 }
 
-# clk_shift runs from the south edge to u_occ_evt in the west column, about
-# 1.8 mm. A clkbuf_16 repeater stands halfway along the path for the far
-# controller's shift input, so that the port buffer drives half the wire.
+# clk_shift runs from the south edge up the channel and along the row gap to
+# u_occ_evt in the west column, about 1.8 mm. A line of clkbuf_16 repeaters
+# at most 200 um apart drives it: a clkbuf_16 input holds about 210 um of
+# met3 under the side-area ratio without a diode, and so short a span
+# leaves the global router no room for a detour. With one repeater halfway
+# (runs R22 and R24a) the router took the port buffer's net round the
+# engine 0 wire SRAM along the south edge, over 1 mm of met1 guides, with
+# 22 diodes, and its stage took 1.345 ns at ss.
 set ::trunk_macros [macro_boxes]
 set shift_far [[$block findInst u_occ_evt.u_shift_mux.u_cell] findITerm A1]
 set shift_net [driven_net $::port_buffer(clk_shift)]
 set start     [list [lindex [[$::port_buffer(clk_shift) getBBox] xMin]] [[$::port_buffer(clk_shift) getBBox] yMin]]
 set end       [pin_center $shift_far]
 set length    [expr {abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
-if {$length > 600 * $::trunk_micron} {
-  set repeater [place_trunk_cell clk_shift_repeater $shift_net [repeater_point $start $end [expr {$length / 2}]]]
-  $shift_far disconnect
-  $shift_far connect [driven_net $repeater]
-  estimate_net $shift_net
-  estimate_net [driven_net $repeater]
-  utl::info FLW 947 "clk_shift repeater at [expr {$length / 2 / $::trunk_micron}] um of [expr {$length / $::trunk_micron}] um to u_occ_evt"
+set count     [expr {int(ceil(double($length) / (200 * $::trunk_micron))) - 1}]
+set net       $shift_net
+for {set index 1} {$index <= $count} {incr index} {
+  set point [repeater_point $start $end [expr {$length * $index / ($count + 1)}]]
+  set net   [driven_net [place_trunk_cell clk_shift_repeater_$index $net $point]]
 }
+if {$count > 0} {
+  $shift_far disconnect
+  $shift_far connect $net
+  estimate_net $shift_net
+  estimate_net $net
+}
+utl::info FLW 947 "clk_shift: $count repeaters over [expr {$length / $::trunk_micron}] um to u_occ_evt"
 
 # Each controller's shift input gets a clkbuf_16 beside it when its wire is
 # long. The multiplexer's input (mux2_4, 0.25 um2 of gate) holds the side
 # area of about 80 um of met3 without a diode and 430 um with one, and the
-# clkbuf_16 (0.85 um2) about 1,500 um with one. On run R22 global routing's
-# antenna repair put 22 diodes on the 870 um from clk_shift_repeater to
-# u_occ_evt's multiplexer and 12 on the port buffer's net, and routed the
-# latter again over 995 um of met1: its stage took 1.345 ns at ss, and shift
-# hold at the evt_grid_data inputs missed by 0.441 ns.
+# clkbuf_16 (0.85 um2) about 1,500 um with one (run R22: 22 diodes on the
+# 870 um from the shift repeater to u_occ_evt's multiplexer).
 foreach controller {u_occ_core u_occ_evt} {
   set input [[$block findInst $controller.u_shift_mux.u_cell] findITerm A1]
   lassign [pin_center [[$input getNet] getFirstOutput]] x0 y0
