@@ -71,6 +71,8 @@ R23a  Far clock loads buffered      global     +1.848 ns    --       +0.050 ns  
 R24a  Tree stage and global route   global     not read     --       not read   0          --     --
       of 785621b; clock trim        route
       (R24t) on R22's layout
+R25a  clk_shift on a line of        global     not read     --       not read   0          --     --
+      repeaters 200 µm apart        route
 R24s  Synthesis with ABC in both    synthesis  not timed    --       --         --         --     49,975 cells
       passes (SYNTH_ARGS empty)                                                                   (56,890 with
                                                                                                   -noabc)
