@@ -61,7 +61,7 @@ from the first routing attempts.
        through a multiplexer. The reset pins are held high in shift and
        capture.
      - ``scripts/scan_flush`` in ``make signoff``. On the routed netlists of
-       runs R11, R13, R14, R19 and R22 all 16 chains shift random data
+       runs R11, R13, R14, R19, R22 and R24 all 16 chains shift random data
        with no mismatch.
    * - 5
      - The flops of the clock controllers are neither scanned nor reset.
@@ -72,7 +72,7 @@ from the first routing attempts.
        is low.
      - ``signoff`` gatesim from random and all-ones starts (run R06, placed
        netlist), testbench run ``capture``, and ``scripts/capture_sim`` on
-       the routed netlists of runs R11, R13, R14, R19 and R22 (both
+       the routed netlists of runs R11, R13, R14, R19, R22 and R24 (both
        domains, no failure)
    * - 6
      - Pulse times compared as plain numbers make a hit just after the
@@ -95,12 +95,13 @@ from the first routing attempts.
      - Medium
      - The flow constraints leave ``test_mode`` and ``scan_en`` free for
        hold repair, and the two trees are balanced at ff as well as at ss.
-     - Hold in shift on the routed layout of run R22 (sign-off,
-       extracted) missed: -0.441 ns at ss, -0.320 ns at tt and -0.224 ns
-       at ff, from the ``evt_grid_data`` inputs to ``u_ingest_grid``'s
-       first stage, since antenna repair rerouted ``clk_shift``'s port net
-       to ``clk_shift_repeater`` over 842 µm of met1 (1.345 ns at ss); open
-       in the pending list. On run R19 it passed: +0.252 ns at ss,
+     - Hold in shift on the routed layout of run R24 (sign-off,
+       extracted) passes: +0.019 ns at ff, with 8 hold buffers between the
+       domains after the tree and the ECO stage's shift trim. On run R22
+       it missed by 0.441 ns at ss, from the ``evt_grid_data`` inputs to
+       ``u_ingest_grid``'s first stage, since antenna repair rerouted
+       ``clk_shift``'s port net over 842 µm of met1 (1.345 ns at ss). On
+       run R19 it passed: +0.252 ns at ss,
        +0.056 ns at tt and +0.028 ns at ff,
        with 8 hold buffers between the domains after the tree; on run R14
        +0.159, +0.073 and +0.027 ns with 7. On run R13 it missed by
@@ -179,10 +180,10 @@ from the first routing attempts.
        outside -0.6 to -0.1 ns.
      - ``scripts/clock_report`` in ``make signoff``. On the tree of run R07
        it rejected the grid SRAM of engine 2 (-0.755 ns at ss). On the
-       routed layout of run R22 (commit 517635e), read on sign-off's
-       parasitics, every SRAM's head registers lead ``clk1`` by 0.247 to
-       0.484 ns at ss and by 0.123 to 0.210 ns at ff (run R19: 0.261 to
-       0.454 ns and 0.124 to 0.198 ns), with the ECO stage
+       routed layout of run R24 (commit 44b4430), read on sign-off's
+       parasitics, every SRAM's head registers lead ``clk1`` by 0.254 to
+       0.526 ns at ss and by 0.125 to 0.224 ns at ff (run R22: 0.247 to
+       0.484 ns and 0.123 to 0.210 ns), with the ECO stage
        resizing the ``clk1`` pads on extracted delays (on run R15, without
        that step: 0.228 to 0.519 ns at ss, 0.116 to 0.246 ns at ff).
    * - 17

@@ -65,12 +65,14 @@ R21b  SRAM input drivers sized up   GDS,       +0.945 ns    --       +0.028 ns  
 R21c  As R21b, with the repair's    GDS,       +0.946 ns    --       +0.028 ns  --         0      --
       SRAM drivers sized too        sign-off
 R22   make signoff, empty build at  GDS,       +0.879 ns    0        -0.441 ns  0          0      50.5%
-      517635e (run of record)       sign-off                         (shift)
+      517635e                       sign-off                         (shift)
 R23a  Far clock loads buffered      global     +1.848 ns    --       +0.050 ns  0          --     --
       (tree and global route)       route      (flow)                (flow, ff)
 R24a  Tree stage and global route   global     not read     --       not read   0          --     --
       of 785621b; clock trim        route
       (R24t) on R22's layout
+R24   make signoff, empty build at  GDS,       +0.931 ns    0        +0.019 ns  0          0      50.6%
+      44b4430 (run of record)       sign-off
 R25a  clk_shift on a line of        global     not read     --       not read   0          --     --
       repeaters 200 µm apart        route
 R24s  Synthesis with ABC in both    synthesis  not timed    --       --         --         --     49,975 cells

@@ -13,47 +13,97 @@ design is SystemVerilog, implemented flat in sky130 (sky130hd cells and
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros) with OpenROAD-flow-scripts and
 the project's own hooks.
 
-![Routed layout of run R22](runs/r22_layout.png)
+![Routed layout of run R24](runs/r24_layout.png)
 
-Routed layout of run R22 (placement density drawn): eight SRAMs in two
+Routed layout of run R24 (placement density drawn): eight SRAMs in two
 columns and four rows with a 400 µm central channel, the engines' logic in
 the channel and the row gaps, ingest and `u_occ_evt` on the west edge, the
 event-stream pins on the east edge level with the middle row gap.
 
-## Status
+## Targets and results
 
-The design is **not signed off**. The run of record is R22, a
-`make signoff` from an empty build whose every stage from the clock tree
-on ran at commit 517635e (record "R22: make signoff from an empty build at
-commit 517635e"; synthesis, floorplan and placement, whose inputs that
-commit left unchanged, come from its first start at 2988ffa). It ended with
-SIGNOFF FAIL on three checks:
-- slack: hold in shift mode from the `evt_grid_data` inputs to
-  `u_ingest_grid`'s first stage, -0.441 ns at ss (15 endpoints), behind a
-  `clk_shift` net that antenna repair had rerouted over 842 µm of met1;
-- clocks: 2 clock pins over 150 ps at tt (170 ps), on a leaf that also
-  drives an SRAM's `clk0`; the clock tree check now passes, so its pending
-  row went;
-- electrical: 27 pins over 1 ns at ss, all on two clock nets (the same
-  `clk_shift` net, and a leaf net whose gates stand up to 1.35 mm from its
-  buffer); no SRAM input is over its 0.2 ns any more (360 on R19).
+The targets of the requirements are compared with the figures of run R24
+in the next table. R24 is the release run: a `make signoff` from an empty
+build on a clean clone at commit 44b4430, started once (record "R24: make
+signoff from an empty build at commit 44b4430"), and `make handoff` on its
+layout at the same commit. Figures on the routed layout are read by
+`signoff` and, for the clocks, by the clock report on `signoff`'s
+parasitics. Figures on paths into or out of the SRAMs rest on the macro's
+typical-only timing view, derated by 10%, and are estimates.
 
-Of the own checks, scan flush, the four-state reset check and the capture
-simulation passed; the clock report failed on `clk_core` skew (0.801 ns),
-shift skew (1.344 ns) and `clk_core` insertion (4.187 ns). `clk_evt`
-insertion is within its band (3.963 ns).
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Setup, every mode, ss, tt and ff | slack >= 0 | met; worst +0.931 ns (capture, ss); SRAM paths are estimates | R24 |
+| Hold, every mode, ss, tt and ff | slack >= 0 | met; worst +0.019 ns (shift, ff), +0.025 ns in func and capture (ff); SRAM paths are estimates | R24 |
+| Insertion delay through each controller | 3.5 ns core, 4.0 ns evt, within 0.15 ns | 4.308 ns core at ss (missed by four attempts: R07, R10, R12, R16a); 4.145 ns evt (met) | R24 |
+| Skew | 0.6 ns per fast domain, 0.8 ns in shift | 1.128 ns core (missed by three attempts), 0.804 ns evt (missed); shift 0.860 ns at ss (missed) | R24 |
+| Head registers against `clk1` | lead 0.1 to 0.6 ns at ss and ff | 0.254 to 0.526 ns at ss, 0.125 to 0.224 ns at ff | R24 |
+| Clock slew, port skew | 150 ps at tt, 0.5 ns | 141.7 ps worst; port skew 0.490 ns at most (`clk_core`, ss) | R24 |
+| Transition and capacitance | 1 ns at ss; SRAM data and control inputs 0.2 ns | no pin over either limit at ss, tt or ff | R24 |
+| Global routing | no overflow | 0 overflowing edges | R24 |
+| Routing, antennas | no violation | 0 router violations, opens or shorts; 0 antenna nets | R24 |
+| LVS | clean | passes | R24 |
+| DRC | clean | passes (the kit's deck) | R24 |
+| Power | reported | 127.4 mW on the workload at tt (81.3 mW in the SRAMs, an estimate) | R24 |
+| Static IR drop | 3% per rail | 0.305% VGND, 0.300% VPWR | R24 |
+| Gate-level bench on the final netlist | every run passes | 40 of 40 runs pass | R24 |
+| Equivalence, final netlist to synthesis and RTL | proved | passes | R24 |
+| Crossings and structure | every crossing listed with its scheme | pass | R24 |
+| Sustained rate, stall cycles | 0 | 0 on the final netlist | R24 (gate-level workload) |
+| Sustained rate, dropped hits | 0 | 0 on the final netlist | R24 (gate-level workload) |
+| Capacity | >= 1,000 hits per 1,000 core cycles | 1,980 on the final netlist | R24 (gate-level capacity run) |
+| Capture pattern, each domain | two pulses, none in the other, no runt | passes | capture-sim, routed netlist R24 |
+| Scan | 16 balanced chains | 16 chains of 829 to 830 flops, flush passes | routed netlist R24 |
+| Utilization | 45% at the start | 50.6% with the SRAMs on the routed layout | R24 |
+| Die area | 6,140,000 to 6,200,000 µm² (locked) | 6,168,133 µm² | RTL freeze |
+| Aspect ratio | 1.15 to 1.25 | 1.199 | RTL freeze |
+| SRAM area | >= 2,276,000 µm² | 2,276,308 µm² | RTL freeze |
+| Cells | at most 102,000 (1.5 x 68,000) | 56,882 after synthesis, 78,309 on the routed layout | R24 |
+| Coverage | 90% lines and branches | 99.6% lines, 99.4% branches | R24 |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | R24 |
 
-Commit 6fe8188, after 517635e, adds a step to the tree stage that gives clock
-loads more than 300 µm from their driver a buffer of their own (trial
-R23a, through global routing); no full run has confirmed it.
+## Release 1.0
 
-Closed:
-- Specification, interface and register map, design review table (doc/),
-  the review rows that the full runs cover naming their runs.
-- The whole RTL at `WINDOW_DEPTH` = 6 (run R01), frozen with the outline.
-- Reference model and self-checking testbench, ten runs; bench, coverage
-  and mutants pass in `signoff` and in CI (99.6% of lines, 99.4% of
-  branches against 90%).
+Release 1.0 is commit 44b4430 with the views of run R24. **The design is
+not signed off.** On R24 `signoff run` passed every item of every check
+and reported SIGNOFF FAIL only because three rows of the pending list
+(shift hold, clock pin slew and transition) had nothing left under them.
+Those rows are removed after the run, and no run has yet given SIGNOFF
+PASS with the list as it now stands. The project's clock report also
+fails on R24, and those targets are not met:
+- `clk_core` insertion delay, 4.308 ns at ss against 3.5 ns within
+  0.15 ns, missed by four attempts (R07, R10, R12, R16a). The budget line
+  that limits it is in the specification, section Latency budget.
+- `clk_core` skew, 1.128 ns at ss against 0.6 ns, missed by three
+  attempts. On R24 the latest sink is the `clk0` of
+  `u_engine_0/u_wire_sram`, behind the buffer that the tree stage now puts
+  beside a far leaf buffer (505 µm of wire); on R22 it was 0.801 ns.
+- `clk_evt` skew, 0.804 ns at ss against 0.6 ns (0.312 ns on R22): the
+  `clk_evt` trunk net took 16 diodes from global routing's antenna repair.
+- Shift skew, 0.860 ns at ss against 0.8 ns (1.344 ns on R22).
+
+Closed on R24: setup and hold in every mode and corner, every transition,
+capacitance and fanout limit, clock pin slew, port skew, the clock tree
+check, routing, antennas, DRC, LVS, equivalence, the gate-level bench, power
+and IR drop, scan flush, the four-state reset check and the capture
+simulation. `make handoff` and `make handoff-check` ran on R24's layout
+(record "R24: make signoff from an empty build at commit 44b4430").
+
+After the release, commit a5e24b5 puts `clk_shift` on a line of repeaters
+200 µm apart (trial R25a, through global routing), because R24's direct
+route of that net was not designed: the same tree stage on R22's placement
+(trial R24a) routed it round an SRAM on met1. No full run has that change.
+
+Also open:
+- A `make signoff` that gives SIGNOFF PASS with the pending list as it
+  stands.
+- The hand-off views carry the clock report's misses above.
+
+Closed earlier and kept:
+- Specification, interface and register map, integration datasheet and
+  design review table (doc/).
+- The whole RTL at `WINDOW_DEPTH` = 6 (run R01), frozen with the outline;
+  reference model and self-checking testbench, ten runs.
 - Constraints for the three modes and a flow constraint file; the
   floorplan with a 400 µm central channel (run R08), SRAM rows placed for
   global routing (run R09), `u_occ_evt` beside the `clk_evt` pin (run R14)
@@ -61,74 +111,11 @@ Closed:
   replacement and 16 stitched chains; the placed-design gate; CI.
 - Clock trees from both controllers with trunk lines and gate clones; each
   SRAM's `clk1` on an ungated tap, fitted at the tree stage and trimmed on
-  extracted delays in the ECO stage (run R22: every head lead within 0.25
-  to 0.48 ns at ss); a latency budget of the
-  trees by segment (`scripts/clock_budget.tcl`).
-- On the final layout of run R22: global and detailed routing without
-  overflow or router violations, no antenna net, DRC and LVS clean, GDS;
-  setup in every mode and corner, hold in func and capture, output
-  transitions, SRAM input transitions, the clock tree check, gate-level
-  bench, equivalence with the synthesized netlist and the RTL, power
-  (125.0 mW) and static IR drop (0.30%), port skew, `clk_evt` insertion.
+  extracted delays in the ECO stage, with the shift pads trimmed there too;
+  a latency budget of the trees by segment (`scripts/clock_budget.tcl`).
 - Own checks, each rejecting its bad case and each run by `make signoff`:
-  scan flush and capture pattern (both pass on the final netlist of run
-  R22), four-state reset check of the RTL, clock report.
-
-Open (figures and causes in signoff/pending and the run records):
-- Hold in shift mode at the `evt_grid_data` inputs (-0.441 ns at ss on
-  R22), and the `clk_shift` port net behind it: no fix yet.
-- Clock nets over 1 ns at ss (27 pins on R22): the far gate loads have a
-  fix at the tree stage (trial R23a), the `clk_shift` net none yet.
-- Clock pin slew at tt (2 pins, 170 ps on R22), on a leaf with an SRAM's
-  `clk0`: no fix yet.
-- Insertion delay: `clk_core` missed by four attempts (4.187 ns against
-  3.5 ns); skew of `clk_core` missed by three attempts (0.801 ns on R22,
-  against 0.6 ns); shift skew 1.344 ns against 0.8 ns.
-- A `make signoff` from an empty build at the last commit.
-- Hand-off views of a signed-off layout. `make handoff` ran on the layout
-  of run R22 (GDS, abstract LEF, netlist, timing models at ss and ff, each
-  written in a session of its own, `signoff`'s SPEF of both corners and the
-  mode constraints, in 3 minutes); those views carry R22's misses above.
-
-## Targets and results
-
-The targets of the requirements are compared with the latest measured
-figures in the next table. Figures on the routed layout come from run R22
-(commit 517635e), read by `signoff` and, for the clocks, by the clock
-report on `signoff`'s parasitics. Figures on paths into or out of the
-SRAMs rest on the macro's typical-only timing view, derated by 10%, and
-are estimates.
-
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| Setup, every mode, ss, tt and ff | slack >= 0 | met; worst +0.879 ns (capture, ss); SRAM paths are estimates | R22 |
-| Hold, every mode, ss, tt and ff | slack >= 0 | func and capture met, worst +0.021 ns (ff); shift missed, -0.441 ns at ss, -0.320 ns at tt, -0.224 ns at ff (`evt_grid_data` inputs); SRAM paths are estimates | R22 |
-| Insertion delay through each controller | 3.5 ns core, 4.0 ns evt, within 0.15 ns | 4.187 ns core at ss (missed by four attempts: R07, R10, R12, R16a); 3.963 ns evt (met) | R22 |
-| Skew | 0.6 ns per fast domain, 0.8 ns in shift | 0.801 ns core (missed by three attempts), 0.312 ns evt; shift 1.344 ns at ss (missed) | R22 |
-| Head registers against `clk1` | lead 0.1 to 0.6 ns at ss and ff | 0.247 to 0.484 ns at ss, 0.123 to 0.210 ns at ff | R22 |
-| Clock slew, port skew | 150 ps at tt, 0.5 ns | 170 ps, 2 pins over (missed); port skew 0.380 ns at most | R22 |
-| Transition and capacitance | 1 ns at ss; SRAM data and control inputs 0.2 ns | no SRAM input over 0.2 ns and no output pin over; 27 clock pins over 1 ns at ss, worst 1.128 ns (missed) | R22 |
-| Global routing | no overflow | 0 overflowing edges | R22 |
-| Routing, antennas | no violation | 0 router violations, opens or shorts; 0 antenna nets | R22 |
-| LVS | clean | passes | R22 |
-| DRC | clean | passes (the kit's deck) | R22 |
-| Power | reported | 125.0 mW on the workload at tt (81.3 mW in the SRAMs, an estimate) | R22 |
-| Static IR drop | 3% per rail | 0.301% VGND, 0.295% VPWR | R22 |
-| Gate-level bench on the final netlist | every run passes | passes | R22 |
-| Equivalence, final netlist to synthesis and RTL | proved | passes | R22 |
-| Crossings and structure | every crossing listed with its scheme | pass | R22 |
-| Sustained rate, stall cycles | 0 | 0 | bench, RTL |
-| Sustained rate, dropped hits | 0 | 0 | bench, RTL |
-| Capacity | >= 1,000 hits per 1,000 core cycles | 1,980 | bench, RTL |
-| Capture pattern, each domain | two pulses, none in the other, no runt | passes | capture-sim, routed netlist R22 |
-| Scan | 16 balanced chains | 16 chains of 829 to 830 flops, flush passes | routed netlist R22 |
-| Utilization | 45% at the start | 50.5% with the SRAMs on the routed layout | R22 |
-| Die area | 6,140,000 to 6,200,000 µm² (locked) | 6,168,133 µm² | RTL freeze |
-| Aspect ratio | 1.15 to 1.25 | 1.199 | RTL freeze |
-| SRAM area | >= 2,276,000 µm² | 2,276,308 µm² | RTL freeze |
-| Cells | at most 102,000 (1.5 x 68,000) | 56,882 after synthesis, 77,606 on the routed layout | R22 |
-| Coverage | 90% lines and branches | 99.6% lines, 99.4% branches | R22 |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | R22 |
+  scan flush, capture pattern, four-state reset check, clock report; the
+  hand-off load checks, each rejecting its bad case.
 
 ## Tools
 
