@@ -106,6 +106,26 @@ Clock report. Six items failed::
 * ``clk_core`` insertion: 4.308 ns, missed by four attempts and listed.
 * Shift skew: 0.860 ns against 0.8 ns, down from 1.344 ns.
 
+Hand-off views
+--------------
+
+``make handoff`` then wrote the views of R24's layout at the same commit (2
+minutes), and ``make handoff-check`` read each of them (4 minutes): the
+abstract LEF with the ss, tt and ff models in OpenROAD, where a top routed
+to 503 of 503 pins with no violation; the GDS in KLayout, with 505 of 505
+LEF pins under a GDS pin shape and label; both netlists in OpenSTA, the
+plain one with each corner's SPEF and the three modes' constraints
+(capture at ss: setup +0.930 ns, hold +0.257 ns). The slow model against
+the block's own timing at ss::
+
+  Clock    Pins           Arc             Bits     Model     Block    Largest at                     Tolerance
+  clk_core out_data       clock-to-output   64     7.436     7.436    -0.0082 out_data[46] fall          0.030 pass
+  clk_evt  evt_wire_data  setup             48    -0.838    -0.838    +0.0000 evt_wire_data[37] rise     0.001 pass
+  clk_core bm_in_data     setup             96    -1.138    -1.138    -0.0000 bm_in_data[29] rise        0.001 pass
+  clk_core bm_out_data    clock-to-output   96     8.068     8.073    -0.0085 bm_out_data[12] fall       0.030 pass
+
+The bad cases of these checks were run on R22's views, not on R24's.
+
 What would come next: the ``clk0`` buffers timed into the balance (or
 placed beside the macro pin so that the leaf buffer drives the wire, as
 before, with the leaf kept short), a diode or a repeater on the

@@ -155,8 +155,9 @@ hold arcs and the tt and ff arcs are not compared with the block, the
 supply netlist is only linked, and the order that the pin placer gives the
 pins within an edge is reported but not checked. The constraint files source
 `/opt/signoff/sdc.tcl`, and the netlists need the run-time SRAM views in
-build/flow/views, which build/handoff does not hold. The run record "R22:
-hand-off views and their load checks" gives the figures.
+build/flow/views, which build/handoff does not hold. The run records "R22:
+hand-off views and their load checks" and "R24: make signoff from an empty
+build at commit 44b4430" give the figures.
 
 ## Documents
 
