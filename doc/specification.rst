@@ -365,6 +365,16 @@ Slack (estimate)                                                     5.0 ns
 The path still holds if the macro is about nine times slower than its
 typical figure.
 
+The maximum load of ``dout1`` (27.6 fF) is a ``max_capacitance`` on the
+view's output buses, which the flow's timer does not apply to the bits, so
+the flow's repair never sees it (run R25: ``dout1[29]`` of the engine 0 wire
+SRAM at 28.24 fF, 23.2 fF of it wire to three head registers, and the only
+pin over a limit at sign-off). The ECO stage therefore puts a ``buf_4``
+beside each SRAM output whose net holds over 90% of the limit on the
+extracted wires. The buffer adds about 0.2 ns to this path at ss, against
+the 5.0 ns above, and moves the data further from the hold edge of
+section 9.7.
+
 Timing budgets
 ==============
 

@@ -221,6 +221,55 @@ lassign [size_sram_drivers slow_driver] resized_drivers other_drivers
 lappend lines "SRAM input drivers resized $resized_drivers, other drivers over 0.17 ns $other_drivers"
 puts [lindex $lines end]
 
+# SRAM outputs
+# The macro's view limits each output to 27.56 fF (max_capacitance of its
+# dout0 and dout1 buses), and the flow's timer does not apply that limit to
+# the bits of a bus, so the repair never sees it: on run R25
+# u_engine_0/u_wire_sram.u_macro/dout1[29] drove 28.24 fF at ss (23.2 fF of
+# wire to three head registers), the only pin over a limit at sign-off.
+# Each SRAM output whose net holds over 90% of the limit on the extracted
+# wires gets a buf_4 beside the pin, which takes over the net and its loads.
+# The read data then arrive about 0.2 ns later at ss, against some 5 ns of
+# setup slack on that path (specification, section "Read path to the head
+# register"), and further from the hold edge.
+set sram_output_limit 0.02756
+proc net_capacitance {iterm} {
+  set net [get_full_name [get_nets -of_objects [sta_pin $iterm]]]
+  sta::redirect_string_begin
+  report_net -digits 5 $net
+  set text [sta::redirect_string_end]
+  if {![regexp {Total capacitance: *[0-9.]+-([0-9.]+)} $text -> total]} {
+    error "no capacitance reported for $net"
+  }
+  return $total
+}
+set output_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set output_buffers 0
+foreach sram [sram_insts] {
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial]
+        || ![llength [input_loads $net]]} {
+      continue
+    }
+    if {[net_capacitance $iterm] <= 0.9 * $sram_output_limit} {
+      continue
+    }
+    set name   [string map {[ _ ] "" / _ . _} "[$sram getName]_[[$iterm getMTerm] getName]"]
+    set inst   [odb::dbInst_create $block $output_buffer_master eco_sram_out_$name]
+    set above  [odb::dbNet_create $block eco_sram_out_${name}_net]
+    $iterm disconnect
+    $iterm connect $above
+    [$inst findITerm A] connect $above
+    [$inst findITerm X] connect $net
+    $inst setLocation {*}[pin_center $iterm]
+    $inst setPlacementStatus PLACED
+    incr output_buffers
+  }
+}
+lappend lines "SRAM outputs over 90% of 27.56 fF, buffered $output_buffers"
+puts [lindex $lines end]
+
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 
 # The repair judges the wires that it adds on estimates, and on R19's layout
