@@ -13,7 +13,7 @@ Faults and their cover
 
 The faults found are listed in the next table. Rows 13 to 17 come from a
 second reading of the plan after the first twelve had been fixed, and row 18
-from the first routing attempts.
+from the first routing attempts, and row 19 from run R25.
 
 .. list-table::
    :header-rows: 1
@@ -205,3 +205,15 @@ from the first routing attempts.
        controller, trees and classifier sit in it beside their row. The
        side columns shrink from about 595 to 471 µm.
      - Run R08 (global-route probes of both floorplans) and the routed run
+   * - 19
+     - Found in layout, not in the plan. The SRAM view limits each output
+       to 27.56 fF as a ``max_capacitance`` of its output buses, and the
+       flow's timer does not apply it to the bits, so the flow's repair let
+       ``u_engine_0/u_wire_sram.u_macro/dout1[29]`` drive 28.24 fF at ss
+       (run R25), 23.2 fF of it wire to three head registers.
+     - Medium
+     - The ECO stage puts a ``buf_4`` beside each SRAM output whose net
+       holds over 90% of the limit on the extracted wires (specification,
+       section "Read path to the head register").
+     - ``signoff``'s electrical check, which failed on run R25; trial R25f
+       (the ECO stage again on R25's routed layout, then ``signoff run``)

@@ -22,10 +22,13 @@ RTL freeze (mg_evb block specification, section 6.2). Its behaviour at the
 ports is given in the interface document (mg_evb interface and register
 map), and the design behind it in the block specification.
 
-The measured figures in this datasheet come from run R24, the run of
-record, and each table names its run. Run R24 ended with SIGNOFF FAIL only
-because three pending rows of sign-off had no miss left under them, and the
-items still open are listed in section 8. Figures on paths into or out of the
+The measured figures in this datasheet come from run R24, the layout of
+release 1.0 and of its hand-off views, and each table names its run. Run
+R24 ended with SIGNOFF FAIL only because three pending rows of sign-off had
+no miss left under them, and the items still open are listed in section 8.
+The later run R25 (the first with the ``clk_shift`` line of repeaters) has
+no hand-off views; it failed sign-off on the capacitance of one SRAM output
+pin, and its clock figures are in its run record. Figures on paths into or out of the
 SRAMs, the power and the IR drop rest on the macro's typical-only Liberty
 view and are marked as estimates.
 

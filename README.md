@@ -13,91 +13,98 @@ design is SystemVerilog, implemented flat in sky130 (sky130hd cells and
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros) with OpenROAD-flow-scripts and
 the project's own hooks.
 
-![Routed layout of run R24](runs/r24_layout.png)
+![Routed layout of run R25](runs/r25_layout.png)
 
-Routed layout of run R24 (placement density drawn): eight SRAMs in two
+Routed layout of run R25 (placement density drawn): eight SRAMs in two
 columns and four rows with a 400 µm central channel, the engines' logic in
 the channel and the row gaps, ingest and `u_occ_evt` on the west edge, the
 event-stream pins on the east edge level with the middle row gap.
 
 ## Targets and results
 
-The targets of the requirements are compared with the figures of run R24
-in the next table. R24 is the release run: a `make signoff` from an empty
-build on a clean clone at commit 44b4430, started once (record "R24: make
-signoff from an empty build at commit 44b4430"), and `make handoff` on its
-layout at the same commit. Figures on the routed layout are read by
-`signoff` and, for the clocks, by the clock report on `signoff`'s
-parasitics. Figures on paths into or out of the SRAMs rest on the macro's
-typical-only timing view, derated by 10%, and are estimates.
+The targets of the requirements are compared with the figures of run R25
+in the next table. R25 is the run of record: a `make signoff` from an empty
+build on a clean clone at commit 0d96006, started once (record "R25: make
+signoff from an empty build at commit 0d96006"). Figures on the routed
+layout are read by `signoff` and, for the clocks, by the clock report on
+`signoff`'s parasitics. Figures on paths into or out of the SRAMs rest on
+the macro's typical-only timing view, derated by 10%, and are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup, every mode, ss, tt and ff | slack >= 0 | met; worst +0.931 ns (capture, ss); SRAM paths are estimates | R24 |
-| Hold, every mode, ss, tt and ff | slack >= 0 | met; worst +0.019 ns (shift, ff), +0.025 ns in func and capture (ff); SRAM paths are estimates | R24 |
-| Insertion delay through each controller | 3.5 ns core, 4.0 ns evt, within 0.15 ns | 4.308 ns core at ss (missed by four attempts: R07, R10, R12, R16a); 4.145 ns evt (met) | R24 |
-| Skew | 0.6 ns per fast domain, 0.8 ns in shift | 1.128 ns core (missed by three attempts), 0.804 ns evt (missed); shift 0.860 ns at ss (missed) | R24 |
-| Head registers against `clk1` | lead 0.1 to 0.6 ns at ss and ff | 0.254 to 0.526 ns at ss, 0.125 to 0.224 ns at ff | R24 |
-| Clock slew, port skew | 150 ps at tt, 0.5 ns | 141.7 ps worst; port skew 0.490 ns at most (`clk_core`, ss) | R24 |
-| Transition and capacitance | 1 ns at ss; SRAM data and control inputs 0.2 ns | no pin over either limit at ss, tt or ff | R24 |
-| Global routing | no overflow | 0 overflowing edges | R24 |
-| Routing, antennas | no violation | 0 router violations, opens or shorts; 0 antenna nets | R24 |
-| LVS | clean | passes | R24 |
-| DRC | clean | passes (the kit's deck) | R24 |
-| Power | reported | 127.4 mW on the workload at tt (81.3 mW in the SRAMs, an estimate) | R24 |
-| Static IR drop | 3% per rail | 0.305% VGND, 0.300% VPWR | R24 |
-| Gate-level bench on the final netlist | every run passes | 40 of 40 runs pass | R24 |
-| Equivalence, final netlist to synthesis and RTL | proved | passes | R24 |
-| Crossings and structure | every crossing listed with its scheme | pass | R24 |
-| Sustained rate, stall cycles | 0 | 0 on the final netlist | R24 (gate-level workload) |
-| Sustained rate, dropped hits | 0 | 0 on the final netlist | R24 (gate-level workload) |
-| Capacity | >= 1,000 hits per 1,000 core cycles | 1,980 on the final netlist | R24 (gate-level capacity run) |
-| Capture pattern, each domain | two pulses, none in the other, no runt | passes | capture-sim, routed netlist R24 |
-| Scan | 16 balanced chains | 16 chains of 829 to 830 flops, flush passes | routed netlist R24 |
-| Utilization | 45% at the start | 50.6% with the SRAMs on the routed layout | R24 |
+| Setup, every mode, ss, tt and ff | slack >= 0 | met; worst +0.787 ns (capture, ss); SRAM paths are estimates | R25 |
+| Hold, every mode, ss, tt and ff | slack >= 0 | met; worst +0.020 ns (ff, every mode); SRAM paths are estimates | R25 |
+| Insertion delay through each controller | 3.5 ns core, 4.0 ns evt, within 0.15 ns | 4.265 ns core at ss (missed by four attempts: R07, R10, R12, R16a); 4.149 ns evt (met) | R25 |
+| Skew | 0.6 ns per fast domain, 0.8 ns in shift | 0.999 ns core (missed by three attempts), 1.036 ns evt (missed), shift 1.036 ns at ss (missed) | R25 |
+| Head registers against `clk1` | lead 0.1 to 0.6 ns at ss and ff | 0.261 to 0.529 ns at ss, 0.126 to 0.219 ns at ff | R25 |
+| Clock slew, port skew | 150 ps at tt, 0.5 ns | 140.2 ps worst; port skew 0.356 ns at most | R25 |
+| Transition | 1 ns at ss; SRAM data and control inputs 0.2 ns | no pin over either limit at ss, tt or ff | R25 |
+| Capacitance | the cells' and the SRAM's limits | **missed**: `u_engine_0/u_wire_sram.u_macro/dout1[29]` 28.24 fF at ss against 27.56 fF; fixed in the ECO stage after the run (trial R25f), no full run has the fix | R25 |
+| Global routing | no overflow | 0 overflowing edges | R25 |
+| Routing, antennas | no violation | 0 router violations, opens or shorts; 0 antenna nets | R25 |
+| LVS | clean | passes | R25 |
+| DRC | clean | passes (the kit's deck) | R25 |
+| Power | reported | 127.4 mW on the workload at tt (81.3 mW in the SRAMs, an estimate) | R25 |
+| Static IR drop | 3% per rail | 0.305% at most | R25 |
+| Gate-level bench on the synthesized and final netlists | every run passes | 20 of 20 tests pass, each from four seeds | R25 |
+| Equivalence, final netlist to synthesis and RTL | proved | passes | R25 |
+| Crossings and structure | every crossing listed with its scheme | pass | R25 |
+| Sustained rate, stall cycles | 0 | 0 on the final netlist | R25 (gate-level workload) |
+| Sustained rate, dropped hits | 0 | 0 on the final netlist | R25 (gate-level workload) |
+| Capacity | >= 1,000 hits per 1,000 core cycles | 1,980 on the final netlist | R25 (gate-level capacity run) |
+| Capture pattern, each domain | two pulses, none in the other, no runt | passes | capture-sim, routed netlist R25 |
+| Scan | 16 balanced chains | 16 chains, flush passes | routed netlist R25 |
+| Utilization | 45% at the start | 50.6% with the SRAMs on the routed layout | R25 |
 | Die area | 6,140,000 to 6,200,000 µm² (locked) | 6,168,133 µm² | RTL freeze |
 | Aspect ratio | 1.15 to 1.25 | 1.199 | RTL freeze |
 | SRAM area | >= 2,276,000 µm² | 2,276,308 µm² | RTL freeze |
-| Cells | at most 102,000 (1.5 x 68,000) | 56,882 after synthesis, 78,309 on the routed layout | R24 |
-| Coverage | 90% lines and branches | 99.6% lines, 99.4% branches | R24 |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | R24 |
+| Cells | at most 102,000 (1.5 x 68,000) | 56,882 after synthesis, 78,486 on the routed layout | R25 |
+| Coverage | 90% lines and branches | 99.6% lines, 99.4% branches | R25 |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | R25 |
 
-## Release 1.0
+## Status
 
-Release 1.0 is commit 44b4430 with the views of run R24. **The design is
-not signed off.** On R24 `signoff run` passed every item of every check
-and reported SIGNOFF FAIL only because three rows of the pending list
-(shift hold, clock pin slew and transition) had nothing left under them.
-Those rows are removed after the run, and no run has yet given SIGNOFF
-PASS with the list as it now stands. The project's clock report also
-fails on R24, and those targets are not met:
-- `clk_core` insertion delay, 4.308 ns at ss against 3.5 ns within
+**The design is not signed off.** No run has given SIGNOFF PASS.
+
+On R25 (commit 0d96006, the first full run with the `clk_shift` line of
+repeaters), `signoff run` failed only the electrical check, on one pin:
+`u_engine_0/u_wire_sram.u_macro/dout1[29]` drives 28.24 fF at ss against
+the macro's limit of 27.56 fF. The flow's timer does not apply that limit to
+the bits of the SRAM's output buses, so the ECO stage's repair never saw
+it. Every other check passed, with the clock report the only pending row.
+
+After R25 the ECO stage puts a buffer beside each SRAM output whose net
+holds over 90% of the limit. Trial R25f ran the ECO stage again on R25's
+routed layout with that change, then fill, GDS and `signoff run` (record
+"R25: make signoff from an empty build at commit 0d96006", section R25f).
+No full run from an empty build has it yet.
+
+The project's clock report fails on R25, and those targets are not met:
+- `clk_core` insertion delay, 4.265 ns at ss against 3.5 ns within
   0.15 ns, missed by four attempts (R07, R10, R12, R16a). The budget line
   that limits it is in the specification, section Latency budget.
-- `clk_core` skew, 1.128 ns at ss against 0.6 ns, missed by three
-  attempts. On R24 the latest sink is the `clk0` of
-  `u_engine_0/u_wire_sram`, behind the buffer that the tree stage now puts
-  beside a far leaf buffer (505 µm of wire); on R22 it was 0.801 ns.
-- `clk_evt` skew, 0.804 ns at ss against 0.6 ns (0.312 ns on R22): the
-  `clk_evt` trunk net took 16 diodes from global routing's antenna repair.
-- Shift skew, 0.860 ns at ss against 0.8 ns (1.344 ns on R22).
+- `clk_core` skew, 0.999 ns at ss against 0.6 ns, missed by three
+  attempts. The latest sink is the `clk0` of `u_engine_0/u_wire_sram`,
+  behind the buffer that the tree stage puts beside a far leaf buffer.
+- `clk_evt` skew, 1.036 ns at ss against 0.6 ns, and shift skew, 1.036 ns
+  against 0.8 ns. The latest `clk_evt` registers hang behind a far-load
+  buffer whose net global routing takes round an SRAM, which the tree
+  stage's balance on placement estimates cannot see. A trim of the units
+  on extracted delays in the ECO stage (trial R25t, branch `unit-trim`)
+  closed `clk_evt` to 0.469 ns in the session but broke hold once routed,
+  and is not on main.
 
-Closed on R24: setup and hold in every mode and corner, every transition,
-capacitance and fanout limit, clock pin slew, port skew, the clock tree
-check, routing, antennas, DRC, LVS, equivalence, the gate-level bench, power
-and IR drop, scan flush, the four-state reset check and the capture
-simulation. `make handoff` and `make handoff-check` ran on R24's layout
-(record "R24: make signoff from an empty build at commit 44b4430").
+Closed on R25: setup and hold in every mode and corner, every transition
+and fanout limit, clock pin slew, port skew, the clock tree check, routing,
+antennas, DRC, LVS, equivalence, the gate-level bench, power and IR drop,
+scan flush, the four-state reset check and the capture simulation.
 
-After the release, commit a5e24b5 puts `clk_shift` on a line of repeaters
-200 µm apart (trial R25a, through global routing), because R24's direct
-route of that net was not designed: the same tree stage on R22's placement
-(trial R24a) routed it round an SRAM on met1. No full run has that change.
-
-Also open:
-- A `make signoff` that gives SIGNOFF PASS with the pending list as it
-  stands.
-- The hand-off views carry the clock report's misses above.
+Open:
+- A `make signoff` from an empty build that gives SIGNOFF PASS, with the
+  SRAM output buffers.
+- The clock report's misses above.
+- The hand-off views of release 1.0 (run R24) carry R24's clock misses; no
+  views are written from R25.
 
 Closed earlier and kept:
 - Specification, interface and register map, integration datasheet and
@@ -112,10 +119,22 @@ Closed earlier and kept:
 - Clock trees from both controllers with trunk lines and gate clones; each
   SRAM's `clk1` on an ungated tap, fitted at the tree stage and trimmed on
   extracted delays in the ECO stage, with the shift pads trimmed there too;
-  a latency budget of the trees by segment (`scripts/clock_budget.tcl`).
+  `clk_shift` on a line of repeaters 200 µm apart; a latency budget of the
+  trees by segment (`scripts/clock_budget.tcl`).
 - Own checks, each rejecting its bad case and each run by `make signoff`:
   scan flush, capture pattern, four-state reset check, clock report; the
   hand-off load checks, each rejecting its bad case.
+
+## Release 1.0
+
+Release 1.0 is commit 44b4430 with the views of run R24. It is not signed
+off. On R24 `signoff run` passed every item of every check and reported
+SIGNOFF FAIL only because three rows of the pending list (shift hold, clock
+pin slew and transition) had nothing left under them; those rows were then
+removed. Its clock report failed on `clk_core` insertion (4.308 ns),
+`clk_core` skew (1.128 ns), `clk_evt` skew (0.804 ns) and shift skew
+(0.860 ns) at ss. `make handoff` and `make handoff-check` ran on R24's layout
+(record "R24: make signoff from an empty build at commit 44b4430").
 
 ## Tools
 
@@ -166,7 +185,7 @@ derived sizes and synthesis settings), the interface and register map
 (ports, pin edges, registers and the outcome of requests that meet), the
 design review (the faults found in the plan and the test or run that covers
 each) and the integration datasheet (clocks, insertion delay, resets, test
-sequences, pins, power and hand-off views, with the figures of the run of
-record). The folder
+sequences, pins, power and hand-off views, with the figures of release 1.0,
+run R24). The folder
 runs/ holds the table of runs and a record of each run that decided
 something.
