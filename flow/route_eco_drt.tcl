@@ -38,9 +38,11 @@ proc route {} {
 
 route
 
-# Up to three rounds of antenna repair. One round left 5 nets on run R14,
-# two of them into SRAM din0 pins that need more diode area.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+# Up to six rounds of antenna repair. One round left 5 nets on run R14,
+# two of them into SRAM din0 pins that need more diode area, and three left
+# u_engine_0/net9614 at a side-area ratio of 1,058 against 400 on trial
+# R25f (R25's layout, the ECO stage at 15 threads), which sign-off failed.
+for {set round 0} {$round < 6 && [check_antennas]} {incr round} {
   repair_antennas
   route
 }

@@ -105,6 +105,32 @@ Clock report. Six items failed::
 With the ``clk_shift`` line, port skew is 0.356 ns and shift hold
 +0.020 ns at ff; the routes of the line's nets on R25 were not read.
 
+R25f: the SRAM output buffers on R25's layout
+---------------------------------------------
+
+Trial R25f ran the ECO stage of commit 9cde0e1 again on R25's routed
+layout (``5_2_route_pre_eco.odb``, 15 threads), then fill, GDS and
+``signoff run``. It is a trial, not a run from an empty build. The stage
+buffered two SRAM outputs (over 90% of 27.56 fF) and ended at -0.167 ns of
+setup and +0.193 ns of hold at ss, +0.020 ns of hold at ff on the flow's
+extraction, with no slew or capacitance miss (R25's stage: -0.179 ns,
++0.192 ns, +0.020 ns).
+
+``signoff run`` on the result: electrical passed 28 of 28 items, so the
+capacitance miss is closed. Slack, clocks, routing, gatesim and every other
+check that had ended passed, but antenna failed::
+
+  FAIL  antenna      0 of 1 items passed
+          fail nets: 1 nets break an antenna rule: u_engine_0/net9614 on met3 at u_engine_0/place9630/A (ratio 1057.86, at most 400.00)
+
+At 15 threads the ECO stage's detailed routing came out differently from
+R25's at 11, and its antenna repair, three rounds, left that one net (the
+stage's own check reported 1 net after the last round, where R25's
+reported none after the first). The stage went on regardless. The rounds
+are raised to six after this trial (route_eco_drt.tcl); that change has
+not been run. LVS and DRC had not ended when this record was written, and
+their results were not read.
+
 What would come next: the SRAM output buffers on a full run; the far-load
 buffers kept off routes round the macros (a repeater at the macro's edge),
 or the units behind them trimmed on extracted delays (run R25t); the far

@@ -39,7 +39,7 @@ the macro's typical-only timing view, derated by 10%, and are estimates.
 | Head registers against `clk1` | lead 0.1 to 0.6 ns at ss and ff | 0.261 to 0.529 ns at ss, 0.126 to 0.219 ns at ff | R25 |
 | Clock slew, port skew | 150 ps at tt, 0.5 ns | 140.2 ps worst; port skew 0.356 ns at most | R25 |
 | Transition | 1 ns at ss; SRAM data and control inputs 0.2 ns | no pin over either limit at ss, tt or ff | R25 |
-| Capacitance | the cells' and the SRAM's limits | **missed**: `u_engine_0/u_wire_sram.u_macro/dout1[29]` 28.24 fF at ss against 27.56 fF; fixed in the ECO stage after the run (trial R25f), no full run has the fix | R25 |
+| Capacitance | the cells' and the SRAM's limits | **missed**: `u_engine_0/u_wire_sram.u_macro/dout1[29]` 28.24 fF at ss against 27.56 fF; the ECO stage's fix passed on trial R25f, no full run has it | R25 |
 | Global routing | no overflow | 0 overflowing edges | R25 |
 | Routing, antennas | no violation | 0 router violations, opens or shorts; 0 antenna nets | R25 |
 | LVS | clean | passes | R25 |
@@ -74,10 +74,15 @@ the bits of the SRAM's output buses, so the ECO stage's repair never saw
 it. Every other check passed, with the clock report the only pending row.
 
 After R25 the ECO stage puts a buffer beside each SRAM output whose net
-holds over 90% of the limit. Trial R25f ran the ECO stage again on R25's
-routed layout with that change, then fill, GDS and `signoff run` (record
-"R25: make signoff from an empty build at commit 0d96006", section R25f).
-No full run from an empty build has it yet.
+holds over 90% of the limit (commit 9cde0e1). Trial R25f ran the ECO stage
+again on R25's routed layout with that change, then fill, GDS and `signoff
+run` (record "R25: make signoff from an empty build at commit 0d96006",
+section R25f). There the electrical check passed, but the ECO stage's
+routing, at 15 threads, left one net over the antenna rule
+(`u_engine_0/net9614`, ratio 1,058 against 400), which its three rounds of
+antenna repair did not clear and which `signoff` failed. The rounds are
+raised to six (not yet run). No full run from an empty build has either
+change.
 
 The project's clock report fails on R25, and those targets are not met:
 - `clk_core` insertion delay, 4.265 ns at ss against 3.5 ns within
@@ -101,7 +106,7 @@ scan flush, the four-state reset check and the capture simulation.
 
 Open:
 - A `make signoff` from an empty build that gives SIGNOFF PASS, with the
-  SRAM output buffers.
+  SRAM output buffers and the six antenna rounds.
 - The clock report's misses above.
 - The hand-off views of release 1.0 (run R24) carry R24's clock misses; no
   views are written from R25.
