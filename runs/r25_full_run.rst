@@ -128,8 +128,14 @@ R25's at 11, and its antenna repair, three rounds, left that one net (the
 stage's own check reported 1 net after the last round, where R25's
 reported none after the first). The stage went on regardless. The rounds
 are raised to six after this trial (route_eco_drt.tcl); that change has
-not been run. LVS and DRC had not ended when this record was written, and
-their results were not read.
+not been run. LVS and DRC passed. The trial's sign-off line::
+
+  SIGNOFF FAIL mg_evb (not signed off): 27 passed; failed: antenna, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its setup slack was +0.762 ns and its hold slack +0.019 ns. The record
+check failed only on the count of excepted endpoints (2,760 against the
+2,416 of R24's record, which the trial's checkout held; R25 records
+2,760).
 
 What would come next: the SRAM output buffers on a full run; the far-load
 buffers kept off routes round the macros (a repeater at the macro's edge),
