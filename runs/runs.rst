@@ -77,9 +77,9 @@ R25a  clk_shift on a line of        global     not read     --       not read   
       repeaters 200 µm apart        route
 R25   make signoff, empty build at  GDS,       +0.787 ns    0        +0.020 ns  0          0      50.6%
       0d96006 (run of record)       sign-off
-R25f  SRAM output buffers in the   GDS,       +0.762 ns    --       +0.019 ns  --         0      --
+R25f  SRAM output buffers in the    GDS,       +0.762 ns    --       +0.019 ns  --         0      --
       ECO stage, on R25's layout    sign-off
-R25t  Unit trim on extracted      ECO route  -0.457 ns    --       -0.782 ns  --         --     --
+R25t  Unit trim on extracted        ECO route  -0.457 ns    --       -0.782 ns  --         --     --
       delays, on R24's layout                  (flow)                (flow)
 R24s  Synthesis with ABC in both    synthesis  not timed    --       --         --         --     49,975 cells
       passes (SYNTH_ARGS empty)                                                                   (56,890 with
