@@ -961,11 +961,14 @@ the macros (run R26: 1,955 µm of wire, 962 µm of it on met1, over a span of
 balances both trees again on the extracted wires, in two rounds that are
 each routed and extracted before the next. The first round pads the units
 that start more than a window before the latest sink (0.5 ns in
-``clk_core``, 0.45 ns in ``clk_evt``), puts a ``clkbuf_16`` halfway along
-each clock wire whose far loads exceed 0.8 ns of transition at ss, and
-removes ``clk_evt`` insertion cells for the padding. The second round only
-resizes clock cells, since a net that an edit creates has no extracted
-wire until it is routed.
+``clk_core``, 0.45 ns in ``clk_evt``); ``clk_core`` units aim 0.1 ns
+inside their window, since the smallest pad (a ``clkbuf_2``, about 0.22 ns
+at ss) rounds a unit to within 0.11 ns of its aim and the domain's limit
+is only 0.1 ns wider than the window. The first round also puts a
+``clkbuf_16`` halfway along each clock wire whose far loads exceed 0.8 ns
+of transition at ss, and removes ``clk_evt`` insertion cells for the
+padding. The second round only resizes clock cells, since a net that an
+edit creates has no extracted wire until it is routed.
 
 The trees must also be balanced at ff. In shift each functional path between
 the two domains is a hold path on ``clk_shift``, launched through one

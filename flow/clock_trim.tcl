@@ -500,15 +500,25 @@ proc lower_late {root clock window stops} {
 # pass from the extracted arrivals: each new net runs from a cell placed
 # beside its loads, and the session has no extracted wire for it, so the
 # arrivals are not read again until the cells are routed and extracted.
+# The smallest pad, a clkbuf_2 of about 0.22 ns at ss, rounds a unit to
+# within 0.11 ns of its aim. Aimed at the window's edge, units ended up to
+# 0.11 ns under it (trial R26h: 0.626 ns of clk_core skew against the
+# domain's 0.6 ns, with a 0.5 ns window), and the second round, which only
+# resizes, cannot raise a unit whose delay cell is at its slowest master
+# and whose own cell would break the slew (u_engine_1/u_wire_read's leaf
+# buffer clkbuf_leaf_13 behind a clkdlybuf4s50_1, 0.627 ns under the
+# latest sink). So an early unit aims the given depth inside the window:
+# it is padded where it starts more than the window less that depth
+# before the latest sink, and the pads leave it within the window.
 # Returns the estimated rise of the domain's mean in ns.
-proc balance_units {root clock window} {
+proc balance_units {root clock window {depth 0.0}} {
   set sinks [lmap sink [tree_sinks $root] {
     if {[[$sink getMTerm] getName] eq "clk1"} continue
     set sink
   }]
   set times   [dict get [arrivals $sinks $clock] slow]
   set latest  [tcl::mathfunc::max {*}[dict values $times]]
-  set floor   [expr {$latest - $window}]
+  set floor   [expr {$latest - $window + $depth}]
   set padded  0
   set units   0
   set total   0.0
@@ -525,8 +535,8 @@ proc balance_units {root clock window} {
     }
   }
   set rise [expr {$total / [llength $sinks]}]
-  trim_note [format "balance %-8s latest %.3f ns  units %d  cells %d  mean rise about %.3f ns" \
-    $clock $latest $units $padded $rise]
+  trim_note [format "balance %-8s latest %.3f ns  aim %.3f ns  units %d  cells %d  mean rise about %.3f ns" \
+    $clock $latest $floor $units $padded $rise]
   return $rise
 }
 
@@ -564,7 +574,7 @@ set evt_root  [driven_net [$block findInst u_occ_evt.u_mode_mux.u_cell]]
 lower_late $core_root clk_core 0.5 $stops
 lower_late $evt_root  clk_evt  0.45 $stops
 if {$::eco_round eq "units"} {
-  set ::raised(clk_core) [balance_units $core_root clk_core 0.5]
+  set ::raised(clk_core) [balance_units $core_root clk_core 0.5 0.1]
   set ::raised(clk_evt)  [balance_units $evt_root  clk_evt  0.45]
 } else {
   raise_units $core_root clk_core 0.5
