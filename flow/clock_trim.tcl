@@ -740,17 +740,31 @@ if {$::eco_round eq "units"} {
 #===============================================================================
 
 # The tap beside the head registers' gate drives the long wire to the pads
-# at the macro, so it keeps its size and the wire keeps its route. The pads
-# take any clock buffer size.
+# at the macro, so it keeps its size and the wire keeps its route. The pad
+# that drives clk1 takes any clock buffer size; the pads ahead of it may
+# also take a delay cell. The first round moves the head registers with
+# their units, and clk1 follows them here: with clock buffers alone the
+# pads of u_engine_3/u_wire_sram could not delay clk1 enough (trial R26i:
+# its heads led clk1 by only 0.069 ns at ff against 0.1 ns with the trim's
+# best mix of its four pads). The pads' nets are short, beside the macro, so a
+# new master changes little of their extracted wire.
 set clk1_masters {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
                   sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clk1_inner [concat $clk1_masters {sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+                                      sky130_fd_sc_hd__clkdlybuf4s25_1}]
 foreach sram [sram_insts] {
   set chain [chain_to [$sram findITerm clk1]]
   set pads  [lrange $chain 0 end-1]
   if {![llength $chain]} {
     error "no tap in front of [$sram getName]/clk1"
   }
-  lassign [trim_sizes $pads $clk1_masters [list head_lead_error $sram]] before after
+  set cost [list head_lead_error $sram]
+  set before [{*}$cost]
+  for {set round 0} {$round < 2} {incr round} {
+    trim_sizes [lrange $pads 1 end] $clk1_inner $cost
+    trim_sizes [lrange $pads 0 0] $clk1_masters $cost
+  }
+  set after [{*}$cost]
   set lead [head_lead $sram]
   trim_note [format "clk1 %-32s pads %d  cost %.3f -> %.3f  lead ss %.3f..%.3f ff %.3f..%.3f" \
     [$sram getName] [llength $pads] $before $after \
