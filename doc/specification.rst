@@ -968,7 +968,11 @@ is only 0.1 ns wider than the window. The first round also puts a
 ``clkbuf_16`` halfway along each clock wire whose far loads exceed 0.8 ns
 of transition at ss, and removes ``clk_evt`` insertion cells for the
 padding. The second round only resizes clock cells, since a net that an
-edit creates has no extracted wire until it is routed.
+edit creates has no extracted wire until it is routed. Its ``clk1`` trim
+lets the pads ahead of the one that drives ``clk1`` take a delay cell
+(``clkdlybuf4s15_1`` to ``clkdlybuf4s25_1``), so that ``clk1`` follows head
+registers that the first round moved; the pad on the pin stays a clock
+buffer.
 
 The trees must also be balanced at ff. In shift each functional path between
 the two domains is a hold path on ``clk_shift``, launched through one

@@ -504,10 +504,9 @@ proc lower_late {root clock window stops} {
 # within 0.11 ns of its aim. Aimed at the window's edge, units ended up to
 # 0.11 ns under it (trial R26h: 0.626 ns of clk_core skew against the
 # domain's 0.6 ns, with a 0.5 ns window), and the second round, which only
-# resizes, cannot raise a unit whose delay cell is at its slowest master
-# and whose own cell would break the slew (u_engine_1/u_wire_read's leaf
-# buffer clkbuf_leaf_13 behind a clkdlybuf4s50_1, 0.627 ns under the
-# latest sink). So an early unit aims the given depth inside the window:
+# resizes, left u_engine_1/u_wire_read's leaf buffer clkbuf_leaf_13, behind
+# a delay cell already at its slowest master, 0.627 ns under the latest
+# sink. So an early unit aims the given depth inside the window:
 # it is padded where it starts more than the window less that depth
 # before the latest sink, and the pads leave it within the window.
 # Returns the estimated rise of the domain's mean in ns.
