@@ -150,13 +150,112 @@ now ordinary registers (``u_engine_1/u_wire_read.land_select[2]`` at
 0.5 ns window and read 0.624 ns on its own routed extraction; the second
 round's sizes and routing left it at 0.626 ns.
 
+R26i: units aimed inside the window
+-----------------------------------
+
+Trial R26i ran the ECO stage of commit 8a92da7 on R26's layout (4
+threads), then fill, GDS, ``signoff run`` (4 threads) and the clock report
+on sign-off's parasitics, as on R26h.
+
+Diagnosis. On R26h the earliest unit, the leaf buffer
+``clkbuf_leaf_13_clk_core_domain`` of ``u_engine_1/u_wire_read`` behind a
+``clkdlybuf4s50_1``, arrived at 4.137 ns at ss, 0.627 ns before the latest
+sink. The first round pads a unit when it starts more than the window
+(0.5 ns) before the latest sink, and its smallest pad, a ``clkbuf_2`` of
+about 0.22 ns, rounds a unit to within 0.11 ns of its aim, so a unit could
+end up to 0.11 ns under the window, past the domain's 0.6 ns. The second
+round only resizes and left this unit there; its delay cell was already
+at the slowest master. Which bound stopped its leaf buffer was not read.
+
+Fix (commit 8a92da7). ``clk_core`` units aim 0.1 ns inside the window:
+a unit that starts more than 0.5 ns before the latest sink is padded
+towards 0.4 ns before it. The first round then padded 564 units with 572
+cells (R26h: 174 units, 175 cells), for an estimated rise of the domain's
+mean of 0.111 ns (R26h: 0.032 ns). Its own extraction read 0.562 ns of
+``clk_core`` skew (R26h: 0.624 ns).
+
+``signoff run`` failed only one item: with the transition row still in the
+trial clone's pending list and no transition miss left, sign-off asks for
+the row to be removed (``fail pending/slew/*: nothing fails under the
+pending row mg_evb:electrical:slew/*: remove the row``). Every other check
+passed, with setup +0.718 ns and hold +0.016 ns. Main removes the row in
+commit 20d2f94. The clock report on sign-off's parasitics failed 3 items::
+
+  clk_core    11244    4.209    4.373    4.766    0.556    0.600
+  clk_evt      2046    3.886    4.030    4.171    0.286    0.600
+  all_flops   13274    6.866    7.030    7.422    0.556    0.800   (shift, ss)
+  FAIL: clk_core insertion 4.373 ns, target 3.500 +- 0.150 ns
+  FAIL: u_engine_2/u_grid_sram.u_macro: head registers lead clk1 by -0.155 to -0.095 ns, outside -0.6 to -0.1 ns
+  FAIL: u_engine_3/u_wire_sram.u_macro: head registers lead clk1 by -0.123 to -0.068 ns, outside -0.6 to -0.1 ns
+
+Every skew now meets its limit. The first round moved the head registers
+with their units, and the second round's ``clk1`` trim, which only chose
+among clock buffer sizes for the pads ahead of ``clk1``, could not delay
+``clk1`` as far: its cost stayed at 0.715 for ``u_engine_3/u_wire_sram``
+and 0.240 for ``u_engine_2/u_grid_sram`` (ff lead -0.069 and -0.106 ns on
+the stage's own extraction). The mean of ``clk_core`` rose from 4.348 to
+4.373 ns.
+
+R26j: ``clk1`` pads may take a delay cell
+-----------------------------------------
+
+Fix (commit 6f0b8ea). In the ``clk1`` trim the pads ahead of the one that
+drives ``clk1`` may also take ``clkdlybuf4s15_1``, ``clkdlybuf4s18_1`` or
+``clkdlybuf4s25_1``; the pad that drives the pin keeps a clock buffer. The
+pads' nets are short and beside the macro. Trial R26j ran the second round
+alone on R26i's first-round layout (``5_2_route_units.odb`` and its
+extraction, 4 threads), then fill, GDS and ``signoff run`` (4 threads).
+The trim's lines::
+
+  clk1 u_engine_0/u_grid_sram.u_macro   pads 4  cost 0.824 -> 0.038  lead ss -0.372..-0.305 ff -0.154..-0.132
+  clk1 u_engine_0/u_wire_sram.u_macro   pads 5  cost 0.293 -> 0.069  lead ss -0.430..-0.308 ff -0.177..-0.132
+  clk1 u_engine_1/u_grid_sram.u_macro   pads 4  cost 0.919 -> 0.022  lead ss -0.348..-0.296 ff -0.161..-0.133
+  clk1 u_engine_1/u_wire_sram.u_macro   pads 4  cost 0.290 -> 0.101  lead ss -0.464..-0.337 ff -0.179..-0.136
+  clk1 u_engine_2/u_grid_sram.u_macro   pads 3  cost 0.865 -> 0.065  lead ss -0.441..-0.289 ff -0.190..-0.132
+  clk1 u_engine_2/u_wire_sram.u_macro   pads 5  cost 0.390 -> 0.048  lead ss -0.406..-0.290 ff -0.172..-0.132
+  clk1 u_engine_3/u_grid_sram.u_macro   pads 4  cost 0.031 -> 0.031  lead ss -0.385..-0.278 ff -0.175..-0.133
+  clk1 u_engine_3/u_wire_sram.u_macro   pads 4  cost 1.293 -> 0.097  lead ss -0.472..-0.322 ff -0.191..-0.136
+
+``signoff run`` failed only the same pending-row item as on R26i (the
+trial clone, at commit 6f0b8ea, still had the transition row); every
+other check passed. The clock report on sign-off's parasitics failed only
+``clk_core`` insertion::
+
+  clk_core    11244    4.209    4.373    4.769    0.560    0.600
+  clk_evt      2046    3.885    4.030    4.171    0.286    0.600
+  all_flops   13274    6.866    7.031    7.426    0.560    0.800   (shift, ss)
+  FAIL: clk_core insertion 4.373 ns, target 3.500 +- 0.150 ns
+  clock_report: 1 failures
+
+=================================== ==================== ==================== ====================
+Figure (sign-off's parasitics)      R26h                 R26i                 R26j
+=================================== ==================== ==================== ====================
+Sign-off, apart from the stale      SIGNOFF PASS         every check passed   every check passed
+transition row
+Setup, worst of every mode          +0.721 ns            +0.718 ns            +0.753 ns
+Hold, worst of every mode           +0.018 ns            +0.016 ns            +0.014 ns
+Cells on the routed layout          --                   79,362               79,357
+Power on the workload at tt         --                   129.7 mW             129.7 mW
+clk_core skew at ss                 0.626 ns             0.556 ns             0.560 ns
+clk_evt skew at ss                  0.266 ns             0.286 ns             0.286 ns
+Shift skew at ss, flops             0.626 ns             0.556 ns             0.560 ns
+clk_core insertion at ss            4.348 ns             4.373 ns             4.373 ns
+clk_evt insertion at ss             4.033 ns             4.030 ns             4.030 ns
+Head registers less clk1 at ss      -0.474 to -0.258 ns  -0.420 to -0.121 ns  -0.461 to -0.277 ns
+Head registers less clk1 at ff      -0.205 to -0.119 ns  -0.189 to -0.068 ns  -0.195 to -0.130 ns
+Clock report failures               2                    3                    1 (insertion)
+=================================== ==================== ==================== ====================
+
+On R26's layout the ECO stage of commit 6f0b8ea leaves only the
+``clk_core`` insertion delay of the clock report open, the target that is
+listed after four attempts; the padding that meets the skews raised the
+domain's mean from 4.348 to 4.373 ns. R26i and R26j are trials on R26's
+layout, not runs from an empty build.
+
 Next
 ----
 
-* A ``make signoff`` from an empty build at the current commit, the first
-  full run with the two-round ECO stage.
-* ``clk_core`` skew, 0.626 ns on R26h: the latest units have no balance
-  cell above them, so the first round can only pad the rest up to them;
-  a faster path for those units (their far-load wires on met3 and met4,
-  or a repeater where the far loads' slew is high but under 0.8 ns) would
-  lower the ceiling.
+* A ``make signoff`` from an empty build at a commit with the ECO stage of
+  6f0b8ea and without the transition row.
+* ``clk_core`` insertion delay stays listed (four attempts; specification,
+  section Latency budget).

@@ -87,6 +87,10 @@ R26e  Two-round ECO clock balance   GDS,       +0.793 ns    0        +0.014 ns  
       on R26's layout               sign-off
 R26h  As R26e, head registers       GDS,       +0.721 ns    0        +0.018 ns  --         0      50.6%
       aimed at the window           sign-off
+R26i  As R26h, clk_core units       GDS,       +0.718 ns    0        +0.016 ns  --         0      50.6%
+      aimed 0.1 ns inside window    sign-off
+R26j  As R26i, clk1 pads may take   GDS,       +0.753 ns    0        +0.014 ns  --         0      50.6%
+      delay cells                   sign-off
 R24s  Synthesis with ABC in both    synthesis  not timed    --       --         --         --     49,975 cells
       passes (SYNTH_ARGS empty)                                                                   (56,890 with
                                                                                                   -noabc)

@@ -102,7 +102,15 @@ still failed `clk_core` skew (0.740 ns) and `clk_core` insertion
 off by it. With the head registers padded into the window like every other
 unit (commit ec438a6, trial R26h, the same steps), `signoff run` again gave
 SIGNOFF PASS, and `clk_core` skew came to 0.626 ns and shift skew to
-0.626 ns.
+0.626 ns. Two more trials on R26's layout followed (same record, sections
+R26i and R26j). With `clk_core` units aimed 0.1 ns inside the window
+(commit 8a92da7, trial R26i) every skew met its limit (`clk_core` 0.556 ns,
+shift 0.556 ns), but the head registers of two SRAMs led `clk1` by less
+than 0.1 ns at ff. With the `clk1` pads allowed a delay cell (commit
+6f0b8ea, trial R26j) the clock report failed only `clk_core` insertion
+(4.373 ns), and `signoff run` passed every check but one: the transition
+row of the pending list, which the trial clone still had, had no miss left
+under it. Main removes that row (commit 20d2f94).
 
 Closed on R26: setup and hold in every mode and corner, capacitance and
 fanout limits, every transition limit but the one clock net above, clock
@@ -111,10 +119,10 @@ equivalence, the gate-level bench, power and IR drop, scan flush, the
 four-state reset check and the capture simulation.
 
 Open:
-- A `make signoff` from an empty build at the current commit, which has
-  the two-round ECO stage; no full run has it.
-- `clk_core` skew (0.626 ns on trial R26h, 0.026 ns over) and `clk_core`
-  insertion delay (4.348 ns on R26h).
+- A `make signoff` from an empty build at a commit with the ECO stage of
+  6f0b8ea; no full run has the two-round ECO stage yet.
+- `clk_core` insertion delay (4.373 ns on trial R26j), listed after four
+  attempts.
 - The hand-off views of release 1.0 (run R24) carry R24's clock misses; no
   views are written from R25 or R26.
 
