@@ -180,12 +180,15 @@ from the first routing attempts, and row 19 from runs R25 and R26.
        outside -0.6 to -0.1 ns.
      - ``scripts/clock_report`` in ``make signoff``. On the tree of run R07
        it rejected the grid SRAM of engine 2 (-0.755 ns at ss). On the
-       routed layout of run R24 (commit 44b4430), read on sign-off's
-       parasitics, every SRAM's head registers lead ``clk1`` by 0.254 to
-       0.526 ns at ss and by 0.125 to 0.224 ns at ff (run R22: 0.247 to
-       0.484 ns and 0.123 to 0.210 ns), with the ECO stage
-       resizing the ``clk1`` pads on extracted delays (on run R15, without
-       that step: 0.228 to 0.519 ns at ss, 0.116 to 0.246 ns at ff).
+       routed layout of run R30 (commit 8d33e33, the run of record), read
+       on sign-off's parasitics, every SRAM's head registers lead ``clk1``
+       by 0.264 to 0.484 ns at ss and by 0.128 to 0.204 ns at ff, after the
+       ECO stage's two-round balance and ``clk1`` trim on extracted delays
+       (run R24: 0.254 to 0.526 ns and 0.125 to 0.224 ns; on run R15,
+       without the trim: 0.228 to 0.519 ns at ss, 0.116 to 0.246 ns at ff).
+       On trial R26i, with the early units padded and no delay cell allowed
+       in the ``clk1`` pads, it rejected two SRAMs at ff (leads of 0.095 and
+       0.068 ns).
    * - 17
      - Hits accepted before the first T0 after a reset got a time of flight
        from a pulse time that was never loaded.

@@ -91,6 +91,14 @@ R26i  As R26h, clk_core units       GDS,       +0.718 ns    0        +0.016 ns  
       aimed 0.1 ns inside window    sign-off
 R26j  As R26i, clk1 pads may take   GDS,       +0.753 ns    0        +0.014 ns  --         0      50.6%
       delay cells                   sign-off
+R29   make signoff, empty build at  ECO route  not read     --       not read   0          --     --
+      20d2f94; stopped in the ECO
+      stage by the session's end
+R29t  ECO stage of 8d33e33 on R29's GDS,       +0.640 ns    0        +0.016 ns  --         0      50.6%
+      routed layout (4 threads)     sign-off
+R30   make signoff, empty build at  GDS,       +0.640 ns    0        +0.016 ns  0          0      50.6%
+      8d33e33 (run of record,       sign-off
+      SIGNOFF PASS)
 R24s  Synthesis with ABC in both    synthesis  not timed    --       --         --         --     49,975 cells
       passes (SYNTH_ARGS empty)                                                                   (56,890 with
                                                                                                   -noabc)

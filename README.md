@@ -13,118 +13,89 @@ design is SystemVerilog, implemented flat in sky130 (sky130hd cells and
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros) with OpenROAD-flow-scripts and
 the project's own hooks.
 
-![Routed layout of run R26](runs/r26_layout.png)
+![Routed layout of run R30](runs/r30_layout.png)
 
-Routed layout of run R26 (placement density drawn): eight SRAMs in two
+Routed layout of run R30 (placement density drawn): eight SRAMs in two
 columns and four rows with a 400 µm central channel, the engines' logic in
 the channel and the row gaps, ingest and `u_occ_evt` on the west edge, the
 event-stream pins on the east edge level with the middle row gap.
 
 ## Targets and results
 
-The targets of the requirements are compared with the figures of run R26
-in the next table. R26 is the run of record: a `make signoff` from an empty
-build on a clean clone at commit 4addfc1, started once (record "R26: make
-signoff from an empty build at commit 4addfc1"). Figures on the routed
+The targets of the requirements are compared with the figures of run R30
+in the next table. R30 is the run of record: a `make signoff` from an empty
+build on a clean clone at commit 8d33e33, started once (record "R30: make
+signoff from an empty build at commit 8d33e33"). Figures on the routed
 layout are read by `signoff` and, for the clocks, by the clock report on
 `signoff`'s parasitics. Figures on paths into or out of the SRAMs rest on
 the macro's typical-only timing view, derated by 10%, and are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup, every mode, ss, tt and ff | slack >= 0 | met; worst +0.802 ns (capture, ss); SRAM paths are estimates | R26 |
-| Hold, every mode, ss, tt and ff | slack >= 0 | met; worst +0.016 ns (ff, every mode); SRAM paths are estimates | R26 |
-| Insertion delay through each controller | 3.5 ns core, 4.0 ns evt, within 0.15 ns | **missed**: 4.259 ns core at ss (missed by four attempts: R07, R10, R12, R16a); 4.182 ns evt, 0.032 ns over its band | R26 |
-| Skew | 0.6 ns per fast domain, 0.8 ns in shift | **missed**: 0.977 ns core (missed by three attempts), 1.055 ns evt, shift 1.055 ns at ss | R26 |
-| Head registers against `clk1` | lead 0.1 to 0.6 ns at ss and ff | 0.264 to 0.516 ns at ss, 0.127 to 0.209 ns at ff | R26 |
-| Clock slew, port skew | 150 ps at tt, 0.5 ns | 139.7 ps worst; port skew 0.367 ns at most | R26 |
-| Transition | 1 ns at ss; SRAM data and control inputs 0.2 ns | **missed** on one clock net: `clock_delay_45/A` and its diode at 1.017 ns at ss; no SRAM input over 0.2 ns | R26 |
-| Capacitance | the cells' and the SRAM's limits | no pin over a limit at ss, tt or ff | R26 |
-| Global routing | no overflow | 0 overflowing edges | R26 |
-| Routing, antennas | no violation | 0 router violations, opens or shorts; 0 antenna nets | R26 |
-| LVS | clean | passes | R26 |
-| DRC | clean | passes (the kit's deck) | R26 |
-| Power | reported | 127.3 mW on the workload at tt (81.3 mW in the SRAMs, an estimate) | R26 |
-| Static IR drop | 3% per rail | 0.304% at most | R26 |
-| Gate-level bench on the synthesized and final netlists | every run passes | 20 of 20 tests pass, each from four seeds | R26 |
-| Equivalence, final netlist to synthesis and RTL | proved | passes | R26 |
-| Crossings and structure | every crossing listed with its scheme | pass | R26 |
-| Sustained rate, stall cycles | 0 | 0 on the final netlist | R26 (gate-level workload) |
-| Sustained rate, dropped hits | 0 | 0 on the final netlist | R26 (gate-level workload) |
-| Capacity | >= 1,000 hits per 1,000 core cycles | 1,980 on the final netlist | R26 (gate-level capacity run) |
-| Capture pattern, each domain | two pulses, none in the other, no runt | passes | capture-sim, routed netlist R26 |
-| Scan | 16 balanced chains | 16 chains, flush passes | routed netlist R26 |
-| Utilization | 45% at the start | 50.6% with the SRAMs on the routed layout | R26 |
+| Setup, every mode, ss, tt and ff | slack >= 0 | met; worst +0.640 ns (capture, ss); SRAM paths are estimates | R30 |
+| Hold, every mode, ss, tt and ff | slack >= 0 | met; worst +0.016 ns (ff, every mode); SRAM paths are estimates | R30 |
+| Insertion delay through each controller | 3.5 ns core, 4.0 ns evt, within 0.15 ns | **missed**: 4.372 ns core at ss (missed by four attempts: R07, R10, R12, R16a); 4.048 ns evt, within its band | R30 |
+| Skew | 0.6 ns per fast domain, 0.8 ns in shift | met: 0.512 ns core, 0.285 ns evt, shift 0.510 ns at ss | R30 |
+| Head registers against `clk1` | lead 0.1 to 0.6 ns at ss and ff | 0.264 to 0.484 ns at ss, 0.128 to 0.204 ns at ff | R30 |
+| Clock slew, port skew | 150 ps at tt, 0.5 ns | 140.3 ps worst; port skew 0.233 ns at most | R30 |
+| Transition | 1 ns at ss; SRAM data and control inputs 0.2 ns | no pin over a limit | R30 |
+| Capacitance | the cells' and the SRAM's limits | no pin over a limit at ss, tt or ff | R30 |
+| Global routing | no overflow | 0 overflowing edges | R30 |
+| Routing, antennas | no violation | 0 router violations, opens or shorts; 0 antenna nets | R30 |
+| LVS | clean | passes | R30 |
+| DRC | clean | passes (the kit's deck) | R30 |
+| Power | reported | 129.7 mW on the workload at tt (81.3 mW in the SRAMs, an estimate) | R30 |
+| Static IR drop | 3% per rail | 0.310% at most | R30 |
+| Gate-level bench on the synthesized and final netlists | every run passes | 20 of 20 tests pass, each from four seeds | R30 |
+| Equivalence, final netlist to synthesis and RTL | proved | passes | R30 |
+| Crossings and structure | every crossing listed with its scheme | pass | R30 |
+| Sustained rate, stall cycles | 0 | 0 on the final netlist | R30 (gate-level workload) |
+| Sustained rate, dropped hits | 0 | 0 on the final netlist | R30 (gate-level workload) |
+| Capacity | >= 1,000 hits per 1,000 core cycles | 1,980 on the final netlist | R30 (gate-level capacity run) |
+| Capture pattern, each domain | two pulses, none in the other, no runt | passes | capture-sim, routed netlist R30 |
+| Scan | 16 balanced chains | 16 chains, flush passes | routed netlist R30 |
+| Utilization | 45% at the start | 50.6% with the SRAMs on the routed layout | R30 |
 | Die area | 6,140,000 to 6,200,000 µm² (locked) | 6,168,133 µm² | RTL freeze |
 | Aspect ratio | 1.15 to 1.25 | 1.199 | RTL freeze |
 | SRAM area | >= 2,276,000 µm² | 2,276,308 µm² | RTL freeze |
-| Cells | at most 102,000 (1.5 x 68,000) | 56,882 after synthesis, 78,583 on the routed layout | R26 |
-| Coverage | 90% lines and branches | 99.6% lines, 99.4% branches | R26 |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | R26 |
+| Cells | at most 102,000 (1.5 x 68,000) | 56,882 after synthesis, 79,277 on the routed layout | R30 |
+| Coverage | 90% lines and branches | 99.6% lines, 99.4% branches | R30 |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | R30 |
 
 ## Status
 
-**The design is not signed off.** No run from an empty build has given
-SIGNOFF PASS.
+**Run R30 gives SIGNOFF PASS.** R30 is a `make signoff` from an empty build
+on a clean clone at commit 8d33e33 (11 threads, started once; record "R30:
+make signoff from an empty build at commit 8d33e33"). `signoff run` passed
+29 checks, with frozen, rebuilt, levels, faults and record not applicable.
+Of the own checks, scan flush, the four-state reset check and the capture
+simulation passed. The clock report failed on one item, `clk_core`
+insertion delay (4.372 ns at ss against 3.5 ns within 0.15 ns). That target
+was missed by four attempts (R07, R10, R12, R16a) and stays in
+signoff/pending, with the budget line that limits it in the specification,
+section Latency budget.
 
-On R26 (commit 4addfc1, the first full run with the ECO stage's SRAM output
-buffers and six antenna rounds), `signoff run` failed only the electrical
-check, on one clock net: the far-load buffer `clock_delay_45` and its
-antenna diode see 1.017 ns of transition at ss against 1 ns. The net to
-them from `clk_evt_trunk_0_branch_5`, 586 µm apart, is routed over
-1,955 µm, 962 µm of it on met1, whose resistance is nearly six times that
-of met3. Global routing leaves its clock layer range for this net and a
-few other long ones (record "R26: make signoff from an empty build at
-commit 4addfc1"). Every other check passed; the SRAM output capacitance
-miss of R25 did not recur.
+R30 is the first full run with the ECO stage's two-round clock balance on
+extracted wires. Against R26, the last run of record before it, the clock
+net transition miss is gone, and `clk_core` skew fell from 0.977 to
+0.512 ns, `clk_evt` skew from 1.055 to 0.285 ns, shift skew from 1.055 to
+0.510 ns, and `clk_evt` insertion from 4.182 to 4.048 ns (within its band).
+Padding early units raised `clk_core` insertion from 4.259 to 4.372 ns.
+An earlier run, R29 at commit 20d2f94, stopped in its ECO stage when the
+working session ended. Trial R29t ran the ECO stage of 8d33e33 on R29's
+routed layout and gave the same figures as R30 (same record).
 
-The clock report failed on R26:
-- `clk_core` insertion delay, 4.259 ns at ss against 3.5 ns within
-  0.15 ns, missed by four attempts (R07, R10, R12, R16a). The budget line
-  that limits it is in the specification, section Latency budget.
-- `clk_core` skew, 0.977 ns at ss against 0.6 ns, missed by three
-  attempts before R26.
-- `clk_evt` skew, 1.055 ns at ss against 0.6 ns, and shift skew, 1.055 ns
-  against 0.8 ns: the 228 registers behind `clock_delay_45` arrive 0.4 ns
-  after the rest of the domain.
-- `clk_evt` insertion delay, 4.182 ns, 0.032 ns over its band.
-
-After R26 the ECO stage balances the clock trees on the extracted wires in
-two rounds, each routed and extracted before the next, and puts a repeater
-on each clock wire whose far loads exceed 0.8 ns of slew (commit
-2b56589). Trial R26e ran that ECO stage on R26's routed layout, then
-fill, GDS, `signoff run` and the clock report (record "R26e: clock balance
-in two ECO rounds on R26's layout"). There `signoff run` gave SIGNOFF PASS,
-with no transition miss, and the clock report met `clk_evt` skew
-(0.267 ns), shift skew (0.740 ns) and `clk_evt` insertion (4.032 ns). It
-still failed `clk_core` skew (0.740 ns) and `clk_core` insertion
-(4.343 ns). A trial is not a run from an empty build, so nothing is signed
-off by it. With the head registers padded into the window like every other
-unit (commit ec438a6, trial R26h, the same steps), `signoff run` again gave
-SIGNOFF PASS, and `clk_core` skew came to 0.626 ns and shift skew to
-0.626 ns. Two more trials on R26's layout followed (same record, sections
-R26i and R26j). With `clk_core` units aimed 0.1 ns inside the window
-(commit 8a92da7, trial R26i) every skew met its limit (`clk_core` 0.556 ns,
-shift 0.556 ns), but the head registers of two SRAMs led `clk1` by less
-than 0.1 ns at ff. With the `clk1` pads allowed a delay cell (commit
-6f0b8ea, trial R26j) the clock report failed only `clk_core` insertion
-(4.373 ns), and `signoff run` passed every check but one: the transition
-row of the pending list, which the trial clone still had, had no miss left
-under it. Main removes that row (commit 20d2f94).
-
-Closed on R26: setup and hold in every mode and corner, capacitance and
-fanout limits, every transition limit but the one clock net above, clock
-pin slew, port skew, the clock tree check, routing, antennas, DRC, LVS,
-equivalence, the gate-level bench, power and IR drop, scan flush, the
+Closed on R30: setup and hold in every mode and corner, transition,
+capacitance and fanout limits, clock pin slew, port skew, the clock tree
+check, every skew target, the head-register lead, routing, antennas, DRC,
+LVS, equivalence, the gate-level bench, power and IR drop, scan flush, the
 four-state reset check and the capture simulation.
 
 Open:
-- A `make signoff` from an empty build at a commit with the ECO stage of
-  6f0b8ea; no full run has the two-round ECO stage yet.
-- `clk_core` insertion delay (4.373 ns on trial R26j), listed after four
-  attempts.
-- The hand-off views of release 1.0 (run R24) carry R24's clock misses; no
-  views are written from R25 or R26.
+- `clk_core` insertion delay (4.372 ns on R30), listed after four attempts.
+- The hand-off views and the integration datasheet's figures are those of
+  release 1.0 (run R24); `make handoff` on R30's layout is not part of this
+  commit's records.
 
 Closed earlier and kept:
 - Specification, interface and register map, integration datasheet and
