@@ -26,7 +26,7 @@ The measured figures in this datasheet come from run R24, the layout of
 release 1.0 and of its hand-off views, and each table names its run. Run
 R24 ended with SIGNOFF FAIL only because three pending rows of sign-off had
 no miss left under them, and the items still open are listed in section 8.
-The later runs R25 and R26 have no hand-off views. R25 failed sign-off on
+Run R30 (commit 8d33e33) gives SIGNOFF PASS, and ``make handoff`` and ``make handoff-check`` ran on its layout, but this datasheet's tables have not yet been rewritten with its figures (record "R30: make signoff from an empty build at commit 8d33e33"). The runs R25 and R26 have no hand-off views. R25 failed sign-off on
 the capacitance of one SRAM output pin and R26 on the transition at one
 clock pin, and their clock figures are in their run records. Figures on paths into or out of the
 SRAMs, the power and the IR drop rest on the macro's typical-only Liberty

@@ -93,9 +93,11 @@ four-state reset check and the capture simulation.
 
 Open:
 - `clk_core` insertion delay (4.372 ns on R30), listed after four attempts.
-- The hand-off views and the integration datasheet's figures are those of
-  release 1.0 (run R24); `make handoff` on R30's layout is not part of this
-  commit's records.
+- The integration datasheet's figures are still those of release 1.0 (run
+  R24). `make handoff` and `make handoff-check` ran on R30's layout at
+  8d33e33 (handoff-check: 4 passed, 0 failed). The abstract LEF's pin
+  positions match R24's, but the datasheet's clock, port-path, capture and
+  power tables have not been rewritten with R30's figures.
 
 Closed earlier and kept:
 - Specification, interface and register map, integration datasheet and
