@@ -61,7 +61,7 @@ from the first routing attempts, and row 19 from runs R25 and R26.
        through a multiplexer. The reset pins are held high in shift and
        capture.
      - ``scripts/scan_flush`` in ``make signoff``. On the routed netlists of
-       runs R11, R13, R14, R19, R22 and R24 all 16 chains shift random data
+       runs R11, R13, R14, R19, R22, R24 and R30 all 16 chains shift random data
        with no mismatch.
    * - 5
      - The flops of the clock controllers are neither scanned nor reset.
@@ -72,7 +72,7 @@ from the first routing attempts, and row 19 from runs R25 and R26.
        is low.
      - ``signoff`` gatesim from random and all-ones starts (run R06, placed
        netlist), testbench run ``capture``, and ``scripts/capture_sim`` on
-       the routed netlists of runs R11, R13, R14, R19, R22 and R24 (both
+       the routed netlists of runs R11, R13, R14, R19, R22, R24 and R30 (both
        domains, no failure)
    * - 6
      - Pulse times compared as plain numbers make a hit just after the
@@ -95,8 +95,9 @@ from the first routing attempts, and row 19 from runs R25 and R26.
      - Medium
      - The flow constraints leave ``test_mode`` and ``scan_en`` free for
        hold repair, and the two trees are balanced at ff as well as at ss.
-     - Hold in shift on the routed layout of run R24 (sign-off,
-       extracted) passes: +0.019 ns at ff, with 8 hold buffers between the
+     - Hold in shift on the routed layout of run R30 (sign-off,
+       extracted) passes: +0.184 ns at ss, +0.056 ns at tt and +0.016 ns
+       at ff. On run R24 it passed with +0.019 ns at ff, with 8 hold buffers between the
        domains after the tree and the ECO stage's shift trim. On run R22
        it missed by 0.441 ns at ss, from the ``evt_grid_data`` inputs to
        ``u_ingest_grid``'s first stage, since antenna repair rerouted

@@ -22,15 +22,14 @@ RTL freeze (mg_evb block specification, section 6.2). Its behaviour at the
 ports is given in the interface document (mg_evb interface and register
 map), and the design behind it in the block specification.
 
-The measured figures in this datasheet come from run R24, the layout of
-release 1.0 and of its hand-off views, and each table names its run. Run
-R24 ended with SIGNOFF FAIL only because three pending rows of sign-off had
-no miss left under them, and the items still open are listed in section 8.
-Run R30 (commit 8d33e33) gives SIGNOFF PASS, and ``make handoff`` and ``make handoff-check`` ran on its layout, but this datasheet's tables have not yet been rewritten with its figures (record "R30: make signoff from an empty build at commit 8d33e33"). The runs R25 and R26 have no hand-off views. R25 failed sign-off on
-the capacitance of one SRAM output pin and R26 on the transition at one
-clock pin, and their clock figures are in their run records. Figures on paths into or out of the
-SRAMs, the power and the IR drop rest on the macro's typical-only Liberty
-view and are marked as estimates.
+The measured figures in this datasheet come from run R30, the layout of
+release 1.1 and of its hand-off views, and each table names its run. R30 is
+a ``make signoff`` from an empty build at commit 8d33e33 (record "R30: make
+signoff from an empty build at commit 8d33e33") and gives SIGNOFF PASS. The
+one target that it misses, the ``clk_core`` insertion delay, is listed in
+section 8. Figures on paths into or out of the SRAMs, the power and the IR
+drop rest on the macro's typical-only Liberty view and are marked as
+estimates.
 
 Clocks
 ======
@@ -90,10 +89,10 @@ with the block must therefore be clocked later than the block's clock pin
 by that arrival, so that both ends of each port path see the same edge.
 The clock trees are built to 3.5 ns for ``clk_core`` and 4.0 ns for
 ``clk_evt``, each within 0.15 ns, in functional mode at ss (block
-specification, section 8.2). Run R24 meets the ``clk_evt`` target and
-misses the ``clk_core`` target (4.308 ns against 3.5 ns).
+specification, section 8.2). Run R30 meets the ``clk_evt`` target and
+misses the ``clk_core`` target (4.372 ns against 3.5 ns).
 
-The mean arrivals of run R24 on sign-off's parasitics are given in the next
+The mean arrivals of run R30 on sign-off's parasitics are given in the next
 table. The port register figures are sign-off's (287 port registers on
 ``clk_core``, 127 on ``clk_evt`` and 478 in shift), and the figures over
 every sink are the clock report's (11,244 sinks on ``clk_core``, 2,046 on
@@ -103,22 +102,25 @@ corner.
 ======= =========== ======== =============== ================ ================ =====
 Mode    Clock       Corner   Target          Port registers   Every sink       Run
 ======= =========== ======== =============== ================ ================ =====
-func    clk_core    ss       3.5 ± 0.15 ns   4.303 ns         4.308 ns         R24
-func    clk_core    tt                       2.368 ns                          R24
-func    clk_core    ff                       1.559 ns         1.560 ns         R24
-func    clk_evt     ss       4.0 ± 0.15 ns   4.128 ns         4.145 ns         R24
-func    clk_evt     tt                       2.248 ns                          R24
-func    clk_evt     ff                       1.477 ns         1.482 ns         R24
-capture clk_core    ss                       4.875 ns         4.882 ns         R24
-capture clk_core    tt                       2.636 ns                          R24
-capture clk_core    ff                       1.725 ns         1.727 ns         R24
-capture clk_evt     ss                       5.091 ns         5.112 ns         R24
-capture clk_evt     tt                       2.732 ns                          R24
-capture clk_evt     ff                       1.787 ns         1.794 ns         R24
-shift   clk_shift   ss                       5.738 ns         5.740 ns         R24
-shift   clk_shift   tt                       3.123 ns                          R24
-shift   clk_shift   ff                       2.043 ns         2.043 ns         R24
+func    clk_core    ss       3.5 ± 0.15 ns   4.367 ns         4.372 ns         R30
+func    clk_core    tt                       2.400 ns                          R30
+func    clk_core    ff                       1.581 ns         1.582 ns         R30
+func    clk_evt     ss       4.0 ± 0.15 ns   4.031 ns         4.048 ns         R30
+func    clk_evt     tt                       2.188 ns                          R30
+func    clk_evt     ff                       1.436 ns         1.441 ns         R30
+capture clk_core    ss                       4.922 ns         4.928 ns         R30
+capture clk_core    tt                       2.659 ns                          R30
+capture clk_core    ff                       1.742 ns         1.744 ns         R30
+capture clk_evt     ss                       4.990 ns         5.012 ns         R30
+capture clk_evt     tt                       2.670 ns                          R30
+capture clk_evt     ff                       1.745 ns         1.752 ns         R30
+shift   clk_shift   ss                       7.038 ns         7.040 ns         R30
+shift   clk_shift   tt                       3.814 ns                          R30
+shift   clk_shift   ff                       2.506 ns         2.506 ns         R30
 ======= =========== ======== =============== ================ ================ =====
+
+The shift insertion delay has no target. Its skew over all flops is
+0.510 ns at ss on run R30, against a limit of 0.8 ns.
 
 The largest distance of a port register's clock from that mean (port skew)
 is given in the next table, with the allowance that the port budgets take
@@ -129,19 +131,18 @@ of the functional figures.
 Clock       Mode    Corner   Port skew  Allowance  Sign-off     Run
                                                    limit
 =========== ======= ======== ========== ========== ============ =====
-clk_core    func    ss       0.490 ns   0.27 ns    0.5 ns       R24
-clk_core    func    tt       0.256 ns   0.27 ns    0.5 ns       R24
-clk_core    func    ff       0.166 ns   0.27 ns    0.5 ns       R24
-clk_evt     func    ss       0.164 ns   0.23 ns    0.5 ns       R24
-clk_evt     func    tt       0.094 ns   0.23 ns    0.5 ns       R24
-clk_evt     func    ff       0.062 ns   0.23 ns    0.5 ns       R24
-clk_shift   shift   ss       0.489 ns   0.80 ns    1.2 ns       R24
-clk_shift   shift   tt       0.252 ns   0.80 ns    1.2 ns       R24
-clk_shift   shift   ff       0.164 ns   0.80 ns    1.2 ns       R24
+clk_core    func    ss       0.232 ns   0.27 ns    0.5 ns       R30
+clk_core    func    tt       0.140 ns   0.27 ns    0.5 ns       R30
+clk_core    func    ff       0.091 ns   0.27 ns    0.5 ns       R30
+clk_evt     func    ss       0.137 ns   0.23 ns    0.5 ns       R30
+clk_evt     func    tt       0.088 ns   0.23 ns    0.5 ns       R30
+clk_evt     func    ff       0.071 ns   0.23 ns    0.5 ns       R30
+clk_shift   shift   ss       0.223 ns   0.80 ns    1.2 ns       R30
+clk_shift   shift   tt       0.133 ns   0.80 ns    1.2 ns       R30
+clk_shift   shift   ff       0.112 ns   0.80 ns    1.2 ns       R30
 =========== ======= ======== ========== ========== ============ =====
 
-At ss the ``clk_core`` figure of run R24 exceeds the allowance of the
-port budgets and stays within the sign-off limit.
+Every port skew of run R30 is within the allowance of the port budgets.
 
 Resets
 ======
@@ -201,7 +202,7 @@ load is applied in these steps:
    shift until the capture has ended.
 3. With ``clk_shift`` low, raise ``scan_en``.
 4. Apply one ``clk_shift`` cycle for each flop of the longest chain (830 on
-   run R24, 33.2 µs at 25 MHz).
+   run R30, 33.2 µs at 25 MHz).
 5. With ``clk_shift`` low, lower ``scan_en``, which starts the capture.
 
 In shift every data port is budgeted at 20 ns against ``clk_shift``, half
@@ -222,48 +223,49 @@ switches without a runt only while the clock gate is closed. The sequencer
 is then idle until ``scan_en`` rises for the next shift, which unloads the
 response.
 
-The capture simulation of run R24 on its routed netlist gave the pulses in
+The capture simulation of run R30 on its routed netlist gave the pulses in
 the next table, three captures in each domain.
 
 =========== ======================= ======================== ============ =====
 Domain      First rising edge       Second rising edge       High time    Run
             after ``scan_en`` falls after ``scan_en`` falls
 =========== ======================= ======================== ============ =====
-clk_core    83.3 to 90.4 ns         96.6 to 103.7 ns         6.667 ns     R24
-clk_evt     71.9 to 74.8 ns         83.3 to 86.2 ns          5.678 ns     R24
+clk_core    83.3 to 90.4 ns         96.6 to 103.7 ns         6.667 ns     R30
+clk_evt     71.9 to 74.8 ns         83.3 to 86.2 ns          5.678 ns     R30
 =========== ======================= ======================== ============ =====
 
 Scan chains
 -----------
 
-The chains of run R24 are given in the next table, with the pin positions of
+The chains of run R30 are given in the next table, with the pin positions of
 its abstract LEF (x in die coordinates). The 30 lockup latches between the
-trees of the two controllers add no shift cycle. The scan flush of run R24
+trees of the two controllers add no shift cycle. The scan flush of run R30
 shifted random data through every chain without a mismatch.
 
 ======= ============ ============== ========= =====
 Chain   ``scan_in``  ``scan_out``   Flops     Run
 ======= ============ ============== ========= =====
-0       122.59 µm    116.15 µm      830       R24
-1       739.91 µm    948.75 µm      830       R24
-2       946.91 µm    1,071.11 µm    829       R24
-3       1,175.07 µm  1,129.07 µm    830       R24
-4       1,188.87 µm  1,227.51 µm    830       R24
-5       1,220.15 µm  1,237.63 µm    829       R24
-6       1,250.51 µm  1,295.59 µm    830       R24
-7       1,298.35 µm  1,362.75 µm    829       R24
-8       1,320.43 µm  1,353.55 µm    830       R24
-9       1,368.27 µm  1,389.43 µm    830       R24
-10      1,403.23 µm  1,464.87 µm    829       R24
-11      1,455.67 µm  1,508.11 µm    830       R24
-12      1,539.39 µm  1,558.71 µm    830       R24
-13      1,624.03 µm  1,600.11 µm    829       R24
-14      1,739.95 µm  1,934.07 µm    830       R24
-15      2,151.19 µm  1,980.99 µm    829       R24
+0       122.59 µm    116.15 µm      830       R30
+1       739.91 µm    948.75 µm      830       R30
+2       946.91 µm    1,071.11 µm    829       R30
+3       1,175.07 µm  1,129.07 µm    830       R30
+4       1,188.87 µm  1,227.51 µm    830       R30
+5       1,220.15 µm  1,237.63 µm    829       R30
+6       1,250.51 µm  1,295.59 µm    830       R30
+7       1,298.35 µm  1,362.75 µm    829       R30
+8       1,320.43 µm  1,353.55 µm    830       R30
+9       1,368.27 µm  1,389.43 µm    830       R30
+10      1,403.23 µm  1,464.87 µm    829       R30
+11      1,455.67 µm  1,508.11 µm    830       R30
+12      1,539.39 µm  1,558.71 µm    830       R30
+13      1,624.03 µm  1,600.11 µm    829       R30
+14      1,739.95 µm  1,934.07 µm    830       R30
+15      2,151.19 µm  1,980.99 µm    829       R30
 ======= ============ ============== ========= =====
 
-The chains hold 13,274 flops in all (run R24). Their lengths and pin
-positions follow the placement and can change in the release run.
+The chains hold 13,274 flops in all (run R30). Their lengths and pin
+positions follow the placement. Those of run R30 are the same as those of
+run R24, the layout of release 1.0.
 
 Ports and pins
 ==============
@@ -294,14 +296,14 @@ centres in die coordinates.
      - ``rst_evt_n``, ``evt_t0_strobe``, ``evt_pulse_time``,
        ``evt_wire_*``, ``evt_grid_*``
      - y = 560.66 to 800.02 µm
-     - R24
+     - R30
    * - East
      - met3
      - ``out_valid``, ``out_ready``, ``out_data[0]`` to ``out_data[63]``,
        in this order from south to north, 1.36 µm apart
      - none
      - y = 1,089.70 to 1,178.10 µm
-     - R24
+     - R30
    * - South
      - met2
      - ``bm_in_valid``, ``bm_in_data[0]`` to ``bm_in_data[95]``, in this
@@ -309,43 +311,43 @@ centres in die coordinates.
      - ``clk_core``, ``rst_core_n``, ``clk_shift``, ``test_mode``,
        ``scan_en``, ``test_capture_sel``, ``scan_in``
      - x = 122.59 to 2,151.19 µm, pass-through at 1,293.29 to 1,425.77 µm
-     - R24
+     - R30
    * - North
      - met2
      - ``bm_out_valid``, ``bm_out_data[0]`` to ``bm_out_data[95]``, each at
        the x of its ``bm_in_*`` pin
      - ``reg_*``, ``scan_out``
      - x = 116.15 to 2,716.99 µm, pass-through at 1,293.29 to 1,425.77 µm
-     - R24
+     - R30
 
 The pin placer may put other pins of an edge between the pass-through pins.
-On run R24 these are ``scan_in[7]`` to ``scan_in[10]`` on the south edge
+On run R30 these are ``scan_in[7]`` to ``scan_in[10]`` on the south edge
 and several ``reg_*`` and ``scan_out`` pins on the north edge.
 ``reg_wdata[31:21]`` are not read by the block, because its widest writable
-field has 21 bits, and on run R24 they stand at the north-east corner
+field has 21 bits, and on run R30 they stand at the north-east corner
 (x = 2,707.79 to 2,716.99 µm).
 
-The clock, reset and test pins of run R24 stand at the positions given in
+The clock, reset and test pins of run R30 stand at the positions given in
 the next table.
 
 ==================== ======= ======= ================== =====
 Pin                  Edge    Layer   Position           Run
 ==================== ======= ======= ================== =====
-``clk_evt``          west    met3    y = 599.42 µm      R24
-``rst_evt_n``        west    met3    y = 568.82 µm      R24
-``clk_core``         south   met2    x = 1,172.31 µm    R24
-``test_mode``        south   met2    x = 1,175.99 µm    R24
-``rst_core_n``       south   met2    x = 1,185.19 µm    R24
-``test_capture_sel`` south   met2    x = 1,187.03 µm    R24
-``clk_shift``        south   met2    x = 1,200.83 µm    R24
-``scan_en``          south   met2    x = 186.07 µm      R24
+``clk_evt``          west    met3    y = 599.42 µm      R30
+``rst_evt_n``        west    met3    y = 568.82 µm      R30
+``clk_core``         south   met2    x = 1,172.31 µm    R30
+``test_mode``        south   met2    x = 1,175.99 µm    R30
+``rst_core_n``       south   met2    x = 1,185.19 µm    R30
+``test_capture_sel`` south   met2    x = 1,187.03 µm    R30
+``clk_shift``        south   met2    x = 1,200.83 µm    R30
+``scan_en``          south   met2    x = 186.07 µm      R30
 ==================== ======= ======= ================== =====
 
 The ``clk_evt`` position is set by the pin script, level with the gap
 between the SRAM rows of engines 0 and 1. The others are the pin placer's.
 
 Signal routing inside the block uses met1 to met4, and met5 carries only
-the supply straps. The abstract LEF of run R24 obstructs every layer from
+the supply straps. The abstract LEF of run R30 obstructs every layer from
 li1 to met4 over the whole block, and met5 carries only the supply pins.
 
 Port budgets
@@ -370,23 +372,23 @@ Every other data port, in shift  clk_shift   0 to 20 ns     0 to 20 ns
 
 The ``reg_*`` ports are asynchronous, and every path from or to them is
 bounded to 11.356 ns without a hold check. ``test_capture_sel`` is bounded
-in the same way in capture mode. The worst port paths of run R24 on
+in the same way in capture mode. The worst port paths of run R30 on
 sign-off's parasitics are given in the next table. The paths that touch
 an SRAM are estimates, and none of these does.
 
 ============================= ======= ======== ========== ================================ =====
 Check                         Mode    Corner   Slack      Path                             Run
 ============================= ======= ======== ========== ================================ =====
-Setup from an input           capture ss       +0.930 ns  ``out_ready`` to the packer's    R24
+Setup from an input           capture ss       +0.640 ns  ``out_ready`` to the packer's    R30
                                                           clock gate
-Setup to an output            func    ss       +2.872 ns  to ``out_data[58]``              R24
-Hold to an output             func    ff       +0.221 ns  to ``scan_out[6]``               R24
-Hold to an output             shift   ff       +0.218 ns  to ``scan_out[6]``               R24
-Hold from an input            shift   ff       +0.119 ns  ``bm_in_data[21]`` to            R24
-                                                          ``u_passthrough``
+Setup to an output            capture ss       +2.741 ns  to ``out_data[58]``              R30
+Hold to an output             func    ff       +0.233 ns  to ``scan_out[6]``               R30
+Hold to an output             shift   ff       +0.224 ns  to ``scan_out[6]``               R30
+Hold from an input            shift   ff       +0.081 ns  ``evt_grid_data[29]`` to         R30
+                                                          ``u_ingest_grid``
 ============================= ======= ======== ========== ================================ =====
 
-Every port path of run R24 meets its budget.
+Every port path of run R30 meets its budget.
 
 Pass-through latency
 --------------------
@@ -426,13 +428,13 @@ nets alternate, with the straps of each net 27.2 µm apart. Below them the block
 met1 rails along the cell rows, and about 15 met5 straps of each net cross
 each SRAM and reach its ``vccd1`` and ``vssd1`` stripes. The chip grid must
 join the block at both ends of every met5 strap, on the west and east
-edges. The straps of run R24 are given in the next table.
+edges. The straps of run R30 are given in the next table.
 
 ========= ========= ============================== ================ =====
 Net       Straps    Centres                        Feed points      Run
 ========= ========= ============================== ================ =====
-VPWR      83        y = 32.64 to 2,263.04 µm       166              R24
-VGND      83        y = 19.04 to 2,249.44 µm       166              R24
+VPWR      83        y = 32.64 to 2,263.04 µm       166              R30
+VGND      83        y = 19.04 to 2,249.44 µm       166              R30
 ========= ========= ============================== ================ =====
 
 The IR-drop analysis feeds each net at 1 µm inside both ends of every strap
@@ -441,29 +443,29 @@ The IR-drop analysis feeds each net at 1 µm inside both ends of every strap
 Power and IR drop
 -----------------
 
-The power of run R24 on the testbench workload and its static IR drop are
+The power of run R30 on the testbench workload and its static IR drop are
 given in the next table. The power of the SRAMs is their Liberty power
 plus the 6 mW for each macro that the sign-off configuration adds, about
-10.2 mW a macro on run R24. The power and the IR drop are
+10.2 mW a macro on run R30. The power and the IR drop are
 estimates, because the SRAMs have a typical view only, and the activity
 comes from a simulation without cell delays, which leaves out glitch power.
 
 =============================================== ================ =====
 Figure                                          Value            Run
 =============================================== ================ =====
-Total power, workload at tt (estimate)          127.4 mW         R24
-SRAMs, eight macros (estimate)                  81.3 mW          R24
-Clock network                                   27.6 mW          R24
-Sequential cells                                9.2 mW           R24
-Combinational cells                             9.3 mW           R24
-Leakage, included above                         0.14 mW          R24
-Static IR drop on VGND, limit 3% (estimate)     0.305% (5.50 mV) R24
-Static IR drop on VPWR, limit 3% (estimate)     0.300% (5.40 mV) R24
+Total power, workload at tt (estimate)          129.7 mW         R30
+SRAMs, eight macros (estimate)                  81.3 mW          R30
+Clock network                                   29.9 mW          R30
+Sequential cells                                9.2 mW           R30
+Combinational cells                             9.3 mW           R30
+Leakage, included above                         0.14 mW          R30
+Static IR drop on VGND, limit 3% (estimate)     0.310% (5.58 mV) R30
+Static IR drop on VPWR, limit 3% (estimate)     0.304% (5.48 mV) R30
 =============================================== ================ =====
 
 The worst drop on ``VGND`` lies at the ``clk_core`` trunk cell
 ``clk_core_trunk_7_branch_1`` at (1,174.38, 837.76) µm, and on ``VPWR`` at the wire SRAM of engine 1 at
-(818.11, 868.53) µm (run R24).
+(818.11, 868.53) µm (run R30).
 
 Hand-off views
 ==============
@@ -523,19 +525,19 @@ set to zero, and the inputs take a sharp edge in place of the driving cell,
 so the chip adds its own clock latency and drivers. The models cover
 functional mode only. The
 constraints of shift and capture come with the netlist and the
-parasitics. ``make handoff`` has run on the layout of run R24, and those
-views carry the misses of section 8. The views of a signed-off layout are
-not yet made.
+parasitics. The views of release 1.1 were written by ``make handoff`` from
+the layout and sign-off extraction of run R30, and ``make handoff-check``
+loaded each of them without a failure (4 checks passed, none failed).
 
 Open items
 ==========
 
-The block is not signed off. The items still open after run R24 are given
-in the next table, from the clock report of run R24 and the status of the
-project. Every sign-off check item of run R24 passes, and the hold in
-shift, the transition and the clock pin slew items of run R22 are closed
-(worst shift hold +0.0185 ns at ff, clock pin slew 141.71 ps at tt against
-150 ps, no pin over its transition limit).
+Run R30 gives SIGNOFF PASS: every check of ``signoff run`` that applies to
+the run passes (29 checks; frozen, rebuilt, levels, faults and record do not
+apply to it), and the
+block's own scan flush, four-state reset check and capture simulation pass.
+The one item still open is a miss of the block's own clock report, given
+in the next table.
 
 .. list-table::
    :header-rows: 1
@@ -546,24 +548,18 @@ shift, the transition and the clock pin slew items of run R22 are closed
      - Run
      - State
    * - ``clk_core`` insertion delay
-     - 4.308 ns against 3.5 ns within 0.15 ns
-     - R24
-     - Missed by four attempts (R07, R10, R12, R16a)
-   * - ``clk_core`` skew
-     - 1.128 ns at ss against 0.6 ns, latest at
-       ``u_engine_0/u_wire_sram.u_macro/clk0``
-     - R24
-     - Missed by three attempts
-   * - ``clk_evt`` skew
-     - 0.804 ns at ss against 0.6 ns
-     - R24
-     - New on run R24
-   * - Shift skew across all flops
-     - 0.860 ns at ss against 0.8 ns
-     - R24
-     - Down from 1.344 ns on run R22
-   * - Hand-off views of a signed-off layout
-     - Views built from the layout of run R24 by ``make handoff``, which is
-       not signed off
-     - R24
-     - Waiting for sign-off
+     - 4.372 ns at ss against 3.5 ns within 0.15 ns, 0.691 ns up to the
+       controller's output and 3.681 ns below it
+     - R30
+     - Missed by four attempts (R07, R10, R12, R16a). The segments that
+       limit it are given in the block specification, section Latency
+       budget.
+
+Every other item of the clock report passes on run R30: ``clk_core`` skew
+0.512 ns and ``clk_evt`` skew 0.285 ns against 0.6 ns, shift skew 0.510 ns
+against 0.8 ns, ``clk_evt`` insertion 4.048 ns, and the head registers lead
+``clk1`` of their SRAM by 0.264 to 0.484 ns at ss and by 0.128 to 0.204 ns
+at ff, against 0.1 to 0.6 ns. The miss adds about 0.87 ns of clock
+latency that the chip must give the neighbours of the ``clk_core`` ports:
+the port budgets count from the arrivals of section 2.3, so a neighbour
+clocked by those arrivals sees the budgets of section 5.2 as given.

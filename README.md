@@ -93,11 +93,6 @@ four-state reset check and the capture simulation.
 
 Open:
 - `clk_core` insertion delay (4.372 ns on R30), listed after four attempts.
-- The integration datasheet's figures are still those of release 1.0 (run
-  R24). `make handoff` and `make handoff-check` ran on R30's layout at
-  8d33e33 (handoff-check: 4 passed, 0 failed). The abstract LEF's pin
-  positions match R24's, but the datasheet's clock, port-path, capture and
-  power tables have not been rewritten with R30's figures.
 
 Closed earlier and kept:
 - Specification, interface and register map, integration datasheet and
@@ -118,16 +113,22 @@ Closed earlier and kept:
   scan flush, capture pattern, four-state reset check, clock report; the
   hand-off load checks, each rejecting its bad case.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 44b4430 with the views of run R24. It is not signed
-off. On R24 `signoff run` passed every item of every check and reported
-SIGNOFF FAIL only because three rows of the pending list (shift hold, clock
-pin slew and transition) had nothing left under them; those rows were then
-removed. Its clock report failed on `clk_core` insertion (4.308 ns),
-`clk_core` skew (1.128 ns), `clk_evt` skew (0.804 ns) and shift skew
-(0.860 ns) at ss. `make handoff` and `make handoff-check` ran on R24's layout
-(record "R24: make signoff from an empty build at commit 44b4430").
+Release 1.1 is the layout of run R30 with its hand-off views and the
+integration datasheet that gives R30's figures (tag v1.1). R30 ran the flow
+at commit 8d33e33, and the commits after it change only records and
+documents, so the flow's inputs at the tag are those of R30. It is signed off: `signoff run` gives SIGNOFF PASS, and the one miss
+of the own checks, `clk_core` insertion delay (4.372 ns), is listed in
+signoff/pending and in the datasheet's open items. `make handoff` and
+`make handoff-check` ran on R30's layout (4 passed, 0 failed).
+
+Release 1.0 was commit 44b4430 (tag v1.0) with the views of run R24. It was
+not signed off: SIGNOFF FAIL only because three rows of the pending list
+had nothing left under them, and its clock report failed on `clk_core`
+insertion (4.308 ns), `clk_core` skew (1.128 ns), `clk_evt` skew (0.804 ns)
+and shift skew (0.860 ns) at ss (record "R24: make signoff from an empty
+build at commit 44b4430").
 
 ## Tools
 
@@ -168,8 +169,9 @@ supply netlist is only linked, and the order that the pin placer gives the
 pins within an edge is reported but not checked. The constraint files source
 `/opt/signoff/sdc.tcl`, and the netlists need the run-time SRAM views in
 build/flow/views, which build/handoff does not hold. The run records "R22:
-hand-off views and their load checks" and "R24: make signoff from an empty
-build at commit 44b4430" give the figures.
+hand-off views and their load checks", "R24: make signoff from an empty
+build at commit 44b4430" and "R30: make signoff from an empty build at
+commit 8d33e33" give the figures.
 
 ## Documents
 
@@ -178,7 +180,7 @@ derived sizes and synthesis settings), the interface and register map
 (ports, pin edges, registers and the outcome of requests that meet), the
 design review (the faults found in the plan and the test or run that covers
 each) and the integration datasheet (clocks, insertion delay, resets, test
-sequences, pins, power and hand-off views, with the figures of release 1.0,
-run R24). The folder
+sequences, pins, power and hand-off views, with the figures of release 1.1,
+run R30). The folder
 runs/ holds the table of runs and a record of each run that decided
 something.
