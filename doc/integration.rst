@@ -26,8 +26,8 @@ The measured figures in this datasheet come from run R30, the layout of
 release 1.1 and of its hand-off views, and each table names its run. R30 is
 a ``make signoff`` from an empty build at commit 8d33e33 (record "R30: make
 signoff from an empty build at commit 8d33e33") and gives SIGNOFF PASS. The
-one target that it misses, the ``clk_core`` insertion delay, is listed in
-section 8. Figures on paths into or out of the SRAMs, the power and the IR
+block is not signed off, because one target of its own clock report, the
+``clk_core`` insertion delay, is missed, and it is listed in section 8. Figures on paths into or out of the SRAMs, the power and the IR
 drop rest on the macro's typical-only Liberty view and are marked as
 estimates.
 
@@ -536,8 +536,8 @@ Run R30 gives SIGNOFF PASS: every check of ``signoff run`` that applies to
 the run passes (29 checks; frozen, rebuilt, levels, faults and record do not
 apply to it), and the
 block's own scan flush, four-state reset check and capture simulation pass.
-The one item still open is a miss of the block's own clock report, given
-in the next table.
+The block is still not signed off, because one item of its own clock
+report misses its target. That item is given in the next table.
 
 .. list-table::
    :header-rows: 1

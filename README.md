@@ -64,9 +64,11 @@ the macro's typical-only timing view, derated by 10%, and are estimates.
 
 ## Status
 
-**Run R30 gives SIGNOFF PASS.** R30 is a `make signoff` from an empty build
-on a clean clone at commit 8d33e33 (11 threads, started once; record "R30:
-make signoff from an empty build at commit 8d33e33"). `signoff run` passed
+**Run R30 gives SIGNOFF PASS; the block is not signed off**, because one
+own target, `clk_core` insertion delay, is missed and listed. R30 is a
+`make signoff` from an empty build on a clean clone at commit 8d33e33
+(11 threads, started once; record "R30: make signoff from an empty build at
+commit 8d33e33"). `signoff run` passed
 29 checks, with frozen, rebuilt, levels, faults and record not applicable.
 Of the own checks, scan flush, the four-state reset check and the capture
 simulation passed. The clock report failed on one item, `clk_core`
@@ -118,9 +120,12 @@ Closed earlier and kept:
 Release 1.1 is the layout of run R30 with its hand-off views and the
 integration datasheet that gives R30's figures (tag v1.1). R30 ran the flow
 at commit 8d33e33, and the commits after it change only records and
-documents, so the flow's inputs at the tag are those of R30. It is signed off: `signoff run` gives SIGNOFF PASS, and the one miss
-of the own checks, `clk_core` insertion delay (4.372 ns), is listed in
-signoff/pending and in the datasheet's open items. `make handoff` and
+documents, so the flow's inputs at the tag are those of R30. `signoff run`
+gives SIGNOFF PASS on it, but the block is not signed off: that needs the
+own scripts to pass as well, and the clock report misses `clk_core`
+insertion delay (4.372 ns against 3.5 ns within 0.15 ns), a target missed
+by four attempts and listed in signoff/pending and in the datasheet's open
+items. The release goes on from R30's layout with that miss. `make handoff` and
 `make handoff-check` ran on R30's layout (4 passed, 0 failed).
 
 Release 1.0 was commit 44b4430 (tag v1.0) with the views of run R24. It was
