@@ -119,8 +119,12 @@ shift   clk_shift   tt                       3.814 ns                          R
 shift   clk_shift   ff                       2.506 ns         2.506 ns         R30
 ======= =========== ======== =============== ================ ================ =====
 
-The shift insertion delay has no target. Its skew over all flops is
-0.510 ns at ss on run R30, against a limit of 0.8 ns.
+The shift insertion delay has no target. It includes the line of
+``clkbuf_16`` repeaters at most 200 µm apart that carries ``clk_shift`` to
+``u_occ_evt``, and the pads ahead of ``u_occ_core`` that match it. The line
+raised the mean shift arrival at ss by 1.62 ns on the tree estimate
+(record "R25a: clk_shift on a line of repeaters"). Its skew over all flops
+is 0.510 ns at ss on run R30, against a limit of 0.8 ns.
 
 The largest distance of a port register's clock from that mean (port skew)
 is given in the next table, with the allowance that the port budgets take
