@@ -362,15 +362,15 @@ proc head_lead {sram} {
 # The read data is valid only until shortly after the rising edge of clk1,
 # so clk1 is delayed until the heads lead it by 0.1 to 0.6 ns at both
 # corners. The cells aim at a lead of 0.3 ns at ss, which leaves clk1 near
-# the latest register. A lead under 0.13 ns at ff or over 0.55 ns at ss
-# counts heavily, since the sign-off session, one corner without derates,
-# reads it up to 0.05 ns apart.
-proc head_lead_error {sram} {
+# the latest register. A lead under the floor at ff (0.13 ns unless given)
+# or over 0.55 ns at ss counts heavily, since the sign-off session, one
+# corner without derates, reads it apart from the flow's figure.
+proc head_lead_error {sram {ff_floor 0.13}} {
   set lead   [head_lead $sram]
   lassign [dict get $lead slow] earliest latest
   set error  [expr {abs(($earliest + $latest) / 2 + 0.3) + 10 * max(0.0, -0.55 - $earliest)}]
   set latest [lindex [dict get $lead fast] 1]
-  return [expr {$error + 10 * max(0.0, $latest + 0.13)}]
+  return [expr {$error + 10 * max(0.0, $latest + $ff_floor)}]
 }
 
 #-------------------------------------------------------------------------------

@@ -2,15 +2,16 @@
 # clock_trim.tcl : clock balance on extracted parasitics
 #-------------------------------------------------------------------------------
 
-# Sourced by route_eco.tcl in each of its two rounds, once the routed
-# layout's SPEF is read (::eco_round is units or repair). The tree stage
-# balances the units and fits the clk1 cells and the insertion cells on
-# placement estimates, and the routed clock wires come out otherwise (run
-# R14: clk1 up to 0.165 ns after its aim at ss; run R26: clk_evt skew
-# 1.055 ns against 0.6 ns). The first round adds delay cells and repeaters
-# and may remove insertion cells; the second only changes sizes, in place,
-# so that few wires move. The caller legalizes the new and resized cells
-# and routes their nets again.
+# Sourced by route_eco.tcl in each of its three rounds, once the routed
+# layout's SPEF is read (::eco_round is units, refit or repair). The tree
+# stage balances the units and fits the clk1 cells and the insertion cells
+# on placement estimates, and the routed clock wires come out otherwise
+# (run R14: clk1 up to 0.165 ns after its aim at ss; run R26: clk_evt skew
+# 1.055 ns against 0.6 ns). The first two rounds add delay cells and
+# repeaters and may remove insertion cells, the second on the routed cells
+# of the first; the last only changes sizes, in place, so that few wires
+# move. The caller legalizes the new and resized cells and routes their
+# nets again.
 
 source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] clock_trunk.tcl]
@@ -91,7 +92,7 @@ proc insertion_cost {registers clock target} {
 
 # The tree stage balances the units (a clock gate with its subtree, or the
 # registers of one leaf) on placement estimates, which take a wire straight.
-# In the second round of the ECO stage every unit whose earliest register
+# In the last round of the ECO stage every unit whose earliest register
 # still starts more than the window before the latest register of its
 # domain is slowed on the extracted delays, by sizes alone: all such units
 # step at once, each its own delay cell nearest the unit one master slower,
@@ -275,7 +276,7 @@ proc raise_units {root clock window} {
     }
   }
   set units [llength $active]
-  set early_members [lmap unit $active {lindex $unit 1}]
+  set early_units [lmap unit $active {lrange $unit 0 2}]
   set steps 0
   for {set pass 0} {$pass < 24 && [llength $active]} {incr pass} {
     # One step for each unit: one of its cells one master slower
@@ -373,14 +374,33 @@ proc raise_units {root clock window} {
 
   set times [dict get [arrivals $sinks $clock] slow]
   set after [expr {[tcl::mathfunc::max {*}[dict values $times]] - [tcl::mathfunc::min {*}[dict values $times]]}]
-  set left 0
-  foreach members $early_members {
-    if {[tcl::mathfunc::min {*}[lmap member $members {dict get $times $member}]] < $floor - 0.02} {
-      incr left
+  set left {}
+  foreach unit $early_units {
+    lassign $unit loads members cells
+    set low [tcl::mathfunc::min {*}[lmap member $members {dict get $times $member}]]
+    if {$low < $floor - 0.02} {
+      lappend left $loads $members $cells $low
     }
   }
   trim_note [format "units %-8s early %d  steps %d  skew ss %.3f -> %.3f ns  still early %d" \
-    $clock $units $steps $before $after $left]
+    $clock $units $steps $before $after [expr {[llength $left] / 4}]]
+  # Each unit left early, by its entry, its earliest register and the
+  # masters of the cells that could delay it
+  foreach {loads members cells low} $left {
+    set entry [lindex $loads 0]
+    set first [lindex $members 0]
+    foreach member $members {
+      if {[dict get $times $member] < [dict get $times $first]} {
+        set first $member
+      }
+    }
+    set masters [lmap cell $cells {
+      string cat [$cell getName] : [string map {sky130_fd_sc_hd__ ""} [[$cell getMaster] getName]]
+    }]
+    trim_note [format "  early %s/%s (%d loads, %d registers) from %.3f ns at %s, cells: %s" \
+      [[$entry getInst] getName] [[$entry getMTerm] getName] [llength $loads] [llength $members] \
+      $low [[$first getInst] getName] [expr {[llength $masters] ? [join $masters] : "none"}]]
+  }
 }
 
 # The clk_core window serves the shift skew of 0.8 ns: closing it to the
@@ -490,10 +510,10 @@ proc lower_late {root clock window stops} {
     $clock $ceiling $steps $before $after]
 }
 
-# Early units, first round
+# Early units, first two rounds
 # Every unit that starts more than the window before the latest sink gets
 # delay cells in front of its own pins, as the tree stage balances. Head
-# registers aim at the window too, and clk1 follows them in the second
+# registers aim at the window too, and clk1 follows them in the last
 # round's clk1 trim: the tree stage aims them 0.2 ns lower, which left them
 # the earliest sinks of clk_core (trial R26e: 0.740 ns of skew, 0.626 ns
 # with this aim, trial R26h). The cells are chosen in one
@@ -503,7 +523,7 @@ proc lower_late {root clock window stops} {
 # The smallest pad, a clkbuf_2 of about 0.22 ns at ss, rounds a unit to
 # within 0.11 ns of its aim. Aimed at the window's edge, units ended up to
 # 0.11 ns under it (trial R26h: 0.626 ns of clk_core skew against the
-# domain's 0.6 ns, with a 0.5 ns window), and the second round, which only
+# domain's 0.6 ns, with a 0.5 ns window), and the last round, which only
 # resizes, left u_engine_1/u_wire_read's leaf buffer clkbuf_leaf_13, behind
 # a delay cell already at its slowest master, 0.627 ns under the latest
 # sink. So an early unit aims the given depth inside the window:
@@ -559,9 +579,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The first round of the ECO stage adds cells, whose wires it can only
-# estimate, and routes and extracts them before the second round, which
-# only resizes. The windows leave room for the second round's drift within
+# The first two rounds of the ECO stage add cells, whose wires they can
+# only estimate, and route and extract them before the last round, which
+# only resizes. The windows leave room for the last round's drift within
 # the domains' 0.6 ns and the shift skew's 0.8 ns.
 set ::pad_masters {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2
                  sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s25_2
@@ -572,7 +592,7 @@ set core_root [driven_net [$block findInst u_occ_core.u_mode_mux.u_cell]]
 set evt_root  [driven_net [$block findInst u_occ_evt.u_mode_mux.u_cell]]
 lower_late $core_root clk_core 0.5 $stops
 lower_late $evt_root  clk_evt  0.45 $stops
-if {$::eco_round eq "units"} {
+if {$::eco_round in {units refit}} {
   set ::raised(clk_core) [balance_units $core_root clk_core 0.5 0.1]
   set ::raised(clk_evt)  [balance_units $evt_root  clk_evt  0.45]
 } else {
@@ -640,8 +660,8 @@ proc fit_root_pads {may_remove} {
     [llength $root_pads] $removed [mean_arrival $registers clk_evt slow] $before $after]
 }
 
-# The first round ends here: clk1, the insertion cells and the shift pads
-# are fitted in the second, on the routed cells of this one.
+# The first two rounds end here: clk1, the insertion cells and the shift
+# pads are fitted in the last, on the routed cells of these.
 # Long clock wires
 # A clock wire that routing took round a macro and over met1 and met2 can
 # reach its far loads slowly: on run R26 the net from
@@ -651,7 +671,7 @@ proc fit_root_pads {may_remove} {
 # ss on the extracted wires, with the loads within 200 um of it, gets a
 # clkbuf_16 halfway along the path from the driver, off the macros; the
 # diodes beside those loads go to the new net. The balance above timed the
-# old wire, and the second round corrects the difference.
+# old wire, and the next round corrects the difference.
 proc clock_repeaters {limit} {
   set block   [ord::get_db_block]
   set micron  [$block getDbUnitsPerMicron]
@@ -710,7 +730,7 @@ proc clock_repeaters {limit} {
   return $count
 }
 
-if {$::eco_round eq "units"} {
+if {$::eco_round in {units refit}} {
   trim_note "clock repeaters [clock_repeaters 0.8]"
   set removed 0
   set net     $evt_root
@@ -741,12 +761,18 @@ if {$::eco_round eq "units"} {
 # The tap beside the head registers' gate drives the long wire to the pads
 # at the macro, so it keeps its size and the wire keeps its route. The pad
 # that drives clk1 takes any clock buffer size; the pads ahead of it may
-# also take a delay cell. The first round moves the head registers with
+# also take a delay cell. The first rounds move the head registers with
 # their units, and clk1 follows them here: with clock buffers alone the
 # pads of u_engine_3/u_wire_sram could not delay clk1 enough (trial R26i:
 # its heads led clk1 by only 0.069 ns at ff against 0.1 ns with the trim's
 # best mix of its four pads). The pads' nets are short, beside the macro, so a
 # new master changes little of their extracted wire.
+#
+# The lead at ff is aimed at 0.14 ns at least: with 0.13 ns, run R30 read
+# 0.130 ns here and 0.128 ns at sign-off, and run R31 (a clean rebuild on
+# another machine) read 0.121 ns at sign-off, against the floor of 0.1 ns.
+# Each 0.01 ns more at ff delays clk1 by about 0.025 ns at ss.
+set ::clk1_ff_floor 0.14
 set clk1_masters {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
                   sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clk1_inner [concat $clk1_masters {sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
@@ -757,7 +783,7 @@ foreach sram [sram_insts] {
   if {![llength $chain]} {
     error "no tap in front of [$sram getName]/clk1"
   }
-  set cost [list head_lead_error $sram]
+  set cost [list head_lead_error $sram $::clk1_ff_floor]
   set before [{*}$cost]
   for {set round 0} {$round < 2} {incr round} {
     trim_sizes [lrange $pads 1 end] $clk1_inner $cost
@@ -864,3 +890,23 @@ if {[llength $shift_pads]} {
   set after  $before
 }
 trim_note [format "shift pads %d  skew ss %.3f -> %.3f ns" [llength $shift_pads] $before $after]
+
+# Each domain's skew over all its sinks, the SRAMs' clock pins with the
+# registers, as the clock report reads it (run R30: the latest clk_core sink
+# at sign-off was u_engine_0/u_wire_sram.u_macro/clk1)
+foreach {clock root} [list clk_core $core_root clk_evt $evt_root] {
+  set times [dict get [arrivals [tree_sinks $root] $clock] slow]
+  set first ""
+  set last  ""
+  dict for {pin time} $times {
+    if {$first eq "" || $time < [dict get $times $first]} {
+      set first $pin
+    }
+    if {$last eq "" || $time > [dict get $times $last]} {
+      set last $pin
+    }
+  }
+  trim_note [format "skew %-8s all sinks ss %.3f ns  earliest %s/%s  latest %s/%s" $clock \
+    [expr {[dict get $times $last] - [dict get $times $first]}] \
+    [[$first getInst] getName] [[$first getMTerm] getName] [[$last getInst] getName] [[$last getMTerm] getName]]
+}

@@ -25,14 +25,15 @@
 #
 # The clock trees are balanced here as well, on the extracted wires
 # (clock_trim.tcl). Cells that an edit adds have no extracted wire in the
-# session, so the stage runs in two rounds, each routed and extracted before
-# the next. The first lowers late sinks by sizes, pads early units with
-# delay cells chosen in one pass, puts a repeater on each clock wire whose
-# far loads exceed 0.8 ns of slew, and removes clk_evt insertion cells for
-# the padding. The second balances again by sizes alone, fits clk1, the
-# insertion and the shift pads, and repairs. On R26's layout (trial R26e)
-# they took clk_evt skew from 1.055 to 0.267 ns and clk_core skew from
-# 0.977 to 0.740 ns at ss on sign-off's parasitics.
+# session, so the stage runs in three rounds, each routed and extracted
+# before the next. The first lowers late sinks by sizes, pads early units
+# with delay cells chosen in one pass, puts a repeater on each clock wire
+# whose far loads exceed 0.8 ns of slew, and removes clk_evt insertion cells
+# for the padding. The second (refit) does the same again on the routed
+# pads of the first. The last balances again by sizes alone, fits clk1,
+# the insertion and the shift pads, and repairs. On R26's layout (trial
+# R26e) the first and the last took clk_evt skew from 1.055 to 0.267 ns
+# and clk_core skew from 0.977 to 0.740 ns at ss on sign-off's parasitics.
 
 set here [file dirname [info script]]
 set results $::env(RESULTS_DIR)
@@ -48,8 +49,16 @@ proc session {script args} {
                    [file join $::here $script] >@ stdout 2>@ stderr}]
 }
 
-# The first round runs in a session of its own (ECO_ROUND units) and
-# leaves 5_2_route_units.odb with its extraction.
+# The first two rounds run in sessions of their own (ECO_ROUND units, then
+# refit), each on the routed and extracted layout of the one before, and
+# leave 5_2_route_units.odb and 5_2_route_refit.odb with their extraction.
+# The refit round pads again every unit that the first round's pads, once
+# routed, left more than 0.1 ns under its aim: cells that a round adds are
+# placed on estimates, and the last round can only resize. On the layout of
+# run R31 (a clean rebuild of 35dc1a2 on another machine), ten clk_core
+# units were still early after the first round and four of them could not
+# be brought in by sizes (0.697 ns of skew on the flow's extraction,
+# 0.705 ns at sign-off, against 0.6 ns).
 if {![info exists ::env(ECO_ROUND)]} {
   file delete -force $reports/5_2_route_eco.rpt $results/5_2_route_eco.odb
   file copy -force $results/5_2_route.odb $results/5_2_route_pre_eco.odb
@@ -57,20 +66,24 @@ if {![info exists ::env(ECO_ROUND)]} {
          ECO_LABEL before]} {
     error "extraction of the routed layout failed"
   }
-  if {[session route_eco.tcl ECO_ROUND units] || ![file exists $results/5_2_route_eco.odb]} {
-    error "first ECO round failed"
-  }
-  unset ::env(ECO_ROUND)
-  file rename -force $results/5_2_route_eco.odb $results/5_2_route_units.odb
-  if {[session route_extract.tcl ECO_ODB 5_2_route_units.odb ECO_SPEF 5_2_route_units \
-         ECO_LABEL units]} {
-    error "extraction of the first ECO round failed"
+  set input 5_2_route_pre_eco
+  foreach round {units refit} {
+    if {[session route_eco.tcl ECO_ROUND $round ECO_INPUT $input]
+        || ![file exists $results/5_2_route_eco.odb]} {
+      error "ECO round $round failed"
+    }
+    unset ::env(ECO_ROUND) ::env(ECO_INPUT)
+    file rename -force $results/5_2_route_eco.odb $results/5_2_route_$round.odb
+    if {[session route_extract.tcl ECO_ODB 5_2_route_$round.odb ECO_SPEF 5_2_route_$round \
+           ECO_LABEL $round]} {
+      error "extraction of the ECO round $round failed"
+    }
+    set input 5_2_route_$round
   }
   set ::eco_round repair
-  set input       5_2_route_units
 } else {
   set ::eco_round $::env(ECO_ROUND)
-  set input       5_2_route_pre_eco
+  set input       $::env(ECO_INPUT)
 }
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -406,7 +419,7 @@ while {1} {
 set channel [open $reports/5_2_route_eco.rpt a]
 puts $channel [join $lines \n]
 close $channel
-if {$::eco_round eq "units"} {
+if {$::eco_round in {units refit}} {
   exit 0
 }
 if {[session route_extract.tcl ECO_ODB 5_2_route_eco.odb ECO_SPEF 5_2_route_eco \
