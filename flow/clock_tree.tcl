@@ -241,14 +241,22 @@ proc driver_location {net} {
   return [list $x $y]
 }
 
-# Clock pins of the head registers, loaded from an SRAM's read port
+# Clock pins of the head registers, loaded from an SRAM's read port, in the
+# order of their names. An object's handle is its address, byte-reversed, so
+# handles sorted as text came in another order at each run: the gate lift
+# of the tree stage followed that order, and one run in several built
+# another tree from the same placed layout (trial R31a reproduced run R31's
+# tree, 2,130 cells added below u_occ_core against R30's 2,139).
 proc head_clock_pins {sram} {
-  set registers {}
+  set names {}
   for {set bit 0} {$bit < 32} {incr bit} {
     set net [[$sram findITerm "dout1\[$bit\]"] getNet]
-    lappend registers {*}[data_registers $net]
+    foreach register [data_registers $net] {
+      lappend names [$register getName]
+    }
   }
-  return [lmap register [lsort -unique $registers] {$register findITerm CLK}]
+  set block [ord::get_db_block]
+  return [lmap name [lsort -unique $names] {[$block findInst $name] findITerm CLK}]
 }
 
 proc sram_insts {} {
