@@ -184,7 +184,11 @@ from the first routing attempts, and row 19 from runs R25 and R26.
        routed layout of run R30 (commit 8d33e33, the run of record), read
        on sign-off's parasitics, every SRAM's head registers lead ``clk1``
        by 0.264 to 0.484 ns at ss and by 0.128 to 0.204 ns at ff, after the
-       ECO stage's two-round balance and ``clk1`` trim on extracted delays
+       ECO stage's two-round balance and ``clk1`` trim on extracted delays;
+       on run R32 (commit 0f108b5, the run of record of release 1.1.1),
+       with the refit round and the lead at ff aimed at 0.14 ns, by 0.265 to
+       0.476 ns at ss and 0.134 to 0.196 ns at ff, and on trial R31g, on run
+       R31's tree, by 0.273 to 0.483 ns and 0.136 to 0.207 ns
        (run R24: 0.254 to 0.526 ns and 0.125 to 0.224 ns; on run R15,
        without the trim: 0.228 to 0.519 ns at ss, 0.116 to 0.246 ns at ff).
        On trial R26i, with the early units padded and no delay cell allowed

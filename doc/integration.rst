@@ -31,6 +31,16 @@ block is not signed off, because one target of its own clock report, the
 drop rest on the macro's typical-only Liberty view and are marked as
 estimates.
 
+Release 1.1.1 is commit 0f108b5 with the layout of run R32 (record "R32:
+make signoff from an empty build at commit 0f108b5"), which also gives
+SIGNOFF PASS and misses only the ``clk_core`` insertion delay (4.396 ns).
+Its clock tree and balance differ from R30's. Where a figure of R32 is
+given below, the text names R32; every table still gives R30's figures,
+which R32's layout does not repeat: on R32 the mean port register arrival
+is 4.391 ns on ``clk_core`` at ss, the worst setup +0.865 ns (capture, ss),
+the worst hold +0.009 ns (ff), the power 129.0 mW and the IR drop 0.307%.
+The hand-off views of R32 were not yet written when this was.
+
 Clocks
 ======
 
@@ -124,7 +134,9 @@ The shift insertion delay has no target. It includes the line of
 ``u_occ_evt``, and the pads ahead of ``u_occ_core`` that match it. The line
 raised the mean shift arrival at ss by 1.62 ns on the tree estimate
 (record "R25a: clk_shift on a line of repeaters"). Its skew over all flops
-is 0.510 ns at ss on run R30, against a limit of 0.8 ns.
+is 0.510 ns at ss on run R30, against a limit of 0.8 ns (0.507 ns on run
+R32, the layout of release 1.1.1, and 0.525 ns on trial R31g; record "R32:
+make signoff from an empty build at commit 0f108b5").
 
 The largest distance of a port register's clock from that mean (port skew)
 is given in the next table, with the allowance that the port budgets take
@@ -147,6 +159,10 @@ clk_shift   shift   ff       0.112 ns   0.80 ns    1.2 ns       R30
 =========== ======= ======== ========== ========== ============ =====
 
 Every port skew of run R30 is within the allowance of the port budgets.
+On run R32 ``clk_core`` port skew is 0.343 ns at ss (0.173 ns at tt,
+0.101 ns at ff), over the allowance of 0.27 ns and within sign-off's
+0.5 ns; ``clk_evt`` 0.150 ns and ``clk_shift`` 0.318 ns are within theirs.
+R32's port paths meet setup and hold at sign-off in every mode and corner.
 
 Resets
 ======

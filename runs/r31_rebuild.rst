@@ -99,6 +99,13 @@ R30's placed database, the order of the 768 head registers had four
 different checksums; sorted by name (commit 0f108b5), it had one in three
 reads. R25, R29 and R30 (and R31b, R31c) happened to build the same tree.
 
+With the order by name, trials R31d and R31e (11 threads) and R31f
+(8 threads) ran the tree stage of 0f108b5 on the same placed database,
+under the same conditions as R31a. Their tree databases are identical byte
+for byte (md5 ca8d3afacc78f8a7c8b0e1608381285c). The placed databases of
+R32 (11 threads) and of the first start of R33 (8 threads) are identical to
+R30's and R31's, so placement does not depend on the thread count either.
+
 Why R31 missed ``clk_core`` skew
 --------------------------------
 
@@ -113,8 +120,9 @@ extraction and 0.512 ns at sign-off. The balance was met on one layout,
 not on any rebuild. Commit d6b17db adds a refit round that pads again, on
 the routed and extracted pads of the first round, every unit still more
 than 0.1 ns under its aim, names each unit that the last round leaves
-early, and aims the head registers' lead at ff at 0.14 ns; run R32 and
-the second rebuild R33 test it.
+early, and aims the head registers' lead at ff at 0.14 ns. Trial R31g
+runs the route stage of 0f108b5 on R31a's tree, which is R31's, so that
+the new rounds meet the layout that failed.
 
 One register behind R31's skew, ``u_engine_1/u_wire_write.marker_pending``,
 shares the leaf ``clknet_leaf_4_clk_core_domain`` with the far-load buffer
@@ -123,3 +131,36 @@ delay cell ``clock_delay_945`` above both from ``clkdlybuf4s50_1`` to
 ``clkdlybuf4s25_1`` to lower the late loads behind that buffer, and the
 register fell from 4.640 to 4.309 ns at ss (R30's ``5_2_route_units``,
 the flow's extraction), 0.044 ns inside the window.
+
+Trial R31g: the route stage of 0f108b5 on R31's tree
+----------------------------------------------------
+
+Trial R31g took R31a's tree database (R31's tree) into ``make signoff`` of
+commit 0f108b5 (6 threads): global and detailed routing, the ECO stage
+with its refit round, fill, GDS, ``signoff run`` without the lock folder
+and the own checks. Its global-route gate report is R31's (register setup
+1.479 ns, hold 0.307 ns at ss, 0.049 ns at ff). Its detailed routing came
+out close to R31's but not the same (ECO stage before: slow setup
+-0.321 ns, hold 0.204 ns, against R31's -0.340 and 0.213 ns), so it is a
+layout of R31's tree, not R31's layout.
+
+ECO report lines (flow's extraction)::
+
+  units     slow setup  -0.315 hold   0.116  fast setup   4.360 hold  -0.111  slew misses 356
+  late clk_core ceiling 4.776 ns  steps 0  skew ss 0.724 -> 0.724 ns
+  balance clk_core latest 4.756 ns  aim 4.356 ns  units 12  cells 12  mean rise about 0.002 ns
+  refit     slow setup  -0.316 hold   0.208  fast setup   4.360 hold  -0.051  slew misses 356
+  units clk_core early 0  steps 0  skew ss 0.495 -> 0.495 ns  still early 0
+  shift pads 12  skew ss 0.654 -> 0.494 ns
+  skew clk_core all sinks ss 0.543 ns  earliest u_regport.g_counter\[8\].value\[24\]$_DFF_PN0_/CLK  latest u_engine_1/u_wire_sram.u_macro/clk1
+  after     slow setup  -0.320 hold   0.195  fast setup   4.385 hold   0.017  slew misses 0
+
+The first round left ``clk_core`` at 0.724 ns of skew, as R31's had
+(0.697 ns); the refit round padded the 12 units still early and left
+none. ``signoff run`` gave SIGNOFF PASS (28 passed, lock not applicable):
+setup +0.716 ns (capture, ss), hold +0.0036 ns (shift, ff), 129.78 mW,
+0.312% of IR drop. Scan flush, the four-state reset check and the capture
+simulation passed. The clock report failed only on the listed ``clk_core``
+insertion (4.387 ns); ``clk_core`` skew 0.553 ns, ``clk_evt`` skew
+0.416 ns, shift skew 0.525 ns at ss, and the head registers lead ``clk1``
+by 0.273 to 0.483 ns at ss and 0.136 to 0.207 ns at ff.

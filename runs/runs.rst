@@ -99,6 +99,27 @@ R29t  ECO stage of 8d33e33 on R29's GDS,       +0.640 ns    0        +0.016 ns  
 R30   make signoff, empty build at  GDS,       +0.640 ns    0        +0.016 ns  0          0      50.6%
       8d33e33 (run of record,       sign-off
       SIGNOFF PASS)
+R31   make signoff, empty build at  GDS,       +0.660 ns    0        +0.013 ns  0          0      --
+      35dc1a2 on another machine    sign-off
+      (clk_core skew 0.705 ns)
+R31a  Tree stage of 35dc1a2 on      CTS        not read     --       not read   not routed --     --
+      R30's placed layout, 11
+      threads: R31's tree
+R31b  As R31a, 4 threads: R30's     CTS        not read     --       not read   not routed --     --
+      tree
+R31c  As R31a, 15 threads: R30's    CTS        not read     --       not read   not routed --     --
+      tree
+R31d  Tree stage of 0f108b5, 11     CTS        not read     --       not read   not routed --     --
+      threads
+R31e  As R31d (11 threads): the     CTS        not read     --       not read   not routed --     --
+      same database
+R31f  As R31d, 8 threads: the same  CTS        not read     --       not read   not routed --     --
+      database
+R31g  Route stage of 0f108b5 on     GDS,       +0.716 ns    0        +0.004 ns  0          0      50.6%
+      R31a's tree (R31's)           sign-off
+R32   make signoff, empty build at  GDS,       +0.865 ns    0        +0.009 ns  0          0      50.6%
+      0f108b5 (run of record,       sign-off
+      SIGNOFF PASS)
 R24s  Synthesis with ABC in both    synthesis  not timed    --       --         --         --     49,975 cells
       passes (SYNTH_ARGS empty)                                                                   (56,890 with
                                                                                                   -noabc)

@@ -13,88 +13,120 @@ design is SystemVerilog, implemented flat in sky130 (sky130hd cells and
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros) with OpenROAD-flow-scripts and
 the project's own hooks.
 
-![Routed layout of run R30](runs/r30_layout.png)
+![Routed layout of run R32](runs/r32_layout.png)
 
-Routed layout of run R30 (placement density drawn): eight SRAMs in two
+Routed layout of run R32 (placement density drawn): eight SRAMs in two
 columns and four rows with a 400 µm central channel, the engines' logic in
 the channel and the row gaps, ingest and `u_occ_evt` on the west edge, the
 event-stream pins on the east edge level with the middle row gap.
 
 ## Targets and results
 
-The targets of the requirements are compared with the figures of run R30
-in the next table. R30 is the run of record: a `make signoff` from an empty
-build on a clean clone at commit 8d33e33, started once (record "R30: make
-signoff from an empty build at commit 8d33e33"). Figures on the routed
+The targets of the requirements are compared with the figures of run R32
+in the next table. R32 is the run of record: a `make signoff` from an empty
+build on a clean clone at commit 0f108b5, started once (record "R32: make
+signoff from an empty build at commit 0f108b5"). Figures on the routed
 layout are read by `signoff` and, for the clocks, by the clock report on
 `signoff`'s parasitics. Figures on paths into or out of the SRAMs rest on
 the macro's typical-only timing view, derated by 10%, and are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup, every mode, ss, tt and ff | slack >= 0 | met; worst +0.640 ns (capture, ss); SRAM paths are estimates | R30 |
-| Hold, every mode, ss, tt and ff | slack >= 0 | met; worst +0.016 ns (ff, every mode); SRAM paths are estimates | R30 |
-| Insertion delay through each controller | 3.5 ns core, 4.0 ns evt, within 0.15 ns | **missed**: 4.372 ns core at ss (missed by four attempts: R07, R10, R12, R16a); 4.048 ns evt, within its band | R30 |
-| Skew | 0.6 ns per fast domain, 0.8 ns in shift | met: 0.512 ns core, 0.285 ns evt, shift 0.510 ns at ss | R30 |
-| Head registers against `clk1` | lead 0.1 to 0.6 ns at ss and ff | 0.264 to 0.484 ns at ss, 0.128 to 0.204 ns at ff | R30 |
-| Clock slew, port skew | 150 ps at tt, 0.5 ns | 140.3 ps worst; port skew 0.233 ns at most | R30 |
-| Transition | 1 ns at ss; SRAM data and control inputs 0.2 ns | no pin over a limit | R30 |
-| Capacitance | the cells' and the SRAM's limits | no pin over a limit at ss, tt or ff | R30 |
-| Global routing | no overflow | 0 overflowing edges | R30 |
-| Routing, antennas | no violation | 0 router violations, opens or shorts; 0 antenna nets | R30 |
-| LVS | clean | passes | R30 |
-| DRC | clean | passes (the kit's deck) | R30 |
-| Power | reported | 129.7 mW on the workload at tt (81.3 mW in the SRAMs, an estimate) | R30 |
-| Static IR drop | 3% per rail | 0.310% at most | R30 |
-| Gate-level bench on the synthesized and final netlists | every run passes | 20 of 20 tests pass, each from four seeds | R30 |
-| Equivalence, final netlist to synthesis and RTL | proved | passes | R30 |
-| Crossings and structure | every crossing listed with its scheme | pass | R30 |
-| Sustained rate, stall cycles | 0 | 0 on the final netlist | R30 (gate-level workload) |
-| Sustained rate, dropped hits | 0 | 0 on the final netlist | R30 (gate-level workload) |
-| Capacity | >= 1,000 hits per 1,000 core cycles | 1,980 on the final netlist | R30 (gate-level capacity run) |
-| Capture pattern, each domain | two pulses, none in the other, no runt | passes | capture-sim, routed netlist R30 |
-| Scan | 16 balanced chains | 16 chains, flush passes | routed netlist R30 |
-| Utilization | 45% at the start | 50.6% with the SRAMs on the routed layout | R30 |
+| Setup, every mode, ss, tt and ff | slack >= 0 | met; worst +0.865 ns (capture, ss); SRAM paths are estimates | R32 |
+| Hold, every mode, ss, tt and ff | slack >= 0 | met; worst +0.009 ns (ff, every mode); SRAM paths are estimates | R32 |
+| Insertion delay through each controller | 3.5 ns core, 4.0 ns evt, within 0.15 ns | **missed**: 4.396 ns core at ss (missed by four attempts: R07, R10, R12, R16a); 4.091 ns evt, within its band | R32 |
+| Skew | 0.6 ns per fast domain, 0.8 ns in shift | met: 0.507 ns core, 0.347 ns evt, shift 0.507 ns at ss (on R31g, R31's tree: 0.553, 0.416 and 0.525 ns) | R32 |
+| Head registers against `clk1` | lead 0.1 to 0.6 ns at ss and ff | 0.265 to 0.476 ns at ss, 0.134 to 0.196 ns at ff | R32 |
+| Clock slew, port skew | 150 ps at tt, 0.5 ns | 139.2 ps worst; port skew 0.343 ns at most (`clk_core`, ss; over the port budgets' allowance of 0.27 ns, see the integration datasheet) | R32 |
+| Transition | 1 ns at ss; SRAM data and control inputs 0.2 ns | no pin over a limit | R32 |
+| Capacitance | the cells' and the SRAM's limits | no pin over a limit at ss, tt or ff | R32 |
+| Global routing | no overflow | 0 overflowing edges | R32 |
+| Routing, antennas | no violation | 0 router violations, opens or shorts; 0 antenna nets | R32 |
+| LVS | clean | passes | R32 |
+| DRC | clean | passes (the kit's deck) | R32 |
+| Power | reported | 129.0 mW on the workload at tt (81.3 mW in the SRAMs, an estimate) | R32 |
+| Static IR drop | 3% per rail | 0.307% at most | R32 |
+| Gate-level bench on the synthesized and final netlists | every run passes | 20 of 20 tests pass, each from four seeds | R32 |
+| Equivalence, final netlist to synthesis and RTL | proved | passes | R32 |
+| Crossings and structure | every crossing listed with its scheme | pass | R32 |
+| Sustained rate, stall cycles | 0 | 0 on the final netlist | R32 (gate-level workload) |
+| Sustained rate, dropped hits | 0 | 0 on the final netlist | R32 (gate-level workload) |
+| Capacity | >= 1,000 hits per 1,000 core cycles | 1,980 on the final netlist | R32 (gate-level capacity run) |
+| Capture pattern, each domain | two pulses, none in the other, no runt | passes | capture-sim, routed netlist R32 |
+| Scan | 16 balanced chains | 16 chains, flush passes | routed netlist R32 |
+| Utilization | 45% at the start | 50.6% with the SRAMs on the routed layout | R32 |
 | Die area | 6,140,000 to 6,200,000 µm² (locked) | 6,168,133 µm² | RTL freeze |
 | Aspect ratio | 1.15 to 1.25 | 1.199 | RTL freeze |
 | SRAM area | >= 2,276,000 µm² | 2,276,308 µm² | RTL freeze |
-| Cells | at most 102,000 (1.5 x 68,000) | 56,882 after synthesis, 79,277 on the routed layout | R30 |
-| Coverage | 90% lines and branches | 99.6% lines, 99.4% branches | R30 |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | R30 |
+| Cells | at most 102,000 (1.5 x 68,000) | 56,882 after synthesis, 78,923 on the routed layout | R32 |
+| Coverage | 90% lines and branches | 99.6% lines, 99.4% branches | R32 |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | R32 |
 
 ## Status
 
-**Run R30 gives SIGNOFF PASS; the block is not signed off**, because one
-own target, `clk_core` insertion delay, is missed and listed. R30 is a
-`make signoff` from an empty build on a clean clone at commit 8d33e33
-(11 threads, started once; record "R30: make signoff from an empty build at
-commit 8d33e33"). `signoff run` passed
-29 checks, with frozen, rebuilt, levels, faults and record not applicable.
-Of the own checks, scan flush, the four-state reset check and the capture
-simulation passed. The clock report failed on one item, `clk_core`
-insertion delay (4.372 ns at ss against 3.5 ns within 0.15 ns). That target
-was missed by four attempts (R07, R10, R12, R16a) and stays in
-signoff/pending, with the budget line that limits it in the specification,
-section Latency budget.
+**Run R32 gives SIGNOFF PASS; the block is not signed off**, because one
+own target, `clk_core` insertion delay, is missed and listed. R32 is a
+`make signoff` from an empty build on a clean clone at commit 0f108b5
+(11 threads, started once; record "R32: make signoff from an empty build
+at commit 0f108b5"). `signoff run` passed 29 checks, with frozen, rebuilt,
+levels, faults and record not applicable. Of the own checks, scan flush,
+the four-state reset check and the capture simulation passed. The clock
+report failed on one item, `clk_core` insertion delay (4.396 ns at ss
+against 3.5 ns within 0.15 ns). That target was missed by four attempts
+(R07, R10, R12, R16a) and stays in signoff/pending, with the budget line
+that limits it in the specification, section Latency budget.
 
-R30 is the first full run with the ECO stage's two-round clock balance on
-extracted wires. Against R26, the last run of record before it, the clock
-net transition miss is gone, and `clk_core` skew fell from 0.977 to
-0.512 ns, `clk_evt` skew from 1.055 to 0.285 ns, shift skew from 1.055 to
-0.510 ns, and `clk_evt` insertion from 4.182 to 4.048 ns (within its band).
-Padding early units raised `clk_core` insertion from 4.259 to 4.372 ns.
-An earlier run, R29 at commit 20d2f94, stopped in its ECO stage when the
-working session ended. Trial R29t ran the ECO stage of 8d33e33 on R29's
-routed layout and gave the same figures as R30 (same record).
+Release 1.1 (run R30) met every clock target on its own layout, but not on
+any rebuild: run R31, a clean rebuild of 35dc1a2 (the flow of R30) on
+another machine of the project's kind, failed `clk_core` skew at 0.705 ns
+(record "R31: clean rebuild of 35dc1a2 on another machine"). Two causes
+were found and fixed:
+- The tree stage ordered the head registers by the text of their object
+  handles, which are addresses and change at each start, so one run in
+  several built another tree from the same placed layout. Trial R31a
+  reproduced R31's tree on this machine exactly, with 11 threads as R30;
+  4 and 15 threads gave R30's. The order now follows the names (commit
+  0f108b5), and trials R31d to R31f (11, 11 and 8 threads) and R32 then
+  built one tree database, byte for byte.
+- On R31's tree the ECO stage's first round left ten `clk_core` units
+  early once its pads were routed, and the second round, which only
+  resizes, could not bring four of them in. A refit round now pads them
+  again on the routed pads (commit d6b17db), the last round names any unit
+  left early, and the `clk1` trim aims the head registers' lead at ff at
+  0.14 ns. On R31's tree (trial R31g) the refit padded 12 units and left
+  none early: `clk_core` skew 0.553 ns, `clk_evt` 0.416 ns, shift
+  0.525 ns, head lead at ff 0.136 ns at least, at sign-off. On R32 it
+  padded 24: 0.507, 0.347, 0.507 and 0.134 ns.
 
-Closed on R30: setup and hold in every mode and corner, transition,
+Which figures move between builds of one commit: none now, on this
+machine, up to the tree stage (placement at 8 and 11 threads and the tree
+at 8, 11 and 11 threads repeat byte for byte). Detailed routing differed
+between R31 (11 threads, another machine) and R31g (6 threads, this
+machine) from the same tree (ECO stage before: slow setup -0.340 against
+-0.321 ns on the flow's constraints). Between the layouts of the three
+trees (R30, R31g, R32) the sign-off figures moved by up to 0.225 ns in
+setup (+0.640 to +0.865 ns), 0.012 ns in hold (+0.004 to +0.016 ns),
+0.046 ns in `clk_core` skew, 0.131 ns in `clk_evt` skew, 0.024 ns in
+`clk_core` insertion, 0.092 ns in `clk_evt` insertion, 0.008 ns in the
+head lead at ff and 0.8 mW in power. The second clean rebuild of 0f108b5
+(R33, 8 threads) was started beside R32 and had not finished when these
+figures were written.
+
+Closed on R32: setup and hold in every mode and corner, transition,
 capacitance and fanout limits, clock pin slew, port skew, the clock tree
 check, every skew target, the head-register lead, routing, antennas, DRC,
 LVS, equivalence, the gate-level bench, power and IR drop, scan flush, the
 four-state reset check and the capture simulation.
 
 Open:
-- `clk_core` insertion delay (4.372 ns on R30), listed after four attempts.
+- `clk_core` insertion delay (4.396 ns on R32, 4.387 ns on R31g, 4.372 ns
+  on R30), listed after four attempts.
+- The second clean rebuild of 0f108b5 (R33) through the clock report, and
+  `make handoff` with `make handoff-check` on R32's layout: started, not
+  finished when this was written.
+- `clk_core` port skew on R32 is 0.343 ns at ss, within sign-off's 0.5 ns
+  but over the 0.27 ns that the port budgets allow (R30: 0.232 ns); the
+  port paths still meet setup and hold at sign-off.
 
 Closed earlier and kept:
 - Specification, interface and register map, integration datasheet and
@@ -115,25 +147,27 @@ Closed earlier and kept:
   scan flush, capture pattern, four-state reset check, clock report; the
   hand-off load checks, each rejecting its bad case.
 
-## Release 1.1
+## Release 1.1.1
 
-Release 1.1 is the layout of run R30 with its hand-off views and the
-integration datasheet that gives R30's figures (tag v1.1). R30 ran the flow
-at commit 8d33e33, and the commits after it change only records and
-documents, so the flow's inputs at the tag are those of R30. `signoff run`
-gives SIGNOFF PASS on it, but the block is not signed off: that needs the
-own scripts to pass as well, and the clock report misses `clk_core`
-insertion delay (4.372 ns against 3.5 ns within 0.15 ns), a target missed
-by four attempts and listed in signoff/pending and in the datasheet's open
-items. The release goes on from R30's layout with that miss. `make handoff` and
-`make handoff-check` ran on R30's layout (4 passed, 0 failed).
+Release 1.1.1 is commit 0f108b5 with the layout of run R32. `make signoff`
+from an empty build on a clean clone of that commit rebuilds it (R32: 11
+threads, 236 minutes). `signoff run` gives SIGNOFF PASS on it, but the
+block is not signed off: that needs the own scripts to pass as well, and
+the clock report misses `clk_core` insertion delay (4.396 ns against
+3.5 ns within 0.15 ns), a target missed by four attempts and listed in
+signoff/pending and in the datasheet's open items. The commits after
+0f108b5 change only records and documents.
 
-Release 1.0 was commit 44b4430 (tag v1.0) with the views of run R24. It was
-not signed off: SIGNOFF FAIL only because three rows of the pending list
-had nothing left under them, and its clock report failed on `clk_core`
-insertion (4.308 ns), `clk_core` skew (1.128 ns), `clk_evt` skew (0.804 ns)
-and shift skew (0.860 ns) at ss (record "R24: make signoff from an empty
-build at commit 44b4430").
+Release 1.1 was commit 35dc1a2, whose flow inputs are those of commit
+8d33e33, with the layout of run R30. It met every clock target on R30 but
+not on run R31, a clean rebuild of the same commit on another machine
+(`clk_core` skew 0.705 ns). Release 1.0 was commit 44b4430 with the views
+of run R24. It was not signed off: SIGNOFF FAIL only because three rows of
+the pending list had nothing left under them, and its clock report failed
+on `clk_core` insertion (4.308 ns), `clk_core` skew (1.128 ns), `clk_evt`
+skew (0.804 ns) and shift skew (0.860 ns) at ss (record "R24: make signoff
+from an empty build at commit 44b4430"). No release has a tag in the
+repository; each is named by its commit.
 
 ## Tools
 
@@ -185,7 +219,7 @@ derived sizes and synthesis settings), the interface and register map
 (ports, pin edges, registers and the outcome of requests that meet), the
 design review (the faults found in the plan and the test or run that covers
 each) and the integration datasheet (clocks, insertion delay, resets, test
-sequences, pins, power and hand-off views, with the figures of release 1.1,
-run R30). The folder
+sequences, pins, power and hand-off views, with the figures of run R30;
+its skew and head-register figures are also given for run R32). The folder
 runs/ holds the table of runs and a record of each run that decided
 something.
