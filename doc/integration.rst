@@ -39,7 +39,8 @@ given below, the text names R32; every table still gives R30's figures,
 which R32's layout does not repeat: on R32 the mean port register arrival
 is 4.391 ns on ``clk_core`` at ss, the worst setup +0.865 ns (capture, ss),
 the worst hold +0.009 ns (ff), the power 129.0 mW and the IR drop 0.307%.
-The hand-off views of R32 were not yet written when this was.
+``make handoff`` and ``make handoff-check`` ran on R32's layout (4 passed,
+0 failed); the tables of hand-off views below give R30's.
 
 Clocks
 ======

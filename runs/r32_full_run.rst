@@ -92,3 +92,31 @@ lead at ff to spare. The insertion delay (4.396 ns against 3.5 ns within
 0.15 ns) stays listed after four attempts (R07, R10, R12, R16a); the
 budget line that limits it is in the specification, section Latency
 budget.
+
+Second rebuild R33
+------------------
+
+Run R33 is a second ``make signoff`` from an empty build on another fresh
+clone at commit 0f108b5, with 8 threads throughout and at the lowest
+scheduling priority, beside R32 and trial R31g (a first start at 20:00 was
+stopped in its tree stage to make room for R31g, and the build emptied;
+this start ran from 20:09 to 00:40). It landed on R32's layout: its tree
+database is R32's byte for byte, its global-route gate report and every
+line of its ECO stage report are R32's, the 17 figures that ``signoff
+run`` recorded are R32's, and its clock report is R32's line for line
+(``clk_core`` skew 0.507 ns, ``clk_evt`` 0.347 ns, shift 0.507 ns, head
+lead 0.134 ns at least at ff; one failure, the listed insertion of
+4.396 ns). ``signoff run`` gave SIGNOFF PASS (29 passed), and scan flush,
+the four-state reset check and the capture simulation passed.
+
+So at 8 and 11 threads on this machine the flow of 0f108b5 builds one
+layout, and a second clean rebuild here cannot give the second layout
+that a proof on two layouts asks for. The second layout of this commit's
+route stage is trial R31g's, on R31's tree, which is not a clean rebuild.
+A clean rebuild on another machine was not run.
+
+Hand-off
+--------
+
+``make handoff`` and ``make handoff-check`` ran on R32's layout and
+sign-off extraction: 4 passed, 0 failed.

@@ -120,6 +120,9 @@ R31g  Route stage of 0f108b5 on     GDS,       +0.716 ns    0        +0.004 ns  
 R32   make signoff, empty build at  GDS,       +0.865 ns    0        +0.009 ns  0          0      50.6%
       0f108b5 (run of record,       sign-off
       SIGNOFF PASS)
+R33   make signoff, empty build at  GDS,       +0.865 ns    0        +0.009 ns  0          0      50.6%
+      0f108b5, 8 threads: R32's     sign-off
+      layout
 R24s  Synthesis with ABC in both    synthesis  not timed    --       --         --         --     49,975 cells
       passes (SYNTH_ARGS empty)                                                                   (56,890 with
                                                                                                   -noabc)

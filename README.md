@@ -99,8 +99,11 @@ were found and fixed:
   padded 24: 0.507, 0.347, 0.507 and 0.134 ns.
 
 Which figures move between builds of one commit: none now, on this
-machine, up to the tree stage (placement at 8 and 11 threads and the tree
-at 8, 11 and 11 threads repeat byte for byte). Detailed routing differed
+machine. Run R33, a second clean rebuild of 0f108b5 at 8 threads, landed
+on R32's layout: the same tree database byte for byte, the same ECO stage
+report line for line, the same 17 recorded sign-off figures and the same
+clock report (record "R32: make signoff from an empty build at commit
+0f108b5", section Second rebuild R33). Detailed routing differed
 between R31 (11 threads, another machine) and R31g (6 threads, this
 machine) from the same tree (ECO stage before: slow setup -0.340 against
 -0.321 ns on the flow's constraints). Between the layouts of the three
@@ -108,9 +111,7 @@ trees (R30, R31g, R32) the sign-off figures moved by up to 0.225 ns in
 setup (+0.640 to +0.865 ns), 0.012 ns in hold (+0.004 to +0.016 ns),
 0.046 ns in `clk_core` skew, 0.131 ns in `clk_evt` skew, 0.024 ns in
 `clk_core` insertion, 0.092 ns in `clk_evt` insertion, 0.008 ns in the
-head lead at ff and 0.8 mW in power. The second clean rebuild of 0f108b5
-(R33, 8 threads) was started beside R32 and had not finished when these
-figures were written.
+head lead at ff and 0.8 mW in power.
 
 Closed on R32: setup and hold in every mode and corner, transition,
 capacitance and fanout limits, clock pin slew, port skew, the clock tree
@@ -121,9 +122,11 @@ four-state reset check and the capture simulation.
 Open:
 - `clk_core` insertion delay (4.396 ns on R32, 4.387 ns on R31g, 4.372 ns
   on R30), listed after four attempts.
-- The second clean rebuild of 0f108b5 (R33) through the clock report, and
-  `make handoff` with `make handoff-check` on R32's layout: started, not
-  finished when this was written.
+- A proof of the clock closure on a second layout from a clean rebuild of
+  0f108b5: R33 repeated R32's layout exactly, so no second layout comes
+  from a clean rebuild on this machine. The second layout of 0f108b5's
+  route stage is trial R31g's, on R31's tree, which is not a clean
+  rebuild; a rebuild on another machine was not run.
 - `clk_core` port skew on R32 is 0.343 ns at ss, within sign-off's 0.5 ns
   but over the 0.27 ns that the port budgets allow (R30: 0.232 ns); the
   port paths still meet setup and hold at sign-off.
@@ -151,7 +154,9 @@ Closed earlier and kept:
 
 Release 1.1.1 is commit 0f108b5 with the layout of run R32. `make signoff`
 from an empty build on a clean clone of that commit rebuilds it (R32: 11
-threads, 236 minutes). `signoff run` gives SIGNOFF PASS on it, but the
+threads, 236 minutes; R33, 8 threads, gave the same layout and figures).
+`make handoff` and `make handoff-check` ran on R32's layout (4 passed,
+0 failed). `signoff run` gives SIGNOFF PASS on it, but the
 block is not signed off: that needs the own scripts to pass as well, and
 the clock report misses `clk_core` insertion delay (4.396 ns against
 3.5 ns within 0.15 ns), a target missed by four attempts and listed in
