@@ -15,8 +15,18 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 # Implementation flow
 #===============================================================================
 
-FLOW_BUILD ?= build/flow
-VARIANT    := $(if $(filter 1,$(FLOW_CI)),ci,base)
+# A flow variant has its own results and stamps, and its name enters the
+# hash of every stage, so that no two variants share a database. Release
+# 1.1.1 is the base variant, release 1.2 the variant taptree, whose
+# settings and hooks lie in flow/taptree.
+FLOW_BUILD   ?= build/flow
+FLOW_VARIANT ?= base
+VARIANT      := $(if $(filter 1,$(FLOW_CI)),ci,$(FLOW_VARIANT))
+VARIANT_DIR  := flow/$(VARIANT)
+SUFFIX       := $(if $(filter base ci,$(VARIANT)),,_$(VARIANT))
+
+# A variant's own files, as VARIANT_<STAGE>_INPUTS
+-include $(VARIANT_DIR)/inputs.mk
 RESULTS    := $(FLOW_BUILD)/results/sky130hd/mg_evb/$(VARIANT)
 STAMPS     := $(FLOW_BUILD)/stamps/$(VARIANT)
 VIEWS      := $(FLOW_BUILD)/views
@@ -27,18 +37,19 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   VIEW_DIR=$(CURDIR)/$(VIEWS) \
   VERILOG_FILES="$(abspath $(RTL_FILES))" \
   NUM_CORES=$(NUM_CORES) \
-  FLOW_CI=$(FLOW_CI)
+  FLOW_CI=$(FLOW_CI) \
+  FLOW_VARIANT=$(VARIANT)
 
 SRAM     := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_REF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
 SYNTH_INPUTS     := $(RTL_FILES) flow/config.mk flow/synth_keep.tcl constraints/mg_evb_flow.sdc \
-                    $(VIEWS)/$(SRAM).lef $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
+                    $(VIEWS)/$(SRAM).lef $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib $(VARIANT_SYNTH_INPUTS)
 FLOORPLAN_INPUTS := $(STAMPS)/synth.hash flow/floorplan.mk flow/floorplan.tcl flow/scan_replace.tcl \
-                    flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
+                    flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl $(VARIANT_FLOORPLAN_INPUTS)
 PLACE_INPUTS     := $(STAMPS)/floorplan.hash flow/place.mk flow/scan_stitch.tcl flow/io_pins.tcl \
                     flow/placement_padding.tcl flow/global_connect.tcl \
-                    flow/controller_place.tcl
+                    flow/controller_place.tcl $(VARIANT_PLACE_INPUTS)
 
 ifeq ($(FLOW_CI),1)
 PLACE_STEPS := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -85,7 +96,7 @@ $(VIEWS)/$(SRAM).lef: $(SRAM_REF)/lef/$(SRAM).lef
 # file dates.
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@{ echo "variant $(VARIANT)"; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(STAMPS)/synth.hash:     $(SYNTH_INPUTS)
@@ -112,11 +123,11 @@ $(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
 #===============================================================================
 
 CTS_INPUTS    := $(STAMPS)/place.hash flow/cts.mk flow/cts.tcl flow/clock_tree.tcl flow/clock_trunk.tcl \
-                 flow/post_cts.tcl
+                 flow/post_cts.tcl $(VARIANT_CTS_INPUTS)
 ROUTE_INPUTS  := $(STAMPS)/cts.hash flow/route.mk flow/global_route.tcl flow/post_global_route.tcl \
                  flow/route_eco.tcl flow/route_extract.tcl flow/route_eco_drt.tcl flow/clock_trim.tcl \
-                 flow/clock_tree.tcl
-FINISH_INPUTS := $(STAMPS)/route.hash
+                 flow/clock_tree.tcl $(VARIANT_ROUTE_INPUTS)
+FINISH_INPUTS := $(STAMPS)/route.hash $(VARIANT_FINISH_INPUTS)
 
 REPORTS   := $(FLOW_BUILD)/reports/sky130hd/mg_evb/$(VARIANT)
 GRT_GATE  := $(REPORTS)/5_1_grt_gate.rpt
@@ -195,8 +206,9 @@ power-sources: $(STAMPS)/floorplan.done
 # constraints, parasitics and the constraints of every mode. The models and
 # parasitics are sign-off's extraction of each corner (the kit's maximum RC
 # rules at ss, nominal at tt, minimum at ff), so make signoff comes first.
-HANDOFF            := build/handoff
-SIGNOFF_PARASITICS := build/signoff/mg_evb/parasitics
+HANDOFF            := build/handoff$(SUFFIX)
+SIGNOFF_OUT        := build/signoff/mg_evb$(SUFFIX)
+SIGNOFF_PARASITICS := $(SIGNOFF_OUT)/parasitics
 HANDOFF_CORNERS    := ss:ss_100C_1v60 tt:tt_025C_1v80 ff:ff_n40C_1v95
 HANDOFF_SRAM_LIB   := $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
 
@@ -290,7 +302,7 @@ ci:
 # Own checks
 #===============================================================================
 
-CHECKS        := build/checks
+CHECKS        := build/checks$(SUFFIX)
 CHECK_THREADS := 4
 SCAN_CHAINS   := $(RESULTS)/scan_chains.txt
 WRITE_NETLIST := openroad -exit -no_init -no_splash -threads 1 scripts/write_netlist.tcl
@@ -493,8 +505,8 @@ FINAL_ODB := $(RESULTS)/6_final.odb
 signoff: ROUTE_GATE = report
 signoff: finish
 	scripts/ci_steps.sh \
-	  "signoff=signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/mg_evb -j $(NUM_CORES)" \
+	  "signoff=signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --record --out $(SIGNOFF_OUT) -j $(NUM_CORES)" \
 	  "scan_flush=$(MAKE) --no-print-directory scan-flush SCAN_ODB=$(FINAL_ODB)" \
 	  "xcheck=$(MAKE) --no-print-directory xcheck" \
 	  "capture_sim=$(MAKE) --no-print-directory capture-sim CAPTURE_ODB=$(FINAL_ODB)" \
-	  "clock_report=$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(FINAL_ODB) CLOCK_PARASITICS=build/signoff/mg_evb/parasitics"
+	  "clock_report=$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(FINAL_ODB) CLOCK_PARASITICS=$(SIGNOFF_PARASITICS)"

@@ -59,3 +59,7 @@ include $(FLOW_DIR)/floorplan.mk
 include $(FLOW_DIR)/place.mk
 include $(FLOW_DIR)/cts.mk
 include $(FLOW_DIR)/route.mk
+
+# Settings and hooks of a flow variant, after the stage files that they
+# override
+-include $(FLOW_DIR)/$(FLOW_VARIANT)/variant.mk

@@ -43,8 +43,9 @@ foreach controller {u_occ_core u_occ_evt} {
 # a part holds at most 32 registers within 400 um of width and height
 # together, which two leaf buffers drive, and each further part gets its own
 # copy of the gate at its centre, on the same clock, enable and test enable.
-set clone_size     32
-set clone_diameter [expr {400 * [$block getDbUnitsPerMicron]}]
+set clone_size     [expr {[info exists ::env(CLOCK_GATE_SINKS)] ? $::env(CLOCK_GATE_SINKS) : 32}]
+set clone_diameter [expr {([info exists ::env(CLOCK_GATE_SPAN)] ? $::env(CLOCK_GATE_SPAN) : 400) \
+                          * [$block getDbUnitsPerMicron]}]
 
 proc split_sinks {sinks size diameter} {
   set xs [lmap sink $sinks {lindex [sink_location $sink] 0}]

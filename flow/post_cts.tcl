@@ -123,71 +123,82 @@ proc balance_lines {heads clock} {
   utl::info FLW 943 "$clock: $count delay cells on early trunk lines"
 }
 
-set trunk_heads {}
-foreach {root name} [list $::core_root clk_core $::evt_root clk_evt] {
-  set heads [build_trunk $root $name]
-  if {[llength $heads]} {
-    dict set trunk_heads $name $heads
-  } else {
-    add_delay_cell sky130_fd_sc_hd__clkbuf_16 $root
+# The tap tree of release 1.2 (variant taptree) takes the place of the trunk
+# over the tree builder's tree, the gate lift and the buffers under gates.
+set tree_style [expr {[info exists ::env(CLOCK_TREE_STYLE)] ? $::env(CLOCK_TREE_STYLE) : "trunk"}]
+if {$tree_style eq "taps"} {
+  source [file join [file dirname [info script]] taptree tap_tree.tcl]
+  set trunk_heads {}
+  foreach {root name} [list $::core_root clk_core $::evt_root clk_evt] {
+    dict set trunk_heads $name [build_tap_tree $root $name]
   }
-}
-
-#===============================================================================
-# Skew within each domain
-#===============================================================================
-
-# Gate levels
-# The tree builder treats each clock gate as a register, so its subtree of
-# two buffer levels comes on top of a leaf and its registers are the latest
-# of the domain by 0.9 ns at ss. Every gate moves one level up the tree, and
-# the gates of the head registers one more, since the heads must lead clk1,
-# which is itself a sink of the domain.
-set head_gates {}
-foreach sram [sram_insts] {
-  foreach pin [head_clock_pins $sram] {
-    set gate [clock_gate_of $pin]
-    if {$gate ne "" && $gate ni $head_gates} {
-      lappend head_gates $gate
+} else {
+  set trunk_heads {}
+  foreach {root name} [list $::core_root clk_core $::evt_root clk_evt] {
+    set heads [build_trunk $root $name]
+    if {[llength $heads]} {
+      dict set trunk_heads $name $heads
+    } else {
+      add_delay_cell sky130_fd_sc_hd__clkbuf_16 $root
     }
   }
-}
-set gates {}
-foreach root [list $::core_root $::evt_root] {
-  foreach cell [tree_cells_below $root] {
-    if {[string match *dlclkp_* [[$cell getMaster] getName]]} {
-      lappend gates $cell
+
+  #===============================================================================
+  # Skew within each domain
+  #===============================================================================
+
+  # Gate levels
+  # The tree builder treats each clock gate as a register, so its subtree of
+  # two buffer levels comes on top of a leaf and its registers are the latest
+  # of the domain by 0.9 ns at ss. Every gate moves one level up the tree, and
+  # the gates of the head registers one more, since the heads must lead clk1,
+  # which is itself a sink of the domain.
+  set head_gates {}
+  foreach sram [sram_insts] {
+    foreach pin [head_clock_pins $sram] {
+      set gate [clock_gate_of $pin]
+      if {$gate ne "" && $gate ni $head_gates} {
+        lappend head_gates $gate
+      }
     }
   }
-}
-set lifted 0
-foreach gate $gates {
-  incr lifted [lift_pin [$gate findITerm CLK]]
-}
-foreach gate $head_gates {
-  lift_pin [$gate findITerm CLK]
-}
-utl::info FLW 944 "Clock gates lifted: $lifted, head register gates twice: [llength $head_gates]"
+  set gates {}
+  foreach root [list $::core_root $::evt_root] {
+    foreach cell [tree_cells_below $root] {
+      if {[string match *dlclkp_* [[$cell getMaster] getName]]} {
+        lappend gates $cell
+      }
+    }
+  }
+  set lifted 0
+  foreach gate $gates {
+    incr lifted [lift_pin [$gate findITerm CLK]]
+  }
+  foreach gate $head_gates {
+    lift_pin [$gate findITerm CLK]
+  }
+  utl::info FLW 944 "Clock gates lifted: $lifted, head register gates twice: [llength $head_gates]"
 
-# Below each gate the tree builder puts one buffer that feeds two to four
-# leaf buffers a few tens of microns away. The gate drives those leaves
-# itself, 0.1 ns sooner at ss.
-set flattened 0
-foreach gate $gates {
-  set loads [input_loads [driven_net $gate]]
-  if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
-    continue
+  # Below each gate the tree builder puts one buffer that feeds two to four
+  # leaf buffers a few tens of microns away. The gate drives those leaves
+  # itself, 0.1 ns sooner at ss.
+  set flattened 0
+  foreach gate $gates {
+    set loads [input_loads [driven_net $gate]]
+    if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
+      continue
+    }
+    set below [input_loads [driven_net [[lindex $loads 0] getInst]]]
+    if {[llength $below] > 4} {
+      continue
+    }
+    foreach load $below {
+      lift_pin $load
+    }
+    incr flattened
   }
-  set below [input_loads [driven_net [[lindex $loads 0] getInst]]]
-  if {[llength $below] > 4} {
-    continue
-  }
-  foreach load $below {
-    lift_pin $load
-  }
-  incr flattened
+  utl::info FLW 945 "Buffers under clock gates removed: $flattened"
 }
-utl::info FLW 945 "Buffers under clock gates removed: $flattened"
 
 # Far loads
 # A gate lifted onto a higher net can stand far from that net's driver: on

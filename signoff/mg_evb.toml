@@ -6,10 +6,14 @@ include = ["signoff/mg_evb.limits.toml", "signoff/mg_evb.sources.toml"]
 design  = "design.json"
 patience = 3
 
+# The flow variant under check: base for release 1.1.1, taptree for 1.2
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/sky130hd/mg_evb/base/1_2_yosys.v"
-odb   = "build/flow/results/sky130hd/mg_evb/base/6_final.odb"
-gds   = "build/flow/results/sky130hd/mg_evb/base/6_final.gds"
+synth = "build/flow/results/sky130hd/mg_evb/$variant/1_2_yosys.v"
+odb   = "build/flow/results/sky130hd/mg_evb/$variant/6_final.odb"
+gds   = "build/flow/results/sky130hd/mg_evb/$variant/6_final.gds"
 
 #------------------------------------------------------------------------------
 # Memories
