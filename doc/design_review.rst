@@ -227,3 +227,70 @@ from the first routing attempts, and row 19 from runs R25 and R26.
        on trial R25f (the ECO stage again on R25's routed layout, then
        ``signoff run``, two outputs buffered) and on run R26 (no output
        over 90% of the limit, none buffered).
+
+Release 1.2 tree plan
+=====================
+
+The plan for the trees of release 1.2 (variant ``taptree``) was checked by
+the same method, and its faults are listed in the next table. Rows that
+name no trial or run are not yet covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - 20
+     - A unit gate over an SRAM's read side gates ``clk1`` too, and the
+       read port then misses its reads (run R13).
+     - High
+     - ``clk0`` and ``clk1`` stay on ungated taps above any new gate. A
+       read-side gate goes below the tap, and the head lead is fitted again
+       at ss and ff.
+     - The tap tree adds no unit gate. Trials R34a and R34b keep ``clk1`` on
+       a tap of the head gate's ungated clock. No gate-level run yet.
+   * - 21
+     - A tree judged at the tree stage is undone by the ECO balance, which
+       pads every unit up to one late and unbalanced sink.
+     - High
+     - Each candidate is judged after global routing, and the ECO stage
+       speeds up such a sink before it pads.
+     - The variant writes a clock tree report after global routing. No
+       candidate has reached it yet.
+   * - 22
+     - The power of a change read with R32's activity misses the clock nets
+       that the change creates.
+     - Medium
+     - Each candidate's power is read from a workload run on its own
+       netlist.
+     - None yet
+   * - 23
+     - A ``clk_core`` insertion between the target band and release 1.1.1's
+       figure moves every neighbour port (0.47 ns of setup on ``bm_in_*``
+       and ``out_ready`` at 3.9 ns).
+     - High
+     - The release gives either 3.5 ns within 0.15 ns or release 1.1.1's
+       4.396 ns within 0.15 ns.
+     - None yet
+   * - 24
+     - A tree setting outside the hashed stage inputs lets the two
+       releases share databases.
+     - Medium
+     - The variant has its own results and stamps, and its name and files
+       enter every stage hash.
+     - Run R34: the base tree stage after the change gave R32's database
+       byte for byte.
+   * - 25
+     - Only the ``clk_core`` tree is shortened. Both domains' flops hang on
+       one shift tree through the two controllers, so the shift skew
+       opens past 0.8 ns and the hold between domains moves at ff.
+     - High
+     - Both trees below the controllers go to one common latency at ss and
+       ff, with ``clk_evt``'s extra delay ahead of ``u_occ_evt``'s
+       functional input.
+     - Trials R34a and R34b (tree stage only): shift skew 0.731 and
+       0.509 ns at ss on placement parasitics.

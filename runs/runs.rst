@@ -123,6 +123,13 @@ R32   make signoff, empty build at  GDS,       +0.865 ns    0        +0.009 ns  
 R33   make signoff, empty build at  GDS,       +0.865 ns    0        +0.009 ns  0          0      50.6%
       0f108b5, 8 threads: R32's     sign-off
       layout
+R34   Base tree stage of d0c28e9 on CTS        not read     --       not read   not routed --     --
+      R32's placement: R32's
+      database byte for byte
+R34a  Tap tree (variant taptree),   CTS        not read     --       not read   not routed --     --
+      67 trunk lines                (harness)
+R34b  Tap tree with branch          CTS        not read     --       not read   not routed --     --
+      drivers, 19 trunk lines       (harness)
 R24s  Synthesis with ABC in both    synthesis  not timed    --       --         --         --     49,975 cells
       passes (SYNTH_ARGS empty)                                                                   (56,890 with
                                                                                                   -noabc)

@@ -1,0 +1,98 @@
+==============================================================
+R34: flow variants and the first tap tree trials
+==============================================================
+
+Release 1.2 rebuilds both clock trees below their controllers, so that
+``clk_core`` meets its 3.5 ns insertion target and the clock network takes
+less power. The new trees are built in a flow variant of their own
+(``make ... FLOW_VARIANT=taptree``), whose results, stamps, sign-off,
+check and hand-off folders are apart from the base variant's, and whose
+name enters the hash of every stage. Release 1.1.1 remains the base
+variant (``make signoff``).
+
+Machine
+-------
+
+The trials ran on an AMD EPYC machine (family 25, model 1) with 15 cores
+and 48 GiB, booted on 2026-12-25, three days before run R32 was started on
+it. The build cache was not empty. The plan asks for a clean rebuild of
+release 1.1.1 only on another machine or an empty cache, so none was
+started.
+
+Base variant unchanged
+----------------------
+
+The tree stage now chooses between the trunk of release 1.1.1 and the tap
+tree by ``CLOCK_TREE_STYLE``, and the gate clone size is read from the
+variant's settings. The base tree stage of commit d0c28e9 ran on R32's
+placed database (4 threads, 34 minutes) and wrote a ``4_cts.odb``
+identical byte for byte to R32's (MD5 ``ca8d3afacc78f8a7c8b0e1608381285c``).
+Later stages of the base variant were not rerun.
+
+Tap tree
+--------
+
+The tap tree removes every buffer that the tree builder put below a
+controller. The registers of each clock gate are split into clones of at
+most 24 registers within 200 µm, and the ungated registers into groups of
+the same size, each on a ``clkbuf_8`` leaf buffer. A ``clkbuf_16`` tap
+drives up to 12 gates and leaf buffers within 300 µm. Trunk lines run from
+the controller with repeaters at most 1.5 mm apart, and at their end a
+branch driver at the middle of each group of up to four taps drives them.
+No buffer stands above a gate other than the trunk, its branch drivers and
+the taps. The balance steps of release 1.1.1 (line heads, units, ``clk1``
+pads, equal latency after both controllers, shift and insertion pads)
+follow unchanged.
+
+Trials R34a and R34b ran the variant's tree stage on R32's placed database
+in a harness that leaves out the tree builder (whose buffers the tap tree
+removes) and the hold repair. Figures are at ss on placement parasitics
+and are compared with R32's tree stage in the next table. R34a put each
+group of four taps on a line of its own. R34b groups the taps by branch
+drivers.
+
+=========================================== ========= ========= =========
+Figure at the tree stage, ss                R32       R34a      R34b
+=========================================== ========= ========= =========
+``clk_core`` trunk lines                    8         67        19
+``clk_core`` taps                           (none)    169       169
+Clock gates below ``u_occ_core``            563       1,137     1,137
+Tree and trunk cells below ``u_occ_core``   1,675     508       503
+Delay cells below ``u_occ_core``            2,137     824       893
+``clk_core`` mean latency                   4.622 ns  4.411 ns  4.202 ns
+``clk_core`` skew                           0.717 ns  0.710 ns  0.676 ns
+``u_occ_core`` output to registers          3.614 ns  2.753 ns  3.059 ns
+``u_occ_evt`` output to registers           3.666 ns  2.867 ns  3.212 ns
+Shift skew                                  0.468 ns  0.731 ns  0.509 ns
+=========================================== ========= ========= =========
+
+The latency budget of R34b (``scripts/clock_budget.tcl``, placement
+parasitics) shows where the time goes::
+
+  group             sinks   port    occ  trunk   tree   gate   leaf   wire   clk1    bal  total
+  clk_core mean     11244  0.309  0.563  1.439  0.396  0.426  0.000  0.006  0.001  0.944  4.084
+  clk_core unpadded     1  0.309  0.563  2.287  0.352  0.720  0.000  0.008  0.000  0.000  4.239
+
+The multiplexer of ``u_occ_core`` drives 19 line heads and takes
+0.563 ns (0.440 ns on R32). The far lines take 2.29 ns to their taps:
+the head 0.50 ns, a repeater 0.68 ns that drives 1.5 mm of line and the
+wires to branch drivers up to 600 µm apart, and the branch driver
+0.45 ns. The slowest gates still take 0.72 ns. With 0.87 ns ahead of the
+controller's output, the 3.5 ns target leaves about 2.6 ns below it, so
+the latest unpadded sink (3.37 ns below the output) must come in by about
+0.8 ns. R34a reached 2.75 ns below the output with 67 lines, but its
+multiplexer then drove 67 heads and the insertion ahead of the output
+rose to 1.66 ns.
+
+Open after R34
+--------------
+
+* A tree whose far lines reach their taps in fewer levels: the branch
+  level dropped where a line ends among few taps, or ``u_occ_core`` placed
+  nearer the middle of its sinks, so that no line needs a repeater.
+* Gate clones sized to their loads, so that no gate takes over 0.5 ns.
+* The number of gates doubled (1,451 against 677 on R32). Their power
+  is not yet known: the clock power breakdown of R32 by class did not
+  finish in this session.
+* No trial has yet run global routing, the ECO stage or a workload power
+  run.

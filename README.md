@@ -120,6 +120,8 @@ LVS, equivalence, the gate-level bench, power and IR drop, scan flush, the
 four-state reset check and the capture simulation.
 
 Open:
+- Release 1.2 (section Release 1.2): the new trees have been tried at
+  the tree stage only.
 - `clk_core` insertion delay (4.396 ns on R32, 4.387 ns on R31g, 4.372 ns
   on R30), listed after four attempts.
 - A proof of the clock closure on a second layout from a clean rebuild of
@@ -149,6 +151,31 @@ Closed earlier and kept:
 - Own checks, each rejecting its bad case and each run by `make signoff`:
   scan flush, capture pattern, four-state reset check, clock report; the
   hand-off load checks, each rejecting its bad case.
+
+## Release 1.2 (under way)
+
+Release 1.2 rebuilds both clock trees below their controllers for the
+3.5 ns `clk_core` insertion target and less clock-network power. It is
+built as the flow variant `taptree` (`make signoff FLOW_VARIANT=taptree`),
+whose results, stamps, sign-off, check and hand-off folders
+(`build/flow/*/taptree`, `build/signoff/mg_evb_taptree`,
+`build/checks_taptree`, `build/handoff_taptree`) are its own and whose name
+enters the hash of every stage. Its settings and hooks lie in
+flow/taptree. `make signoff` still builds release 1.1.1 (the base variant):
+after the variants were added, its tree stage on R32's placement gave
+R32's database byte for byte (record "R34: flow variants and the first tap
+tree trials").
+
+Done so far: the variant, and a first tap tree (gate clones and leaf
+buffers on `clkbuf_16` taps below trunk branches, no builder buffer above
+a gate) tried at the tree stage only. On R32's placement (trial R34b,
+placement parasitics at ss) the latency below `u_occ_core` fell from
+3.614 to 3.059 ns and the delay cells below it from 2,137 to 893, but the
+far trunk lines still take 2.29 ns to their taps, so the target is not yet
+in reach. Not yet done: the clock power breakdown of R32 by class, cells
+by kind and the latency budget on the routed layout; a trial through
+global routing; a workload power run of a candidate; the release run, its
+hand-off and the datasheet's figures.
 
 ## Release 1.1.1
 
@@ -193,6 +220,7 @@ The project needs these installed tools:
 | `make place` | Synthesis, floorplan, power grid, scan and placement at both corners |
 | `make cts`, `make route`, `make finish` | Clock trees and repair; global and detailed routing with the ECO stage on the routed layout; fill and GDS |
 | `make signoff` | The whole flow to GDS, `signoff run` on it (recorded in runs/signoff.csv) and the own checks |
+| `make <target> FLOW_VARIANT=taptree` | The same targets for the release 1.2 trees, in folders of their own |
 | `make handoff` | After `make signoff`, from its layout and extraction, rebuilding neither: GDS, abstract LEF, netlists with and without supply pins, timing models at ss, tt and ff (each written in a session of its own), `signoff`'s SPEF of each corner and the mode constraints in build/handoff |
 | `make handoff-check` | After `make handoff`: each view read once by the tool that uses it, and the slow model's arcs against the block's own timing (`make handoff-check-bad-cases` runs each check on its bad case) |
 | `make scan-flush`, `make xcheck`, `make capture-sim`, `make clock-report` | Own checks (each has a `-bad-case` target that must be rejected) |
