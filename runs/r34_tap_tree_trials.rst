@@ -49,22 +49,23 @@ in a harness that leaves out the tree builder (whose buffers the tap tree
 removes) and the hold repair. Figures are at ss on placement parasitics
 and are compared with R32's tree stage in the next table. R34a put each
 group of four taps on a line of its own. R34b groups the taps by branch
-drivers.
+drivers. R34c has taps of up to 24 units within 400 µm and lines of up to
+six branches within 1,600 µm.
 
-=========================================== ========= ========= =========
-Figure at the tree stage, ss                R32       R34a      R34b
-=========================================== ========= ========= =========
-``clk_core`` trunk lines                    8         67        19
-``clk_core`` taps                           (none)    169       169
-Clock gates below ``u_occ_core``            563       1,137     1,137
-Tree and trunk cells below ``u_occ_core``   1,675     508       503
-Delay cells below ``u_occ_core``            2,137     824       893
-``clk_core`` mean latency                   4.622 ns  4.411 ns  4.202 ns
-``clk_core`` skew                           0.717 ns  0.710 ns  0.676 ns
-``u_occ_core`` output to registers          3.614 ns  2.753 ns  3.059 ns
-``u_occ_evt`` output to registers           3.666 ns  2.867 ns  3.212 ns
-Shift skew                                  0.468 ns  0.731 ns  0.509 ns
-=========================================== ========= ========= =========
+=========================================== ========= ========= ========= =========
+Figure at the tree stage, ss                R32       R34a      R34b      R34c
+=========================================== ========= ========= ========= =========
+``clk_core`` trunk lines                    8         67        19        8
+``clk_core`` taps                           (none)    169       169       111
+Clock gates below ``u_occ_core``            563       1,137     1,137     1,137
+Tree and trunk cells below ``u_occ_core``   1,675     508       503       398
+Delay cells below ``u_occ_core``            2,137     824       893       1,185
+``clk_core`` mean latency                   4.622 ns  4.411 ns  4.202 ns  4.181 ns
+``clk_core`` skew                           0.717 ns  0.710 ns  0.676 ns  0.672 ns
+``u_occ_core`` output to registers          3.614 ns  2.753 ns  3.059 ns  3.181 ns
+``u_occ_evt`` output to registers           3.666 ns  2.867 ns  3.212 ns  3.311 ns
+Shift skew                                  0.468 ns  0.731 ns  0.509 ns  0.478 ns
+=========================================== ========= ========= ========= =========
 
 The latency budget of R34b (``scripts/clock_budget.tcl``, placement
 parasitics) shows where the time goes::
@@ -82,7 +83,9 @@ controller's output, the 3.5 ns target leaves about 2.6 ns below it, so
 the latest unpadded sink (3.37 ns below the output) must come in by about
 0.8 ns. R34a reached 2.75 ns below the output with 67 lines, but its
 multiplexer then drove 67 heads and the insertion ahead of the output
-rose to 1.66 ns.
+rose to 1.66 ns. R34c, with eight lines, brought the multiplexer back to
+0.432 ns, but its larger taps took 0.58 ns and its far lines 2.33 ns, and
+its latest unpadded sink stood at 4.277 ns.
 
 Open after R34
 --------------

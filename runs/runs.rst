@@ -130,6 +130,8 @@ R34a  Tap tree (variant taptree),   CTS        not read     --       not read   
       67 trunk lines                (harness)
 R34b  Tap tree with branch          CTS        not read     --       not read   not routed --     --
       drivers, 19 trunk lines       (harness)
+R34c  Tap tree, larger taps,       CTS        not read     --       not read   not routed --     --
+      8 trunk lines                 (harness)
 R24s  Synthesis with ABC in both    synthesis  not timed    --       --         --         --     49,975 cells
       passes (SYNTH_ARGS empty)                                                                   (56,890 with
                                                                                                   -noabc)
