@@ -87,12 +87,26 @@ rose to 1.66 ns. R34c, with eight lines, brought the multiplexer back to
 0.432 ns, but its larger taps took 0.58 ns and its far lines 2.33 ns, and
 its latest unpadded sink stood at 4.277 ns.
 
+Trial R34d repeated R34b with the three cells of ``u_occ_core`` moved by
+the harness to the middle of the die, (1,360, 1,130) µm, ahead of the
+gate clones. The latency below the controller's output fell to 2.562 ns
+(``u_occ_evt``: 2.589 ns) and the shift skew to 0.464 ns, but the clock
+now reached the multiplexer's output at 1.621 ns, since the port buffer
+drove the 1.1 mm to the controller, and the ``clk_core`` mean stayed at
+4.183 ns (skew 0.707 ns). Moving the controller only moves delay ahead of
+it. The insertion follows the number of stages from the pin to the
+registers, about ten of 0.25 to 0.7 ns each on every trial. Reaching
+3.5 ns means at most four stages below the multiplexer (line head, one
+repeater or none, tap, gate), with each line's head driving its taps
+directly.
+
 Open after R34
 --------------
 
-* A tree whose far lines reach their taps in fewer levels: the branch
-  level dropped where a line ends among few taps, or ``u_occ_core`` placed
-  nearer the middle of its sinks, so that no line needs a repeater.
+* A tree with at most four stages below the multiplexer: no branch
+  level, lines that end on their taps, and ``u_occ_core`` nearer the
+  middle of its sinks with a repeated line from the pin (R34d alone
+  moved the delay ahead of the controller).
 * Gate clones sized to their loads, so that no gate takes over 0.5 ns.
 * The number of gates doubled (1,451 against 677 on R32). Their power
   is not yet known: the clock power breakdown of R32 by class did not

@@ -132,6 +132,8 @@ R34b  Tap tree with branch          CTS        not read     --       not read   
       drivers, 19 trunk lines       (harness)
 R34c  Tap tree, larger taps,       CTS        not read     --       not read   not routed --     --
       8 trunk lines                 (harness)
+R34d  As R34b, u_occ_core moved to CTS        not read     --       not read   not routed --     --
+      the middle of the die         (harness)
 R24s  Synthesis with ABC in both    synthesis  not timed    --       --         --         --     49,975 cells
       passes (SYNTH_ARGS empty)                                                                   (56,890 with
                                                                                                   -noabc)

@@ -172,7 +172,10 @@ a gate) tried at the tree stage only. On R32's placement (trial R34b,
 placement parasitics at ss) the latency below `u_occ_core` fell from
 3.614 to 3.059 ns and the delay cells below it from 2,137 to 893, but the
 far trunk lines still take 2.29 ns to their taps, so the target is not yet
-in reach. Not yet done: the clock power breakdown of R32 by class, cells
+in reach. About ten stages stand between the pin and the registers on
+every trial, and trial R34d showed that moving `u_occ_core` to the middle
+of the die only moves delay ahead of it. The next candidate has at most
+four stages below the controller. Not yet done: the clock power breakdown of R32 by class, cells
 by kind and the latency budget on the routed layout; a trial through
 global routing; a workload power run of a candidate; the release run, its
 hand-off and the datasheet's figures.
