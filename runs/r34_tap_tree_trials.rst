@@ -100,6 +100,15 @@ registers, about ten of 0.25 to 0.7 ns each on every trial. Reaching
 repeater or none, tap, gate), with each line's head driving its taps
 directly.
 
+Trial R34e took a step that way. Each line head drives its four taps
+without a branch driver (``CLOCK_BRANCH_DRIVERS`` = 0, one branch a line,
+67 lines), and the harness gave ``u_occ_core``'s mode multiplexer the
+``mux2_8`` size for the 67 heads. The multiplexer took 0.44 ns, the
+latency below its output was 2.655 ns, and the ``clk_core`` mean fell to
+4.003 ns (skew 0.693 ns), the lowest of these trials. The shift skew rose
+to 0.811 ns at ss on placement parasitics, over its 0.8 ns limit, and the
+67 lines cost wire whose power is not yet read.
+
 Open after R34
 --------------
 

@@ -134,6 +134,8 @@ R34c  Tap tree, larger taps,       CTS        not read     --       not read   n
       8 trunk lines                 (harness)
 R34d  As R34b, u_occ_core moved to CTS        not read     --       not read   not routed --     --
       the middle of the die         (harness)
+R34e  Tap tree without branch      CTS        not read     --       not read   not routed --     --
+      drivers, 67 lines, mux2_8     (harness)
 R24s  Synthesis with ABC in both    synthesis  not timed    --       --         --         --     49,975 cells
       passes (SYNTH_ARGS empty)                                                                   (56,890 with
                                                                                                   -noabc)

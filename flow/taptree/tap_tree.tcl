@@ -14,6 +14,7 @@ set ::tap_leaf_sinks    [expr {[info exists ::env(CLOCK_LEAF_SINKS)] ? $::env(CL
 set ::tap_leaf_span     [expr {[info exists ::env(CLOCK_LEAF_SPAN)] ? $::env(CLOCK_LEAF_SPAN) : 200}]
 set ::tap_units         [expr {[info exists ::env(CLOCK_TAP_UNITS)] ? $::env(CLOCK_TAP_UNITS) : 12}]
 set ::tap_span          [expr {[info exists ::env(CLOCK_TAP_SPAN)] ? $::env(CLOCK_TAP_SPAN) : 300}]
+set ::tap_branch_drivers [expr {[info exists ::env(CLOCK_BRANCH_DRIVERS)] ? $::env(CLOCK_BRANCH_DRIVERS) : 1}]
 set ::tap_branch_taps   [expr {[info exists ::env(CLOCK_BRANCH_TAPS)] ? $::env(CLOCK_BRANCH_TAPS) : 4}]
 set ::tap_branch_span   [expr {[info exists ::env(CLOCK_BRANCH_SPAN)] ? $::env(CLOCK_BRANCH_SPAN) : 600}]
 set ::tap_line_branches [expr {[info exists ::env(CLOCK_LINE_BRANCHES)] ? $::env(CLOCK_LINE_BRANCHES) : 4}]
@@ -126,11 +127,16 @@ proc build_tap_tree {root name} {
     set branch 0
     foreach key $group {
       lassign [dict get $branch_places $key] members center
-      set driver [place_trunk_cell ${name}_trunk_${line}_branch_$branch $net $center]
+      if {$::tap_branch_drivers} {
+        set feed [driven_net [place_trunk_cell ${name}_trunk_${line}_branch_$branch $net $center]]
+        incr cells
+      } else {
+        set feed $net
+      }
       set number 0
       foreach member $members {
         lassign [dict get $placed $member] part tap_center
-        set tap [place_trunk_cell ${name}_tap_${line}_${branch}_$number [driven_net $driver] $tap_center]
+        set tap [place_trunk_cell ${name}_tap_${line}_${branch}_$number $feed $tap_center]
         foreach unit $part {
           $unit disconnect
           $unit connect [driven_net $tap]
@@ -139,7 +145,6 @@ proc build_tap_tree {root name} {
         incr cells
       }
       incr branch
-      incr cells
     }
     incr line
   }

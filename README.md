@@ -175,7 +175,9 @@ far trunk lines still take 2.29 ns to their taps, so the target is not yet
 in reach. About ten stages stand between the pin and the registers on
 every trial, and trial R34d showed that moving `u_occ_core` to the middle
 of the die only moves delay ahead of it. The next candidate has at most
-four stages below the controller. Not yet done: the clock power breakdown of R32 by class, cells
+four stages below the controller: trial R34e (line heads driving their
+taps, no branch driver) brought the `clk_core` mean at the tree stage to
+4.003 ns. Not yet done: the clock power breakdown of R32 by class, cells
 by kind and the latency budget on the routed layout; a trial through
 global routing; a workload power run of a candidate; the release run, its
 hand-off and the datasheet's figures.
