@@ -174,8 +174,8 @@ low for at least 16 ``clk_core`` cycles (213.3 ns, 18.8 ``clk_evt``
 cycles). This covers the flush of the hit FIFOs by a ``clk_core`` reset
 alone (87.4 ns, block specification, section 9.6). A power-up reset must
 hold both pins low together, because the hit FIFO pointers are cleared only
-while both are low (block specification, section 2.2). The overlap that
-this needs is not specified beyond the minimum length of each reset. Each
+while both are low (block specification, section 2.2). A power-up reset
+holds both pins low together for at least 16 ``clk_core`` cycles. Each
 path from a reset pin is bounded to 11.356 ns in the functional
 constraints.
 

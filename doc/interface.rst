@@ -146,8 +146,9 @@ Bits       Field   Meaning
 ========== ======= ==========================================
 
 Each stream must present its hits in order of time within a pulse, and of
-pulse. A hit that breaks this order is counted as late where it reaches its
-engine after the window that it belongs to has closed (section 4.4).
+pulse. A hit that breaks this order follows the window rules of
+section 4.2: it is counted in ``WINDOW_LATE`` if a later window of its engine
+is open when it reaches the engine, and otherwise opens a window of its own.
 
 Pulse start
 -----------
@@ -222,7 +223,8 @@ modulo 256, taken as a signed 8-bit number, so that a pulse number is newer
 than those up to 127 below it. A difference of exactly 128 counts as older.
 
 A window opens at the earlier of the two streams' oldest waiting hits, at
-key (*p*, *s*). It holds every hit of pulse *p* with a time of flight from
+key (*p*, *s*). Where the two heads' pulse numbers differ by exactly 128, the
+window opens at the wire head. It holds every hit of pulse *p* with a time of flight from
 *s* to *s* + ``WINDOW_LENGTH``, both inclusive. The engine takes each stream's
 hits in arrival order. A hit inside the window is loaded, up to
 ``WINDOW_DEPTH`` hits a stream (6 in this design), and further hits inside it
@@ -235,7 +237,10 @@ knows that no hit of the window can still arrive on it. That is the case
 when a later hit of the same stream is waiting at the block's router for any
 module, or when the stream has had nothing waiting anywhere in the core
 domain for ``EMPTY_WAIT`` core cycles. The same rule decides whether a window
-can open with hits on one stream only. The wait counts from the last hit that
+can open with hits on one stream only. With nothing else arriving, a window
+with one stream closes within 2 x ``EMPTY_WAIT`` + 24 core cycles of the
+acceptance of its last hit, and a window with both streams within
+``EMPTY_WAIT`` + 24. The wait counts from the last hit that
 reached the engine and restarts at every window, so ``EMPTY_WAIT`` must cover
 the largest time by which one stream's hits of a cluster can trail the
 other's at the block's inputs, plus 24 core cycles for the block's own
@@ -244,7 +249,9 @@ crossing and pipeline. The default of 64 cycles allows 40 core cycles (about
 
 A window whose streams have both been ended by later hits waiting at the
 router is closed, and counted or sent as an event, within 100 core cycles of
-the acceptance of those hits, whatever ``EMPTY_WAIT`` holds.
+the acceptance of those hits, whatever ``EMPTY_WAIT`` holds, while
+``out_ready`` is high and no earlier window of the same engine waits to
+close.
 
 Clusters and events
 -------------------
@@ -281,7 +288,9 @@ Beam-monitor pass-through
 ``bm_out_valid`` and ``bm_out_data`` repeat ``bm_in_valid`` and
 ``bm_in_data`` exactly two ``clk_core`` cycles later. The pass-through has no
 flow control. A core reset clears both valid stages, and ``bm_out_valid``
-stays low until two cycles after the reset ends.
+stays low until two cycles after the reset ends. After a core reset the first
+word carried is the one sampled at the third ``clk_core`` rising edge after
+``rst_core_n`` rises.
 
 Register port
 =============
@@ -300,9 +309,11 @@ The register port is a four-phase handshake that is synchronized both ways.
 
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` must stay unchanged from the
 rise of ``reg_req`` until ``reg_ack`` is seen high. ``reg_rdata`` holds its
-value from the rise of ``reg_ack`` until the next read. A new request must
-wait until ``reg_ack`` is low. From the rise of ``reg_req`` the access takes
-at most 6 ``clk_core`` cycles to ``reg_ack``.
+value from the rise of ``reg_ack`` until the next read, and a core reset
+clears it to 0. A new request must wait until ``reg_ack`` is low. From the
+rise of ``reg_req`` the access takes at most 6 ``clk_core`` cycles to
+``reg_ack``, and ``reg_ack`` falls at most 5 ``clk_core`` cycles after
+``reg_req`` falls.
 
 Register map
 ------------
@@ -337,7 +348,9 @@ Address Name              Access Reset        Content
 
 RC registers are 32-bit counters that wrap. A write of any value clears one.
 Each counts every increment of a cycle, so hits of both streams and of all
-four engines in one cycle are all counted.
+four engines in one cycle are all counted. A hit discarded at ingest is
+counted at most 8 ``clk_core`` cycles after its acceptance when no hit waits
+ahead of it in its hit FIFO.
 
 Configuration registers are read by the engines when a window opens. A
 write while hits are in flight takes effect from some window opened after
@@ -363,7 +376,9 @@ Wire and grid hit, one cycle                    Both accepted, handled independe
 Several engines with an event, one cycle        Round robin from the engine after the last
                                                 one served
 Hits of one stream for two modules              Served in arrival order, one per cycle
-``reg_req`` during a core reset                 Served after the reset ends
+``reg_req`` during a core reset                 Served after the reset ends, with ``reg_ack``
+                                                at most 8 ``clk_core`` cycles after
+                                                ``rst_core_n`` rises
 =============================================== ===============================================
 
 Resets

@@ -51,7 +51,7 @@ the macro's typical-only timing view, derated by 10%, and are estimates.
 | Crossings and structure | every crossing listed with its scheme | pass | R32 |
 | Sustained rate, stall cycles | 0 | 0 on the final netlist | R32 (gate-level workload) |
 | Sustained rate, dropped hits | 0 | 0 on the final netlist | R32 (gate-level workload) |
-| Capacity | >= 1,000 hits per 1,000 core cycles | 1,980 on the final netlist | R32 (gate-level capacity run) |
+| Capacity | >= 1,000 hits per 1,000 core cycles: hits of both streams accepted in 1,000 `clk_core` cycles with a hit offered on each stream in every `clk_evt` cycle, in 2+2 clusters spread over the modules | 1,980 on the final netlist | R32 (gate-level capacity run) |
 | Capture pattern, each domain | two pulses, none in the other, no runt | passes | capture-sim, routed netlist R32 |
 | Scan | 16 balanced chains | 16 chains, flush passes | routed netlist R32 |
 | Utilization | 45% at the start | 50.6% with the SRAMs on the routed layout | R32 |
