@@ -192,10 +192,12 @@ package mg_evb_model_pkg;
     bit          previous_valid = 0;
     logic [7:0]  pulse_number   = '0;
 
-    function void reset();
+    // A reset of clk_evt alone keeps the pulse number, so that the next pulse ranks newer than the
+    // hits still waiting in the engines. Only a reset of both domains starts the numbers again.
+    function void reset(bit both_domains);
       current_valid  = 0;
       previous_valid = 0;
-      pulse_number   = '0;
+      if (both_domains) pulse_number = '0;
     endfunction
 
     function void pulse_start(logic [26:0] pulse_time);

@@ -19,6 +19,7 @@ package mg_evb_scoreboard_pkg;
 
   class mg_evb_scoreboard;
     ingest_model   ingest;
+    ingest_model   ingest_before_reset;
     config_t       settings;
     config_t       settings_next;
     bit            settings_pending  = 0;
@@ -37,6 +38,7 @@ package mg_evb_scoreboard_pkg;
 
     function new();
       ingest   = new();
+      ingest_before_reset = new();
       settings = default_config();
       candidates.push_back(zero_counts());
     endfunction
@@ -66,12 +68,13 @@ package mg_evb_scoreboard_pkg;
       ingest.pulse_start(pulse_time);
     endfunction
 
-    function void add_hit(int stream, logic [47:0] word, realtime accept_time);
+    // A hit taken at the instant of an evt reset may be lost, or kept with the pulses before it
+    function void add_hit(int stream, logic [47:0] word, realtime accept_time, bit at_evt_reset = 0);
       accepted_hit_t hit;
       hit.stream    = stream[0];
       hit.word      = word;
-      hit.result    = ingest.refer(word[26:0]);
-      hit.uncertain = 0;
+      hit.result    = at_evt_reset ? ingest_before_reset.refer(word[26:0]) : ingest.refer(word[26:0]);
+      hit.uncertain = at_evt_reset;
       hit.accept_ps = 64'($rtoi(accept_time * 1000.0));
       hits.push_back(hit);
       accepted_total++;
@@ -82,11 +85,12 @@ package mg_evb_scoreboard_pkg;
       events_total++;
     endfunction
 
-    // Hits taken in the last cycles before an evt reset may be lost
-    function void evt_reset(realtime uncertain_from);
+    // Only the hits taken at the last edge before an evt reset may be lost
+    function void evt_reset(realtime uncertain_from, bit both_domains);
       foreach (hits[index])
         if (real'(hits[index].accept_ps) >= uncertain_from * 1000.0 - 0.5) hits[index].uncertain = 1;
-      ingest.reset();
+      ingest_before_reset = new ingest;
+      ingest.reset(both_domains);
     endfunction
 
     // Events already out must be the first ones of each module

@@ -199,6 +199,10 @@ module mg_evb_tb;
   logic [31:0] bm_tag             = '0;
   int          core_resets        = 0;
   longint      core_reset_edge    = 0;
+  realtime     core_fall_time     = 0;
+  realtime     evt_fall_time      = 0;
+  bit          core_ready_seen    = 0;
+  bit          core_take_seen     = 0;
   longint      core_release_cycle = 0;
   longint      core_release_edge  = -1;
   longint      evt_release_edge   = -1;
@@ -244,11 +248,18 @@ module mg_evb_tb;
   // Hit-side monitor
   //----------------------------------------------------------------------------
 
+  // An edge at the very instant of a reset's start may still take a hit, whichever the bench sees
+  // first. The evt reset may then lose it, and the core reset empties the FIFOs behind it.
   task automatic take_hit(int stream, logic [47:0] word);
-    if (!rst_evt_n) begin
+    if ($realtime == evt_fall_time) begin
+      scoreboard.add_hit(stream, word, $realtime, 1);
+    end else if (!rst_evt_n) begin
       error($sformatf("stream %0d accepted a hit during the evt reset", stream));
-    end else if (!rst_core_n) begin
-      if (evt_cycle > core_reset_edge + 3) error($sformatf("stream %0d accepted a hit during the core reset", stream));
+    end else if (!rst_core_n || $realtime == core_fall_time) begin
+      if ($realtime > core_fall_time && !core_take_seen) begin
+        error($sformatf("stream %0d accepted a hit at evt edge %0d of the core reset", stream, evt_cycle - core_reset_edge));
+        core_take_seen = 1;
+      end
     end else begin
       scoreboard.add_hit(stream, word, $realtime);
       last_accept_cycle = core_cycle;
@@ -291,10 +302,13 @@ module mg_evb_tb;
       end
 
       // Ready during and after resets
-      if (!rst_evt_n && (evt_wire_ready || evt_grid_ready))
+      if (!rst_evt_n && $realtime > evt_fall_time && (evt_wire_ready || evt_grid_ready))
         error("evt ready high during the evt reset");
-      if (!rst_core_n && evt_cycle > core_reset_edge + 3 && (evt_wire_ready || evt_grid_ready))
-        error("evt ready still high three evt cycles into the core reset");
+      if (!rst_core_n && $realtime > core_fall_time && (evt_wire_ready || evt_grid_ready) && !core_ready_seen) begin
+        error($sformatf("evt ready %0b/%0b at evt edge %0d of the core reset", evt_wire_ready, evt_grid_ready,
+                        evt_cycle - core_reset_edge));
+        core_ready_seen = 1;
+      end
       if (evt_release_edge >= 0 && evt_cycle - evt_release_edge <= 5 && (evt_wire_ready || evt_grid_ready))
         error($sformatf("evt ready rose before the fifth edge after the evt reset (edge %0d)", evt_cycle - evt_release_edge - 1));
       if (evt_release_edge >= 0 && evt_cycle - evt_release_edge == 6) begin
@@ -512,9 +526,18 @@ module mg_evb_tb;
     // Resets
     //--------------------------------------------------------------------------
 
+    // The last evt edge before now, or the one before it when an edge falls at this instant
+    function realtime last_evt_edge();
+      realtime latest;
+
+      latest = evt_edge_times[evt_cycle % 4];
+      return latest < $realtime ? latest : evt_edge_times[(evt_cycle + 3) % 4];
+    endfunction
+
     task assert_resets(bit core, bit evt, string label);
       if (evt) begin
-        scoreboard.evt_reset(evt_edge_times[(evt_cycle + 2) % 4]);
+        scoreboard.evt_reset(last_evt_edge(), core);
+        evt_fall_time  = $realtime;
         pins.rst_evt_n = 1'b0;
         ->pins_posted;
       end
@@ -522,6 +545,9 @@ module mg_evb_tb;
         scoreboard.core_reset(label);
         image_reset();
         core_reset_edge = evt_cycle;
+        core_fall_time  = $realtime;
+        core_ready_seen = 0;
+        core_take_seen  = 0;
         core_resets++;
         pins.rst_core_n = 1'b0;
         ->pins_posted;
@@ -577,7 +603,7 @@ module mg_evb_tb;
       repeat (4) @(posedge clk_core);
       core_checks = 1;
       evt_checks  = 1;
-      scoreboard.ingest.reset();
+      scoreboard.evt_reset($realtime, 1);
       scoreboard.candidates.delete();
       scoreboard.candidates.push_back(scoreboard.zero_counts());
       scoreboard.settings = default_config();
@@ -1421,10 +1447,48 @@ module mg_evb_tb;
     // Run: evt reset
     //--------------------------------------------------------------------------
 
+    // Pair k goes to module k mod 4, both hits at one time of flight
+    task offer_pairs(int count, int first_tof);
+      for (int index = 0; index < count; index++) begin
+        offer_hit(STREAM_WIRE, index % 4, 20 + $urandom_range(80), 100 + $urandom_range(3900), first_tof + 20 * index);
+        offer_hit(STREAM_GRID, index % 4, 20 + $urandom_range(80), 100 + $urandom_range(3900), first_tof + 20 * index);
+      end
+    endtask
+
+    // Windows of pulse 20 still wait in the engines when the next pulse starts. Its number follows
+    // on, so its hits rank newer and end those windows.
+    task new_pulse_after_evt_reset();
+      logic [26:0] start;
+
+      register_write(ADDR_WINDOW_LENGTH, 8);
+      register_write(ADDR_EMPTY_WAIT, 300);
+      register_write(ADDR_SHARE_RATIO, 0);
+      start = 27'($urandom);
+      for (int pulse = 0; pulse < 20; pulse++) strobe(start + 27'(70000 * pulse));
+
+      out_ready_percent = 30;
+      offer_pairs(40, 100);
+      wait_offered();
+      step_clear_of_edges();
+      pulse_resets(0, 1, "new pulse after evt reset");
+      wait_ready(10);
+
+      out_ready_percent = 100;
+      strobe(pulse_time + 27'd70000);
+      offer_pairs(20, 100);
+      check("new pulse after evt reset");
+      check_counters("new pulse after evt reset");
+
+      register_write(ADDR_WINDOW_LENGTH, DEFAULT_LENGTH);
+      register_write(ADDR_EMPTY_WAIT, DEFAULT_EMPTY_WAIT);
+      register_write(ADDR_SHARE_RATIO, DEFAULT_SHARE_RATIO);
+    endtask
+
     task run_reset_evt();
       int tof;
 
       power_up();
+      new_pulse_after_evt_reset();
       strobe(27'($urandom));
 
       // Mid-traffic at the sustained rate
@@ -1448,7 +1512,7 @@ module mg_evb_tb;
       check("evt reset in traffic");
       check_counters("evt reset in traffic");
 
-      // Pulse numbers restart, so new traffic waits for the old windows to close
+      // The pulse number follows on from before the reset
       strobe(27'($urandom));
       tof = 1000;
       offer_clusters(40, tof, $realtime + 20.0, HIT_SPACING);
@@ -1564,6 +1628,16 @@ module mg_evb_tb;
       offer_clusters(20, tof, 0.0, 0.0);
       check("core reset with events held");
       check_counters("core reset with events held");
+
+      // Hits offered at every evt edge, and the core reset in the middle of an evt cycle
+      offer_pairs(60, 9000);
+      repeat (20) @(posedge clk_evt);
+      #(EVT_PERIOD / 2.0);
+      step_clear_of_edges();
+      pulse_resets(1, 0, "core reset with hits at every edge");
+      wait_ready(10);
+      check("core reset with hits at every edge");
+      check_counters("core reset with hits at every edge");
     endtask
 
     //--------------------------------------------------------------------------
