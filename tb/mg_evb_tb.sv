@@ -31,8 +31,14 @@ module mg_evb_tb;
   localparam int      LONGEST_WAIT   = 1023;
   localparam int      HEAD_CYCLES    = 40;
   localparam int      KEY_CYCLES     = 100;
+  localparam int      STALE_PULSES   = 129;
   localparam int      KEY_ROUNDS [5][3] = '{'{0, 1, 3}, '{1, 2, 3}, '{2, 0, 3}, '{3, 1, 0}, '{2, 3, 0}};
+  localparam int      PASSING_ROUNDS [6][6] = '{'{0, 1, 2, 0, 20, 1}, '{2, 3, 2, 1, 20, 1}, '{1, 0, 2, 0, 2, 0},
+                                                 '{3, 2, 2, 1, 2, 18}, '{0, 3, 0, 1, 20, 1}, '{2, 1, 1, 0, 20, 1}};
   localparam int      WINDOW_LENGTHS [3] = '{16, 100, 4095};
+
+  localparam string   STREAM_NAMES [2] = '{"wire", "grid"};
+  localparam string   STREAM_PARTS [3] = '{"wire alone", "grid alone", "pair"};
 
   realtime core_period     = 13.333;
   bit      core_clock_held = 0;
@@ -1207,6 +1213,14 @@ module mg_evb_tb;
         if (round == $size(KEY_ROUNDS) - 1 || KEY_ROUNDS[round + 1][2] != KEY_ROUNDS[round][2])
           check($sformatf("router key, third engine %0d", KEY_ROUNDS[round][2]));
       end
+
+      // Router keys that pass one stream at a time, before or after the window opens
+      foreach (PASSING_ROUNDS[round]) begin
+        check_passing_keys(PASSING_ROUNDS[round][0], PASSING_ROUNDS[round][1], PASSING_ROUNDS[round][2],
+                           PASSING_ROUNDS[round][3], PASSING_ROUNDS[round][4], PASSING_ROUNDS[round][5], 4096 * coarse);
+        coarse++;
+      end
+      check("router keys one stream at a time");
       register_write(ADDR_EMPTY_WAIT, DEFAULT_EMPTY_WAIT);
 
       // Clusters of one module back to back, so heads wait in the engine
@@ -1279,6 +1293,43 @@ module mg_evb_tb;
       if (unpaired_end - unpaired_start != 2)
         error($sformatf("%0d of 2 lone windows counted %0d core cycles after the router's next key (modules %0d and %0d, bit 6 at %0d)",
                         unpaired_end - unpaired_start, KEY_CYCLES, wire_module, grid_module, key_bit));
+    endtask
+
+    // The closed module's window holds a pair, or one hit of the lone stream (0 wire, 1 grid, 2 both).
+    // One hit a stream for the key module follows, the first on stream first_key after lead evt
+    // cycles and the other gap cycles later, so each key stays at the router for about one cycle.
+    task check_passing_keys(int closed, int key_module, int lone, int first_key, int lead, int gap, int base);
+      int          events_before;
+      logic [31:0] unpaired_start;
+      logic [31:0] unpaired_end;
+      realtime     start;
+      longint      accepted;
+      string       label;
+
+      label = $sformatf("module %0d window (%s), keys of module %0d %s first, %0d and %0d evt cycles after its hits",
+                        closed, STREAM_PARTS[lone], key_module, STREAM_NAMES[first_key], lead, lead + gap);
+      register_read(ADDR_COUNTER_FIRST + COUNT_UNPAIRED, unpaired_start);
+      events_before = scoreboard.observed[closed].size();
+
+      @(posedge clk_evt);
+      start = $realtime + DRIVE_DELAY;
+      if (lone != STREAM_GRID) offer_hit(STREAM_WIRE, closed, 10, 500, base, start);
+      if (lone != STREAM_WIRE) offer_hit(STREAM_GRID, closed, 20, 500, base, start);
+      offer_hit(first_key, key_module, 30, 600, base + 60, start + real'(lead) * EVT_PERIOD);
+      offer_hit(1 - first_key, key_module, 40, 600, base + 60, start + real'(lead + gap) * EVT_PERIOD);
+      wait_offered();
+      accepted = last_accept_cycle;
+
+      while (core_cycle - accepted < KEY_CYCLES && scoreboard.observed[closed].size() == events_before)
+        @(posedge clk_core);
+      if (lone == 2) begin
+        if (scoreboard.observed[closed].size() == events_before)
+          error($sformatf("%s: no event %0d core cycles after the keys were taken", label, KEY_CYCLES));
+      end else begin
+        register_read(ADDR_COUNTER_FIRST + COUNT_UNPAIRED, unpaired_end);
+        if (unpaired_end - unpaired_start != 1)
+          error($sformatf("%s: not counted %0d core cycles after the keys were taken", label, KEY_CYCLES));
+      end
     endtask
 
     // One stream's part of a window: a winner, its neighbour as runner-up, and small hits elsewhere
@@ -1416,6 +1467,19 @@ module mg_evb_tb;
       offer_hit(STREAM_WIRE, 2, 60, 700, -150);      offer_hit(STREAM_GRID, 2, 61, 700, -150);
       offer_cluster(1, 3, 0.0, 0.0);
       check("pulse number wrap");
+
+      // Router keys 129 pulses old rank newer than any window by their 8-bit difference. The grid
+      // key must not open a window on the wire head, whose part a later wire hit ends, before the
+      // grid hit that trails it within the wait.
+      strobe(pulse_time + 27'd5000);
+      offer_cluster(0, 400, 0.0, 0.0);
+      wait_offered();
+      repeat (STALE_PULSES) strobe(pulse_time + 27'd5000);
+      start = $realtime + 20.0;
+      offer_hit(STREAM_WIRE, 1, 50, 900, 100, start);
+      offer_hit(STREAM_WIRE, 2, 51, 900, 200, start + 2.0 * EVT_PERIOD);
+      offer_hit(STREAM_GRID, 1, 70, 900, 101, start + 30.0 * EVT_PERIOD);
+      check("keys 129 pulses old");
       check_counters("pulses");
     endtask
 
