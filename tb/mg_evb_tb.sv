@@ -31,6 +31,8 @@ module mg_evb_tb;
   localparam int      LONGEST_WAIT   = 1023;
   localparam int      HEAD_CYCLES    = 40;
   localparam int      KEY_CYCLES     = 100;
+  localparam int      CROSS_HITS     = 800;
+  localparam int      STOP_EDGES     = 5000;
   localparam int      STALE_PULSES   = 129;
   localparam int      KEY_ROUNDS [5][3] = '{'{0, 1, 3}, '{1, 2, 3}, '{2, 0, 3}, '{3, 1, 0}, '{2, 3, 0}};
   localparam int      PASSING_ROUNDS [6][6] = '{'{0, 1, 2, 0, 20, 1}, '{2, 3, 2, 1, 20, 1}, '{1, 0, 2, 0, 2, 0},
@@ -1761,6 +1763,7 @@ module mg_evb_tb;
 
     task run_backpressure();
       int     tof;
+      bit     running;
 
       power_up();
       strobe(27'($urandom));
@@ -1822,6 +1825,49 @@ module mg_evb_tb;
       wait_offered();
       check("random out_ready");
       check_counters("back-pressure");
+
+      // Each stream's hits go to an engine that the other stream never feeds, and stay inside one
+      // long window of each other's keys. A block that stops here stays stopped, so the run ends.
+      cross_streams(3552, HIT_SPACING, CROSS_HITS, running);
+      if (running) cross_streams(600, 0.0, CROSS_HITS, running);
+    endtask
+
+    // Wire hits for module 3 and grid hits for module 1, with equal timestamps one tick per evt cycle
+    task cross_streams(input int length, input realtime spacing, input int count, output bit running);
+      string   label;
+      realtime start;
+      realtime due;
+      int      stamp;
+      longint  low_edges;
+      longint  taken_before;
+
+      label = $sformatf("streams for different engines, length %0d", length);
+      register_write(ADDR_WINDOW_LENGTH, length);
+      strobe(27'($urandom));
+      taken_before = u_wire_driver.accepted;
+      @(posedge clk_evt);
+      start = $realtime + DRIVE_DELAY;
+      for (int index = 0; index < count; index++) begin
+        due   = start + real'(index) * spacing;
+        stamp = spacing == 0.0 ? index : int'($floor(real'(index) * spacing / EVT_PERIOD));
+        offer_hit(STREAM_WIRE, 3, $urandom_range(127), $urandom_range(4095), 100 + stamp, due);
+        offer_hit(STREAM_GRID, 1, $urandom_range(127), $urandom_range(4095), 100 + stamp, due);
+      end
+
+      // Ready low for good shows as a long run of refused edges
+      low_edges = 0;
+      while (!(u_wire_driver.idle() && u_grid_driver.idle()) && low_edges < STOP_EDGES) begin
+        @(posedge clk_evt);
+        low_edges = (evt_wire_ready || evt_grid_ready) ? 0 : low_edges + 1;
+      end
+      running = low_edges < STOP_EDGES;
+      if (!running) begin
+        error($sformatf("%s: both evt ready low for %0d evt cycles after %0d of %0d wire hits", label,
+                        low_edges, u_wire_driver.accepted - taken_before, count));
+        return;
+      end
+      check(label);
+      check_counters(label);
     endtask
 
     // Ready stays high while a FIFO has room, so each stream's hits are taken on consecutive edges
