@@ -81,6 +81,7 @@
       "+test=reset_evt",
       "+test=reset_core",
       "+test=reset_sweep",
+      "+test=reset_race",
       "+test=backpressure",
       "+test=capture"
     ]

@@ -25,6 +25,7 @@ package mg_evb_scoreboard_pkg;
     bit            settings_pending  = 0;
     realtime       settings_deadline = 0;
     int            depth             = DEPTH_VALUE;
+    bit            pulse_free        = 0;
 
     accepted_hit_t hits              [$];
     logic [63:0]   observed          [MODULE_COUNT][$];
@@ -145,6 +146,11 @@ package mg_evb_scoreboard_pkg;
       return model;
     endfunction
 
+    // Without pulse numbers, events compare on every other field
+    function bit same_event(logic [63:0] seen, logic [63:0] expected);
+      return pulse_free ? seen[55:0] == expected[55:0] : seen == expected;
+    endfunction
+
     // Observed events against one model run, module by module
     function bit compare(engine_model primary, engine_model alternative, bit prefix, bit verbose, string label);
       bit matched;
@@ -182,8 +188,8 @@ package mg_evb_scoreboard_pkg;
             second_choice = alternative.events[module_index][index].word;
             must_switch   = real'(hits[primary.events[module_index][index].first_id].accept_ps) > settings_deadline * 1000.0;
           end
-          is_first  = observed[module_index][index] == first_choice;
-          is_second = observed[module_index][index] == second_choice;
+          is_first  = same_event(observed[module_index][index], first_choice);
+          is_second = same_event(observed[module_index][index], second_choice);
           differ    = first_choice != second_choice;
           if (is_second && differ) begin
             switched = 1;

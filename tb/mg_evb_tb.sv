@@ -40,6 +40,11 @@ module mg_evb_tb;
   localparam int      WINDOW_LENGTHS [3] = '{16, 100, 4095};
 
   localparam string   STREAM_NAMES [2] = '{"wire", "grid"};
+  localparam string   DOMAIN_NAMES [2] = '{"evt", "core"};
+  localparam string   MEET_STYLES [5]  = '{"one pin change", "end first at one instant", "start first at one instant",
+                                            "2 ps overlap", "2 ps gap"};
+  localparam string   MEET_ANCHORS [3] = '{"at an evt edge", "at a core edge", "clear of edges"};
+  localparam int      RACE_OFFSETS [5] = '{-2, -1, 0, 1, 2};
   localparam string   STREAM_PARTS [3] = '{"wire alone", "grid alone", "pair"};
 
   realtime core_period     = 13.333;
@@ -52,8 +57,8 @@ module mg_evb_tb;
   logic        clk_core         = 1'b0;
   logic        clk_evt          = 1'b0;
   logic        clk_shift        = 1'b0;
-  logic        rst_core_n       = 1'b1;
-  logic        rst_evt_n        = 1'b1;
+  logic        rst_core_n;
+  logic        rst_evt_n;
   logic        evt_wire_valid;
   logic [47:0] evt_wire_data;
   logic        evt_wire_ready;
@@ -448,9 +453,25 @@ module mg_evb_tb;
   event        request_start;
   event        request_finish;
 
+  // Resets that meet at one instant can change in two steps: each pin has a copy that follows
+  // in the NBA region, and late rises take the AND of both copies, late falls the OR. One
+  // variable with both kinds of assignment keeps a stale value in Verilator.
+  int          late_reset_edge = 0;
+  logic        rst_core_now_n  = 1'b1;
+  logic        rst_core_lag_n  = 1'b1;
+  logic        rst_evt_now_n   = 1'b1;
+  logic        rst_evt_lag_n   = 1'b1;
+
+  assign rst_core_n = late_reset_edge > 0 ? rst_core_now_n && rst_core_lag_n
+                    : (late_reset_edge < 0 ? rst_core_now_n || rst_core_lag_n : rst_core_now_n);
+  assign rst_evt_n  = late_reset_edge > 0 ? rst_evt_now_n && rst_evt_lag_n
+                    : (late_reset_edge < 0 ? rst_evt_now_n || rst_evt_lag_n : rst_evt_now_n);
+
   always @(pins_posted) begin
-    rst_core_n       = pins.rst_core_n;
-    rst_evt_n        = pins.rst_evt_n;
+    rst_core_now_n   = pins.rst_core_n;
+    rst_core_lag_n  <= pins.rst_core_n;
+    rst_evt_now_n    = pins.rst_evt_n;
+    rst_evt_lag_n   <= pins.rst_evt_n;
     evt_t0_strobe    = pins.evt_t0_strobe;
     evt_pulse_time   = pins.evt_pulse_time;
     test_mode        = pins.test_mode;
@@ -1758,6 +1779,134 @@ module mg_evb_tb;
     endtask
 
     //--------------------------------------------------------------------------
+    // Run: reset race
+    //--------------------------------------------------------------------------
+
+    // Resets that only just meet may or may not restart the pulse numbers, so events compare
+    // without them here. The other reset runs check the numbers.
+    task run_reset_race();
+      power_up();
+      scoreboard.pulse_free = 1;
+
+      // evt reset at, just before and just after an evt edge, with hits in every ingest stage
+      foreach (RACE_OFFSETS[offset]) begin
+        evt_reset_race(RACE_OFFSETS[offset], 1, 0);
+        evt_reset_race(RACE_OFFSETS[offset], 2, 0);
+        evt_reset_race(RACE_OFFSETS[offset], 2, 1);
+      end
+
+      // The same at the edge, with the pin falling after the design has taken the edge
+      late_reset_edge = -1;
+      evt_reset_race(0, 1, 0);
+      evt_reset_race(0, 2, 0);
+      evt_reset_race(0, 2, 1);
+      late_reset_edge = 0;
+
+      // One reset ending as the other starts
+      for (int core_first = 0; core_first < 2; core_first++)
+        for (int anchor = 0; anchor < 3; anchor++)
+          for (int style = 0; style < 5; style++)
+            resets_meet(core_first, anchor, style);
+    endtask
+
+    // Pairs every spacing evt edges. The reset falls offset_ps from the edge that is
+    // extra_edges after the one that takes the sixth pair.
+    task evt_reset_race(int offset_ps, int spacing, int extra_edges);
+      string   label;
+      string   pin;
+      realtime start;
+
+      pin   = late_reset_edge < 0 ? "late in the instant" : "at once";
+      label = $sformatf("evt reset %0d ps from the edge %0d after the one taking the sixth pair, pairs %0d edges apart, pin %s",
+                        offset_ps, extra_edges, spacing, pin);
+      strobe(27'($urandom));
+      @(posedge clk_evt);
+      start = $realtime;
+      for (int index = 0; index < 12; index++) begin
+        offer_hit(STREAM_WIRE, index % 4, 10 + index, 500 + index, 100 + 30 * index, start + real'(spacing * index) * EVT_PERIOD);
+        offer_hit(STREAM_GRID, index % 4, 60 + index, 700 + index, 100 + 30 * index, start + real'(spacing * index) * EVT_PERIOD);
+      end
+
+      #(real'(spacing * 5 + 1 + extra_edges) * EVT_PERIOD + real'(offset_ps) / 1000.0);
+      assert_resets(0, 1, label);
+      u_wire_driver.flush();
+      u_grid_driver.flush();
+      #(16.0 * core_period + 0.05);
+      step_clear_of_edges();
+      release_resets(0, 1);
+      wait_ready(10);
+      check(label);
+      check_counters(label);
+    endtask
+
+    // A lap of hits passes each FIFO before the resets, so entries of an earlier lap would show as
+    // events. The 29 pairs of each call leave the 5-bit pointers somewhere new at every meeting,
+    // where a clear on one side only moves them apart. Styles: 0 one pin change for both, 1 end
+    // then start at one instant, 2 start then end at one instant, 3 overlap of 2 ps, 4 gap of
+    // 2 ps. Anchors: an evt edge, a core edge, neither.
+    task resets_meet(bit core_first, int anchor, int style);
+      string   label;
+      realtime meeting;
+      realtime end_at;
+      realtime start_at;
+
+      label = $sformatf("%s reset ending as the %s reset starts, %s, %s", DOMAIN_NAMES[core_first],
+                        DOMAIN_NAMES[!core_first], MEET_STYLES[style], MEET_ANCHORS[anchor]);
+      strobe(27'($urandom));
+      offer_pairs(21, 100);
+      wait_offered();
+      repeat (4) @(posedge clk_core);
+      step_clear_of_edges();
+      assert_resets(core_first, !core_first, label);
+      u_wire_driver.flush();
+      u_grid_driver.flush();
+      #(16.0 * core_period + 0.05);
+
+      // Meeting point, where a core edge can only be met by waiting for it
+      case (anchor)
+        0: begin
+          @(posedge clk_evt);
+          meeting = $realtime + EVT_PERIOD;
+        end
+        1: begin
+          @(posedge clk_core);
+          meeting = $realtime + (style >= 3 ? 0.001 : 0.0);
+        end
+        default: begin
+          #(EVT_PERIOD / 2.0);
+          step_clear_of_edges();
+          meeting = $realtime + 0.01;
+        end
+      endcase
+      end_at   = meeting + (style == 3 ? 0.001 : (style == 4 ? -0.001 : 0.0));
+      start_at = meeting + (style == 3 ? -0.001 : (style == 4 ? 0.001 : 0.0));
+
+      late_reset_edge = style == 1 ? -1 : (style == 2 ? 1 : 0);
+      if (end_at <= start_at) begin
+        #(end_at - $realtime);
+        release_resets(core_first, !core_first);
+        #(start_at - $realtime);
+        assert_resets(!core_first, core_first, label);
+      end else begin
+        #(start_at - $realtime);
+        assert_resets(!core_first, core_first, label);
+        #(end_at - $realtime);
+        release_resets(core_first, !core_first);
+      end
+
+      #(16.0 * core_period + 0.05);
+      late_reset_edge = 0;
+      step_clear_of_edges();
+      release_resets(!core_first, core_first);
+      wait_ready(20);
+
+      strobe(27'($urandom));
+      offer_pairs(8, 100);
+      check(label);
+      check_counters(label);
+    endtask
+
+    //--------------------------------------------------------------------------
     // Run: back-pressure
     //--------------------------------------------------------------------------
 
@@ -2082,6 +2231,7 @@ module mg_evb_tb;
       "reset_evt":    runs.run_reset_evt();
       "reset_core":   runs.run_reset_core();
       "reset_sweep":  runs.run_reset_sweep();
+      "reset_race":   runs.run_reset_race();
       "backpressure": runs.run_backpressure();
       "capture":      runs.run_capture();
       default:        error($sformatf("unknown run '%s'", test_name));
