@@ -19,11 +19,13 @@ package mg_evb_scoreboard_pkg;
 
   class mg_evb_scoreboard;
     ingest_model   ingest;
+    ingest_model   ingest_before_reset;
     config_t       settings;
     config_t       settings_next;
     bit            settings_pending  = 0;
     realtime       settings_deadline = 0;
     int            depth             = DEPTH_VALUE;
+    bit            pulse_free        = 0;
 
     accepted_hit_t hits              [$];
     logic [63:0]   observed          [MODULE_COUNT][$];
@@ -37,6 +39,7 @@ package mg_evb_scoreboard_pkg;
 
     function new();
       ingest   = new();
+      ingest_before_reset = new();
       settings = default_config();
       candidates.push_back(zero_counts());
     endfunction
@@ -66,12 +69,13 @@ package mg_evb_scoreboard_pkg;
       ingest.pulse_start(pulse_time);
     endfunction
 
-    function void add_hit(int stream, logic [47:0] word, realtime accept_time);
+    // A hit taken at the instant of an evt reset may be lost, or kept with the pulses before it
+    function void add_hit(int stream, logic [47:0] word, realtime accept_time, bit at_evt_reset = 0);
       accepted_hit_t hit;
       hit.stream    = stream[0];
       hit.word      = word;
-      hit.result    = ingest.refer(word[26:0]);
-      hit.uncertain = 0;
+      hit.result    = at_evt_reset ? ingest_before_reset.refer(word[26:0]) : ingest.refer(word[26:0]);
+      hit.uncertain = at_evt_reset;
       hit.accept_ps = 64'($rtoi(accept_time * 1000.0));
       hits.push_back(hit);
       accepted_total++;
@@ -82,11 +86,12 @@ package mg_evb_scoreboard_pkg;
       events_total++;
     endfunction
 
-    // Hits taken in the last cycles before an evt reset may be lost
-    function void evt_reset(realtime uncertain_from);
+    // Only the hits taken at the last edge before an evt reset may be lost
+    function void evt_reset(realtime uncertain_from, bit both_domains);
       foreach (hits[index])
         if (real'(hits[index].accept_ps) >= uncertain_from * 1000.0 - 0.5) hits[index].uncertain = 1;
-      ingest.reset();
+      ingest_before_reset = new ingest;
+      ingest.reset(both_domains);
     endfunction
 
     // Events already out must be the first ones of each module
@@ -141,6 +146,11 @@ package mg_evb_scoreboard_pkg;
       return model;
     endfunction
 
+    // Without pulse numbers, events compare on every other field
+    function bit same_event(logic [63:0] seen, logic [63:0] expected);
+      return pulse_free ? seen[55:0] == expected[55:0] : seen == expected;
+    endfunction
+
     // Observed events against one model run, module by module
     function bit compare(engine_model primary, engine_model alternative, bit prefix, bit verbose, string label);
       bit matched;
@@ -178,8 +188,8 @@ package mg_evb_scoreboard_pkg;
             second_choice = alternative.events[module_index][index].word;
             must_switch   = real'(hits[primary.events[module_index][index].first_id].accept_ps) > settings_deadline * 1000.0;
           end
-          is_first  = observed[module_index][index] == first_choice;
-          is_second = observed[module_index][index] == second_choice;
+          is_first  = same_event(observed[module_index][index], first_choice);
+          is_second = same_event(observed[module_index][index], second_choice);
           differ    = first_choice != second_choice;
           if (is_second && differ) begin
             switched = 1;

@@ -31,8 +31,21 @@ module mg_evb_tb;
   localparam int      LONGEST_WAIT   = 1023;
   localparam int      HEAD_CYCLES    = 40;
   localparam int      KEY_CYCLES     = 100;
+  localparam int      CROSS_HITS     = 800;
+  localparam int      STOP_EDGES     = 5000;
+  localparam int      STALE_PULSES   = 129;
   localparam int      KEY_ROUNDS [5][3] = '{'{0, 1, 3}, '{1, 2, 3}, '{2, 0, 3}, '{3, 1, 0}, '{2, 3, 0}};
+  localparam int      PASSING_ROUNDS [6][6] = '{'{0, 1, 2, 0, 20, 1}, '{2, 3, 2, 1, 20, 1}, '{1, 0, 2, 0, 2, 0},
+                                                 '{3, 2, 2, 1, 2, 18}, '{0, 3, 0, 1, 20, 1}, '{2, 1, 1, 0, 20, 1}};
   localparam int      WINDOW_LENGTHS [3] = '{16, 100, 4095};
+
+  localparam string   STREAM_NAMES [2] = '{"wire", "grid"};
+  localparam string   DOMAIN_NAMES [2] = '{"evt", "core"};
+  localparam string   MEET_STYLES [5]  = '{"one pin change", "end first at one instant", "start first at one instant",
+                                            "2 ps overlap", "2 ps gap"};
+  localparam string   MEET_ANCHORS [3] = '{"at an evt edge", "at a core edge", "clear of edges"};
+  localparam int      RACE_OFFSETS [5] = '{-2, -1, 0, 1, 2};
+  localparam string   STREAM_PARTS [3] = '{"wire alone", "grid alone", "pair"};
 
   realtime core_period     = 13.333;
   bit      core_clock_held = 0;
@@ -44,8 +57,8 @@ module mg_evb_tb;
   logic        clk_core         = 1'b0;
   logic        clk_evt          = 1'b0;
   logic        clk_shift        = 1'b0;
-  logic        rst_core_n       = 1'b1;
-  logic        rst_evt_n        = 1'b1;
+  logic        rst_core_n;
+  logic        rst_evt_n;
   logic        evt_wire_valid;
   logic [47:0] evt_wire_data;
   logic        evt_wire_ready;
@@ -199,6 +212,10 @@ module mg_evb_tb;
   logic [31:0] bm_tag             = '0;
   int          core_resets        = 0;
   longint      core_reset_edge    = 0;
+  realtime     core_fall_time     = 0;
+  realtime     evt_fall_time      = 0;
+  bit          core_ready_seen    = 0;
+  bit          core_take_seen     = 0;
   longint      core_release_cycle = 0;
   longint      core_release_edge  = -1;
   longint      evt_release_edge   = -1;
@@ -244,11 +261,18 @@ module mg_evb_tb;
   // Hit-side monitor
   //----------------------------------------------------------------------------
 
+  // An edge at the very instant of a reset's start may still take a hit, whichever the bench sees
+  // first. The evt reset may then lose it, and the core reset empties the FIFOs behind it.
   task automatic take_hit(int stream, logic [47:0] word);
-    if (!rst_evt_n) begin
+    if ($realtime == evt_fall_time) begin
+      scoreboard.add_hit(stream, word, $realtime, 1);
+    end else if (!rst_evt_n) begin
       error($sformatf("stream %0d accepted a hit during the evt reset", stream));
-    end else if (!rst_core_n) begin
-      if (evt_cycle > core_reset_edge + 3) error($sformatf("stream %0d accepted a hit during the core reset", stream));
+    end else if (!rst_core_n || $realtime == core_fall_time) begin
+      if ($realtime > core_fall_time && !core_take_seen) begin
+        error($sformatf("stream %0d accepted a hit at evt edge %0d of the core reset", stream, evt_cycle - core_reset_edge));
+        core_take_seen = 1;
+      end
     end else begin
       scoreboard.add_hit(stream, word, $realtime);
       last_accept_cycle = core_cycle;
@@ -291,10 +315,13 @@ module mg_evb_tb;
       end
 
       // Ready during and after resets
-      if (!rst_evt_n && (evt_wire_ready || evt_grid_ready))
+      if (!rst_evt_n && $realtime > evt_fall_time && (evt_wire_ready || evt_grid_ready))
         error("evt ready high during the evt reset");
-      if (!rst_core_n && evt_cycle > core_reset_edge + 3 && (evt_wire_ready || evt_grid_ready))
-        error("evt ready still high three evt cycles into the core reset");
+      if (!rst_core_n && $realtime > core_fall_time && (evt_wire_ready || evt_grid_ready) && !core_ready_seen) begin
+        error($sformatf("evt ready %0b/%0b at evt edge %0d of the core reset", evt_wire_ready, evt_grid_ready,
+                        evt_cycle - core_reset_edge));
+        core_ready_seen = 1;
+      end
       if (evt_release_edge >= 0 && evt_cycle - evt_release_edge <= 5 && (evt_wire_ready || evt_grid_ready))
         error($sformatf("evt ready rose before the fifth edge after the evt reset (edge %0d)", evt_cycle - evt_release_edge - 1));
       if (evt_release_edge >= 0 && evt_cycle - evt_release_edge == 6) begin
@@ -426,9 +453,25 @@ module mg_evb_tb;
   event        request_start;
   event        request_finish;
 
+  // Resets that meet at one instant can change in two steps: each pin has a copy that follows
+  // in the NBA region, and late rises take the AND of both copies, late falls the OR. One
+  // variable with both kinds of assignment keeps a stale value in Verilator.
+  int          late_reset_edge = 0;
+  logic        rst_core_now_n  = 1'b1;
+  logic        rst_core_lag_n  = 1'b1;
+  logic        rst_evt_now_n   = 1'b1;
+  logic        rst_evt_lag_n   = 1'b1;
+
+  assign rst_core_n = late_reset_edge > 0 ? rst_core_now_n && rst_core_lag_n
+                    : (late_reset_edge < 0 ? rst_core_now_n || rst_core_lag_n : rst_core_now_n);
+  assign rst_evt_n  = late_reset_edge > 0 ? rst_evt_now_n && rst_evt_lag_n
+                    : (late_reset_edge < 0 ? rst_evt_now_n || rst_evt_lag_n : rst_evt_now_n);
+
   always @(pins_posted) begin
-    rst_core_n       = pins.rst_core_n;
-    rst_evt_n        = pins.rst_evt_n;
+    rst_core_now_n   = pins.rst_core_n;
+    rst_core_lag_n  <= pins.rst_core_n;
+    rst_evt_now_n    = pins.rst_evt_n;
+    rst_evt_lag_n   <= pins.rst_evt_n;
     evt_t0_strobe    = pins.evt_t0_strobe;
     evt_pulse_time   = pins.evt_pulse_time;
     test_mode        = pins.test_mode;
@@ -512,9 +555,18 @@ module mg_evb_tb;
     // Resets
     //--------------------------------------------------------------------------
 
+    // The last evt edge before now, or the one before it when an edge falls at this instant
+    function realtime last_evt_edge();
+      realtime latest;
+
+      latest = evt_edge_times[evt_cycle % 4];
+      return latest < $realtime ? latest : evt_edge_times[(evt_cycle + 3) % 4];
+    endfunction
+
     task assert_resets(bit core, bit evt, string label);
       if (evt) begin
-        scoreboard.evt_reset(evt_edge_times[(evt_cycle + 2) % 4]);
+        scoreboard.evt_reset(last_evt_edge(), core);
+        evt_fall_time  = $realtime;
         pins.rst_evt_n = 1'b0;
         ->pins_posted;
       end
@@ -522,6 +574,9 @@ module mg_evb_tb;
         scoreboard.core_reset(label);
         image_reset();
         core_reset_edge = evt_cycle;
+        core_fall_time  = $realtime;
+        core_ready_seen = 0;
+        core_take_seen  = 0;
         core_resets++;
         pins.rst_core_n = 1'b0;
         ->pins_posted;
@@ -577,7 +632,7 @@ module mg_evb_tb;
       repeat (4) @(posedge clk_core);
       core_checks = 1;
       evt_checks  = 1;
-      scoreboard.ingest.reset();
+      scoreboard.evt_reset($realtime, 1);
       scoreboard.candidates.delete();
       scoreboard.candidates.push_back(scoreboard.zero_counts());
       scoreboard.settings = default_config();
@@ -1181,6 +1236,14 @@ module mg_evb_tb;
         if (round == $size(KEY_ROUNDS) - 1 || KEY_ROUNDS[round + 1][2] != KEY_ROUNDS[round][2])
           check($sformatf("router key, third engine %0d", KEY_ROUNDS[round][2]));
       end
+
+      // Router keys that pass one stream at a time, before or after the window opens
+      foreach (PASSING_ROUNDS[round]) begin
+        check_passing_keys(PASSING_ROUNDS[round][0], PASSING_ROUNDS[round][1], PASSING_ROUNDS[round][2],
+                           PASSING_ROUNDS[round][3], PASSING_ROUNDS[round][4], PASSING_ROUNDS[round][5], 4096 * coarse);
+        coarse++;
+      end
+      check("router keys one stream at a time");
       register_write(ADDR_EMPTY_WAIT, DEFAULT_EMPTY_WAIT);
 
       // Clusters of one module back to back, so heads wait in the engine
@@ -1253,6 +1316,43 @@ module mg_evb_tb;
       if (unpaired_end - unpaired_start != 2)
         error($sformatf("%0d of 2 lone windows counted %0d core cycles after the router's next key (modules %0d and %0d, bit 6 at %0d)",
                         unpaired_end - unpaired_start, KEY_CYCLES, wire_module, grid_module, key_bit));
+    endtask
+
+    // The closed module's window holds a pair, or one hit of the lone stream (0 wire, 1 grid, 2 both).
+    // One hit a stream for the key module follows, the first on stream first_key after lead evt
+    // cycles and the other gap cycles later, so each key stays at the router for about one cycle.
+    task check_passing_keys(int closed, int key_module, int lone, int first_key, int lead, int gap, int base);
+      int          events_before;
+      logic [31:0] unpaired_start;
+      logic [31:0] unpaired_end;
+      realtime     start;
+      longint      accepted;
+      string       label;
+
+      label = $sformatf("module %0d window (%s), keys of module %0d %s first, %0d and %0d evt cycles after its hits",
+                        closed, STREAM_PARTS[lone], key_module, STREAM_NAMES[first_key], lead, lead + gap);
+      register_read(ADDR_COUNTER_FIRST + COUNT_UNPAIRED, unpaired_start);
+      events_before = scoreboard.observed[closed].size();
+
+      @(posedge clk_evt);
+      start = $realtime + DRIVE_DELAY;
+      if (lone != STREAM_GRID) offer_hit(STREAM_WIRE, closed, 10, 500, base, start);
+      if (lone != STREAM_WIRE) offer_hit(STREAM_GRID, closed, 20, 500, base, start);
+      offer_hit(first_key, key_module, 30, 600, base + 60, start + real'(lead) * EVT_PERIOD);
+      offer_hit(1 - first_key, key_module, 40, 600, base + 60, start + real'(lead + gap) * EVT_PERIOD);
+      wait_offered();
+      accepted = last_accept_cycle;
+
+      while (core_cycle - accepted < KEY_CYCLES && scoreboard.observed[closed].size() == events_before)
+        @(posedge clk_core);
+      if (lone == 2) begin
+        if (scoreboard.observed[closed].size() == events_before)
+          error($sformatf("%s: no event %0d core cycles after the keys were taken", label, KEY_CYCLES));
+      end else begin
+        register_read(ADDR_COUNTER_FIRST + COUNT_UNPAIRED, unpaired_end);
+        if (unpaired_end - unpaired_start != 1)
+          error($sformatf("%s: not counted %0d core cycles after the keys were taken", label, KEY_CYCLES));
+      end
     endtask
 
     // One stream's part of a window: a winner, its neighbour as runner-up, and small hits elsewhere
@@ -1390,6 +1490,19 @@ module mg_evb_tb;
       offer_hit(STREAM_WIRE, 2, 60, 700, -150);      offer_hit(STREAM_GRID, 2, 61, 700, -150);
       offer_cluster(1, 3, 0.0, 0.0);
       check("pulse number wrap");
+
+      // Router keys 129 pulses old rank newer than any window by their 8-bit difference. The grid
+      // key must not open a window on the wire head, whose part a later wire hit ends, before the
+      // grid hit that trails it within the wait.
+      strobe(pulse_time + 27'd5000);
+      offer_cluster(0, 400, 0.0, 0.0);
+      wait_offered();
+      repeat (STALE_PULSES) strobe(pulse_time + 27'd5000);
+      start = $realtime + 20.0;
+      offer_hit(STREAM_WIRE, 1, 50, 900, 100, start);
+      offer_hit(STREAM_WIRE, 2, 51, 900, 200, start + 2.0 * EVT_PERIOD);
+      offer_hit(STREAM_GRID, 1, 70, 900, 101, start + 30.0 * EVT_PERIOD);
+      check("keys 129 pulses old");
       check_counters("pulses");
     endtask
 
@@ -1421,10 +1534,48 @@ module mg_evb_tb;
     // Run: evt reset
     //--------------------------------------------------------------------------
 
+    // Pair k goes to module k mod 4, both hits at one time of flight
+    task offer_pairs(int count, int first_tof);
+      for (int index = 0; index < count; index++) begin
+        offer_hit(STREAM_WIRE, index % 4, 20 + $urandom_range(80), 100 + $urandom_range(3900), first_tof + 20 * index);
+        offer_hit(STREAM_GRID, index % 4, 20 + $urandom_range(80), 100 + $urandom_range(3900), first_tof + 20 * index);
+      end
+    endtask
+
+    // Windows of pulse 20 still wait in the engines when the next pulse starts. Its number follows
+    // on, so its hits rank newer and end those windows.
+    task new_pulse_after_evt_reset();
+      logic [26:0] start;
+
+      register_write(ADDR_WINDOW_LENGTH, 8);
+      register_write(ADDR_EMPTY_WAIT, 300);
+      register_write(ADDR_SHARE_RATIO, 0);
+      start = 27'($urandom);
+      for (int pulse = 0; pulse < 20; pulse++) strobe(start + 27'(70000 * pulse));
+
+      out_ready_percent = 30;
+      offer_pairs(40, 100);
+      wait_offered();
+      step_clear_of_edges();
+      pulse_resets(0, 1, "new pulse after evt reset");
+      wait_ready(10);
+
+      out_ready_percent = 100;
+      strobe(pulse_time + 27'd70000);
+      offer_pairs(20, 100);
+      check("new pulse after evt reset");
+      check_counters("new pulse after evt reset");
+
+      register_write(ADDR_WINDOW_LENGTH, DEFAULT_LENGTH);
+      register_write(ADDR_EMPTY_WAIT, DEFAULT_EMPTY_WAIT);
+      register_write(ADDR_SHARE_RATIO, DEFAULT_SHARE_RATIO);
+    endtask
+
     task run_reset_evt();
       int tof;
 
       power_up();
+      new_pulse_after_evt_reset();
       strobe(27'($urandom));
 
       // Mid-traffic at the sustained rate
@@ -1448,7 +1599,7 @@ module mg_evb_tb;
       check("evt reset in traffic");
       check_counters("evt reset in traffic");
 
-      // Pulse numbers restart, so new traffic waits for the old windows to close
+      // The pulse number follows on from before the reset
       strobe(27'($urandom));
       tof = 1000;
       offer_clusters(40, tof, $realtime + 20.0, HIT_SPACING);
@@ -1564,6 +1715,16 @@ module mg_evb_tb;
       offer_clusters(20, tof, 0.0, 0.0);
       check("core reset with events held");
       check_counters("core reset with events held");
+
+      // Hits offered at every evt edge, and the core reset in the middle of an evt cycle
+      offer_pairs(60, 9000);
+      repeat (20) @(posedge clk_evt);
+      #(EVT_PERIOD / 2.0);
+      step_clear_of_edges();
+      pulse_resets(1, 0, "core reset with hits at every edge");
+      wait_ready(10);
+      check("core reset with hits at every edge");
+      check_counters("core reset with hits at every edge");
     endtask
 
     //--------------------------------------------------------------------------
@@ -1618,11 +1779,140 @@ module mg_evb_tb;
     endtask
 
     //--------------------------------------------------------------------------
+    // Run: reset race
+    //--------------------------------------------------------------------------
+
+    // Resets that only just meet may or may not restart the pulse numbers, so events compare
+    // without them here. The other reset runs check the numbers.
+    task run_reset_race();
+      power_up();
+      scoreboard.pulse_free = 1;
+
+      // evt reset at, just before and just after an evt edge, with hits in every ingest stage
+      foreach (RACE_OFFSETS[offset]) begin
+        evt_reset_race(RACE_OFFSETS[offset], 1, 0);
+        evt_reset_race(RACE_OFFSETS[offset], 2, 0);
+        evt_reset_race(RACE_OFFSETS[offset], 2, 1);
+      end
+
+      // The same at the edge, with the pin falling after the design has taken the edge
+      late_reset_edge = -1;
+      evt_reset_race(0, 1, 0);
+      evt_reset_race(0, 2, 0);
+      evt_reset_race(0, 2, 1);
+      late_reset_edge = 0;
+
+      // One reset ending as the other starts
+      for (int core_first = 0; core_first < 2; core_first++)
+        for (int anchor = 0; anchor < 3; anchor++)
+          for (int style = 0; style < 5; style++)
+            resets_meet(core_first, anchor, style);
+    endtask
+
+    // Pairs every spacing evt edges. The reset falls offset_ps from the edge that is
+    // extra_edges after the one that takes the sixth pair.
+    task evt_reset_race(int offset_ps, int spacing, int extra_edges);
+      string   label;
+      string   pin;
+      realtime start;
+
+      pin   = late_reset_edge < 0 ? "late in the instant" : "at once";
+      label = $sformatf("evt reset %0d ps from the edge %0d after the one taking the sixth pair, pairs %0d edges apart, pin %s",
+                        offset_ps, extra_edges, spacing, pin);
+      strobe(27'($urandom));
+      @(posedge clk_evt);
+      start = $realtime;
+      for (int index = 0; index < 12; index++) begin
+        offer_hit(STREAM_WIRE, index % 4, 10 + index, 500 + index, 100 + 30 * index, start + real'(spacing * index) * EVT_PERIOD);
+        offer_hit(STREAM_GRID, index % 4, 60 + index, 700 + index, 100 + 30 * index, start + real'(spacing * index) * EVT_PERIOD);
+      end
+
+      #(real'(spacing * 5 + 1 + extra_edges) * EVT_PERIOD + real'(offset_ps) / 1000.0);
+      assert_resets(0, 1, label);
+      u_wire_driver.flush();
+      u_grid_driver.flush();
+      #(16.0 * core_period + 0.05);
+      step_clear_of_edges();
+      release_resets(0, 1);
+      wait_ready(10);
+      check(label);
+      check_counters(label);
+    endtask
+
+    // A lap of hits passes each FIFO before the resets, so entries of an earlier lap would show as
+    // events. The 29 pairs of each call leave the 5-bit pointers somewhere new at every meeting,
+    // where a clear on one side only moves them apart. Styles: 0 one pin change for both, 1 end
+    // then start at one instant, 2 start then end at one instant, 3 overlap of 2 ps, 4 gap of
+    // 2 ps. Anchors: an evt edge, a core edge, neither.
+    task resets_meet(bit core_first, int anchor, int style);
+      string   label;
+      realtime meeting;
+      realtime end_at;
+      realtime start_at;
+
+      label = $sformatf("%s reset ending as the %s reset starts, %s, %s", DOMAIN_NAMES[core_first],
+                        DOMAIN_NAMES[!core_first], MEET_STYLES[style], MEET_ANCHORS[anchor]);
+      strobe(27'($urandom));
+      offer_pairs(21, 100);
+      wait_offered();
+      repeat (4) @(posedge clk_core);
+      step_clear_of_edges();
+      assert_resets(core_first, !core_first, label);
+      u_wire_driver.flush();
+      u_grid_driver.flush();
+      #(16.0 * core_period + 0.05);
+
+      // Meeting point, where a core edge can only be met by waiting for it
+      case (anchor)
+        0: begin
+          @(posedge clk_evt);
+          meeting = $realtime + EVT_PERIOD;
+        end
+        1: begin
+          @(posedge clk_core);
+          meeting = $realtime + (style >= 3 ? 0.001 : 0.0);
+        end
+        default: begin
+          #(EVT_PERIOD / 2.0);
+          step_clear_of_edges();
+          meeting = $realtime + 0.01;
+        end
+      endcase
+      end_at   = meeting + (style == 3 ? 0.001 : (style == 4 ? -0.001 : 0.0));
+      start_at = meeting + (style == 3 ? -0.001 : (style == 4 ? 0.001 : 0.0));
+
+      late_reset_edge = style == 1 ? -1 : (style == 2 ? 1 : 0);
+      if (end_at <= start_at) begin
+        #(end_at - $realtime);
+        release_resets(core_first, !core_first);
+        #(start_at - $realtime);
+        assert_resets(!core_first, core_first, label);
+      end else begin
+        #(start_at - $realtime);
+        assert_resets(!core_first, core_first, label);
+        #(end_at - $realtime);
+        release_resets(core_first, !core_first);
+      end
+
+      #(16.0 * core_period + 0.05);
+      late_reset_edge = 0;
+      step_clear_of_edges();
+      release_resets(!core_first, core_first);
+      wait_ready(20);
+
+      strobe(27'($urandom));
+      offer_pairs(8, 100);
+      check(label);
+      check_counters(label);
+    endtask
+
+    //--------------------------------------------------------------------------
     // Run: back-pressure
     //--------------------------------------------------------------------------
 
     task run_backpressure();
       int     tof;
+      bit     running;
 
       power_up();
       strobe(27'($urandom));
@@ -1684,6 +1974,49 @@ module mg_evb_tb;
       wait_offered();
       check("random out_ready");
       check_counters("back-pressure");
+
+      // Each stream's hits go to an engine that the other stream never feeds, and stay inside one
+      // long window of each other's keys. A block that stops here stays stopped, so the run ends.
+      cross_streams(3552, HIT_SPACING, CROSS_HITS, running);
+      if (running) cross_streams(600, 0.0, CROSS_HITS, running);
+    endtask
+
+    // Wire hits for module 3 and grid hits for module 1, with equal timestamps one tick per evt cycle
+    task cross_streams(input int length, input realtime spacing, input int count, output bit running);
+      string   label;
+      realtime start;
+      realtime due;
+      int      stamp;
+      longint  low_edges;
+      longint  taken_before;
+
+      label = $sformatf("streams for different engines, length %0d", length);
+      register_write(ADDR_WINDOW_LENGTH, length);
+      strobe(27'($urandom));
+      taken_before = u_wire_driver.accepted;
+      @(posedge clk_evt);
+      start = $realtime + DRIVE_DELAY;
+      for (int index = 0; index < count; index++) begin
+        due   = start + real'(index) * spacing;
+        stamp = spacing == 0.0 ? index : int'($floor(real'(index) * spacing / EVT_PERIOD));
+        offer_hit(STREAM_WIRE, 3, $urandom_range(127), $urandom_range(4095), 100 + stamp, due);
+        offer_hit(STREAM_GRID, 1, $urandom_range(127), $urandom_range(4095), 100 + stamp, due);
+      end
+
+      // Ready low for good shows as a long run of refused edges
+      low_edges = 0;
+      while (!(u_wire_driver.idle() && u_grid_driver.idle()) && low_edges < STOP_EDGES) begin
+        @(posedge clk_evt);
+        low_edges = (evt_wire_ready || evt_grid_ready) ? 0 : low_edges + 1;
+      end
+      running = low_edges < STOP_EDGES;
+      if (!running) begin
+        error($sformatf("%s: both evt ready low for %0d evt cycles after %0d of %0d wire hits", label,
+                        low_edges, u_wire_driver.accepted - taken_before, count));
+        return;
+      end
+      check(label);
+      check_counters(label);
     endtask
 
     // Ready stays high while a FIFO has room, so each stream's hits are taken on consecutive edges
@@ -1898,6 +2231,7 @@ module mg_evb_tb;
       "reset_evt":    runs.run_reset_evt();
       "reset_core":   runs.run_reset_core();
       "reset_sweep":  runs.run_reset_sweep();
+      "reset_race":   runs.run_reset_race();
       "backpressure": runs.run_backpressure();
       "capture":      runs.run_capture();
       default:        error($sformatf("unknown run '%s'", test_name));
