@@ -6,6 +6,8 @@ module evb_route_stream (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        evt_running,
+  input  logic [7:0]  pulse_now,
   input  logic        fifo_valid,
   input  logic [53:0] fifo_data,
   output logic        fifo_pop,
@@ -32,6 +34,9 @@ module evb_route_stream (
   logic [1:0]  hold_module;
   logic [49:0] hold_hit;
   logic        taken;
+  logic [7:0]  key_age;
+  logic        key_stale;
+  logic        key_kept;
 
   //----------------------------------------------------------------------------
   // FIFO head
@@ -85,8 +90,30 @@ module evb_route_stream (
   assign taken      = hold_valid && engine_ready[hold_module];
   assign engine_hit = hold_hit;
 
-  assign upstream_busy      = fifo_valid || hold_valid;
-  assign upstream_key_valid = hold_valid;
-  assign upstream_key       = hold_hit[30:0];
+  assign upstream_busy = fifo_valid || hold_valid;
+  assign upstream_key  = hold_hit[30:0];
+
+  //----------------------------------------------------------------------------
+  // Kept key
+  //----------------------------------------------------------------------------
+
+  // The hold register keeps the last hit after it leaves, and its key stays
+  // evidence until a new hit replaces it. The pulse number difference is read
+  // from 128 to 191 only, so that a pulse number seen in clk_core a little
+  // behind the key's never makes it stale.
+  assign key_age   = pulse_now - hold_hit[30:23];
+  assign key_stale = !evt_running || (key_age[7:6] == 2'b10);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      key_kept <= 1'b0;
+    end else if (load) begin
+      key_kept <= 1'b1;
+    end else if (key_stale) begin
+      key_kept <= 1'b0;
+    end
+  end
+
+  assign upstream_key_valid = hold_valid || key_kept;
 
 endmodule

@@ -270,6 +270,8 @@ module mg_evb #(
     .clk                     (clk_core_domain),
     .rst_n                   (rst_core_domain_n),
     .scan_en                 (scan_en),
+    .evt_running             (evt_running_core),
+    .pulse_now               (pulse_now_core),
     .wire_fifo_valid         (wire_fifo_valid),
     .wire_fifo_data          (wire_fifo_data),
     .wire_fifo_pop           (wire_fifo_pop),
