@@ -12,15 +12,18 @@ module evb_engine #(
   input  logic        wire_valid,
   output logic        wire_ready,
   input  logic [49:0] wire_hit,
+  output logic        wire_starved,
   input  logic        grid_valid,
   output logic        grid_ready,
   input  logic [49:0] grid_hit,
+  output logic        grid_starved,
   input  logic        wire_upstream_busy,
   input  logic        wire_upstream_key_valid,
   input  logic [30:0] wire_upstream_key,
   input  logic        grid_upstream_busy,
   input  logic        grid_upstream_key_valid,
   input  logic [30:0] grid_upstream_key,
+  input  logic        upstream_deadlock,
   input  logic [11:0] cfg_window_length,
   input  logic [9:0]  cfg_empty_wait,
   input  logic [4:0]  cfg_share_ratio,
@@ -41,6 +44,7 @@ module evb_engine #(
   logic [31:0]                wire_write_data;
   logic [9:0]                 wire_write_pointer;
   logic                       wire_write_empty;
+  logic                       wire_buffer_full;
   logic                       wire_read_enable;
   logic [8:0]                 wire_read_address;
   logic [31:0]                wire_read_data;
@@ -58,6 +62,7 @@ module evb_engine #(
   logic [31:0]                grid_write_data;
   logic [9:0]                 grid_write_pointer;
   logic                       grid_write_empty;
+  logic                       grid_buffer_full;
   logic                       grid_read_enable;
   logic [8:0]                 grid_read_address;
   logic [31:0]                grid_read_data;
@@ -97,7 +102,8 @@ module evb_engine #(
     .write_address (wire_write_address),
     .write_data    (wire_write_data),
     .write_pointer (wire_write_pointer),
-    .empty         (wire_write_empty)
+    .empty         (wire_write_empty),
+    .full          (wire_buffer_full)
   );
 
   evb_sram u_wire_sram (
@@ -145,7 +151,8 @@ module evb_engine #(
     .write_address (grid_write_address),
     .write_data    (grid_write_data),
     .write_pointer (grid_write_pointer),
-    .empty         (grid_write_empty)
+    .empty         (grid_write_empty),
+    .full          (grid_buffer_full)
   );
 
   evb_sram u_grid_sram (
@@ -194,7 +201,10 @@ module evb_engine #(
     .wire_head_amplitude     (wire_head_amplitude),
     .wire_head_take          (wire_head_take),
     .wire_empty              (wire_write_empty && wire_read_empty),
+    .wire_full               (wire_buffer_full),
     .wire_written            (wire_write_enable),
+    .wire_offered            (wire_valid),
+    .wire_starved            (wire_starved),
     .grid_head_valid         (grid_head_valid),
     .grid_head_pulse         (grid_head_pulse),
     .grid_head_tof           (grid_head_tof),
@@ -202,13 +212,17 @@ module evb_engine #(
     .grid_head_amplitude     (grid_head_amplitude),
     .grid_head_take          (grid_head_take),
     .grid_empty              (grid_write_empty && grid_read_empty),
+    .grid_full               (grid_buffer_full),
     .grid_written            (grid_write_enable),
+    .grid_offered            (grid_valid),
+    .grid_starved            (grid_starved),
     .wire_upstream_busy      (wire_upstream_busy),
     .wire_upstream_key_valid (wire_upstream_key_valid),
     .wire_upstream_key       (wire_upstream_key),
     .grid_upstream_busy      (grid_upstream_busy),
     .grid_upstream_key_valid (grid_upstream_key_valid),
     .grid_upstream_key       (grid_upstream_key),
+    .upstream_deadlock       (upstream_deadlock),
     .cfg_window_length       (cfg_window_length),
     .cfg_empty_wait          (cfg_empty_wait),
     .window_valid            (window_valid),

@@ -13,10 +13,12 @@ module evb_route_stream (
   output logic        fifo_pop,
   output logic [3:0]  engine_valid,
   input  logic [3:0]  engine_ready,
+  input  logic [3:0]  engine_starved,
   output logic [49:0] engine_hit,
   output logic        upstream_busy,
   output logic        upstream_key_valid,
   output logic [30:0] upstream_key,
+  output logic        stuck,
   output logic        count_late,
   output logic        count_no_pulse
 );
@@ -89,6 +91,9 @@ module evb_route_stream (
 
   assign taken      = hold_valid && engine_ready[hold_module];
   assign engine_hit = hold_hit;
+
+  // Refused by an engine that waits for evidence
+  assign stuck = hold_valid && !engine_ready[hold_module] && engine_starved[hold_module];
 
   assign upstream_busy = fifo_valid || hold_valid;
   assign upstream_key  = hold_hit[30:0];

@@ -16,9 +16,11 @@ module evb_router (
   output logic        grid_fifo_pop,
   output logic [3:0]  wire_valid,
   input  logic [3:0]  wire_ready,
+  input  logic [3:0]  wire_starved,
   output logic [49:0] wire_hit,
   output logic [3:0]  grid_valid,
   input  logic [3:0]  grid_ready,
+  input  logic [3:0]  grid_starved,
   output logic [49:0] grid_hit,
   output logic        wire_upstream_busy,
   output logic        wire_upstream_key_valid,
@@ -26,11 +28,15 @@ module evb_router (
   output logic        grid_upstream_busy,
   output logic        grid_upstream_key_valid,
   output logic [30:0] grid_upstream_key,
+  output logic        upstream_deadlock,
   output logic        count_late_wire,
   output logic        count_late_grid,
   output logic        count_no_pulse_wire,
   output logic        count_no_pulse_grid
 );
+
+  logic wire_stuck;
+  logic grid_stuck;
 
   evb_route_stream u_wire (
     .clk                (clk),
@@ -43,10 +49,12 @@ module evb_router (
     .fifo_pop           (wire_fifo_pop),
     .engine_valid       (wire_valid),
     .engine_ready       (wire_ready),
+    .engine_starved     (wire_starved),
     .engine_hit         (wire_hit),
     .upstream_busy      (wire_upstream_busy),
     .upstream_key_valid (wire_upstream_key_valid),
     .upstream_key       (wire_upstream_key),
+    .stuck              (wire_stuck),
     .count_late         (count_late_wire),
     .count_no_pulse     (count_no_pulse_wire)
   );
@@ -62,12 +70,23 @@ module evb_router (
     .fifo_pop           (grid_fifo_pop),
     .engine_valid       (grid_valid),
     .engine_ready       (grid_ready),
+    .engine_starved     (grid_starved),
     .engine_hit         (grid_hit),
     .upstream_busy      (grid_upstream_busy),
     .upstream_key_valid (grid_upstream_key_valid),
     .upstream_key       (grid_upstream_key),
+    .stuck              (grid_stuck),
     .count_late         (count_late_grid),
     .count_no_pulse     (count_no_pulse_grid)
   );
+
+  // Both streams wait for starved engines
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upstream_deadlock <= 1'b0;
+    end else begin
+      upstream_deadlock <= wire_stuck && grid_stuck;
+    end
+  end
 
 endmodule

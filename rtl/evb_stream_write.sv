@@ -14,7 +14,8 @@ module evb_stream_write (
   output logic [8:0]  write_address,
   output logic [31:0] write_data,
   output logic [9:0]  write_pointer,
-  output logic        empty
+  output logic        empty,
+  output logic        full
 );
 
   localparam logic [9:0] BUFFER_ENTRIES = 10'd512;
@@ -115,6 +116,7 @@ module evb_stream_write (
   end
 
   assign empty = used == 10'd0;
+  assign full  = used > BUFFER_ENTRIES - READY_FREE;
 
   //----------------------------------------------------------------------------
   // Assertions

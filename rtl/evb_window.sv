@@ -15,7 +15,10 @@ module evb_window #(
   input  logic [11:0]                wire_head_amplitude,
   output logic                       wire_head_take,
   input  logic                       wire_empty,
+  input  logic                       wire_full,
   input  logic                       wire_written,
+  input  logic                       wire_offered,
+  output logic                       wire_starved,
   input  logic                       grid_head_valid,
   input  logic [7:0]                 grid_head_pulse,
   input  logic [22:0]                grid_head_tof,
@@ -23,13 +26,17 @@ module evb_window #(
   input  logic [11:0]                grid_head_amplitude,
   output logic                       grid_head_take,
   input  logic                       grid_empty,
+  input  logic                       grid_full,
   input  logic                       grid_written,
+  input  logic                       grid_offered,
+  output logic                       grid_starved,
   input  logic                       wire_upstream_busy,
   input  logic                       wire_upstream_key_valid,
   input  logic [30:0]                wire_upstream_key,
   input  logic                       grid_upstream_busy,
   input  logic                       grid_upstream_key_valid,
   input  logic [30:0]                grid_upstream_key,
+  input  logic                       upstream_deadlock,
   input  logic [11:0]                cfg_window_length,
   input  logic [9:0]                 cfg_empty_wait,
   output logic                       window_valid,
@@ -86,6 +93,10 @@ module evb_window #(
   logic [WINDOW_DEPTH*7-1:0]  grid_channel;
   logic [WINDOW_DEPTH*12-1:0] grid_amplitude;
   logic [WINDOW_DEPTH*23-1:0] grid_tof_unused;
+  logic                       wire_busy;
+  logic                       grid_busy;
+  logic                       window_stalled;
+  logic                       output_held;
   logic                       wire_awaited;
   logic                       grid_awaited;
   logic                       wait_enable;
@@ -177,7 +188,7 @@ module evb_window #(
     .head_amplitude     (wire_head_amplitude),
     .head_take          (wire_head_take),
     .empty              (wire_empty),
-    .upstream_busy      (wire_upstream_busy),
+    .upstream_busy      (wire_busy),
     .upstream_key_valid (wire_upstream_key_valid),
     .upstream_key       (wire_upstream_key),
     .cfg_window_length  (cfg_window_length),
@@ -214,7 +225,7 @@ module evb_window #(
     .head_amplitude     (grid_head_amplitude),
     .head_take          (grid_head_take),
     .empty              (grid_empty),
-    .upstream_busy      (grid_upstream_busy),
+    .upstream_busy      (grid_busy),
     .upstream_key_valid (grid_upstream_key_valid),
     .upstream_key       (grid_upstream_key),
     .cfg_window_length  (cfg_window_length),
@@ -236,6 +247,35 @@ module evb_window #(
     .entry_amplitude    (grid_amplitude),
     .entry_tof          (grid_tof_unused)
   );
+
+  //----------------------------------------------------------------------------
+  // Router deadlock
+  //----------------------------------------------------------------------------
+
+  // A full buffer is starved while its window waits for nothing but evidence:
+  // it neither opens, takes a head nor closes, and no window waits for the
+  // cluster stage. An engine held by its output never reports it, so that the
+  // stream it holds at the router stays busy for every other engine.
+  assign window_stalled = ((state == IDLE) && !opening)
+                       || (loading && !closing && !wire_head_take && !grid_head_take);
+  assign output_held    = window_valid && !window_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wire_starved <= 1'b0;
+      grid_starved <= 1'b0;
+    end else begin
+      wire_starved <= window_stalled && !output_held && wire_full;
+      grid_starved <= window_stalled && !output_held && grid_full;
+    end
+  end
+
+  // In a deadlock each router stream waits for a starved engine, which waits
+  // for a key of the other stream. The engine that holds one stream takes the
+  // other as quiet, so that its wait runs out and its window opens or closes
+  // on one stream. Its hits then move the held stream again.
+  assign wire_busy = wire_upstream_busy && !(upstream_deadlock && grid_offered);
+  assign grid_busy = grid_upstream_busy && !(upstream_deadlock && wire_offered);
 
   //----------------------------------------------------------------------------
   // Empty-stream wait
