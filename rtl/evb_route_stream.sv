@@ -6,15 +6,19 @@ module evb_route_stream (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        evt_running,
+  input  logic [7:0]  pulse_now,
   input  logic        fifo_valid,
   input  logic [53:0] fifo_data,
   output logic        fifo_pop,
   output logic [3:0]  engine_valid,
   input  logic [3:0]  engine_ready,
+  input  logic [3:0]  engine_starved,
   output logic [49:0] engine_hit,
   output logic        upstream_busy,
   output logic        upstream_key_valid,
   output logic [30:0] upstream_key,
+  output logic        stuck,
   output logic        count_late,
   output logic        count_no_pulse
 );
@@ -32,6 +36,9 @@ module evb_route_stream (
   logic [1:0]  hold_module;
   logic [49:0] hold_hit;
   logic        taken;
+  logic [7:0]  key_age;
+  logic        key_stale;
+  logic        key_kept;
 
   //----------------------------------------------------------------------------
   // FIFO head
@@ -85,8 +92,33 @@ module evb_route_stream (
   assign taken      = hold_valid && engine_ready[hold_module];
   assign engine_hit = hold_hit;
 
-  assign upstream_busy      = fifo_valid || hold_valid;
-  assign upstream_key_valid = hold_valid;
-  assign upstream_key       = hold_hit[30:0];
+  // Refused by an engine that waits for evidence
+  assign stuck = hold_valid && !engine_ready[hold_module] && engine_starved[hold_module];
+
+  assign upstream_busy = fifo_valid || hold_valid;
+  assign upstream_key  = hold_hit[30:0];
+
+  //----------------------------------------------------------------------------
+  // Kept key
+  //----------------------------------------------------------------------------
+
+  // The hold register keeps the last hit after it leaves, and its key stays
+  // evidence until a new hit replaces it. The pulse number difference is read
+  // from 128 to 191 only, so that a pulse number seen in clk_core a little
+  // behind the key's never makes it stale.
+  assign key_age   = pulse_now - hold_hit[30:23];
+  assign key_stale = !evt_running || (key_age[7:6] == 2'b10);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      key_kept <= 1'b0;
+    end else if (load) begin
+      key_kept <= 1'b1;
+    end else if (key_stale) begin
+      key_kept <= 1'b0;
+    end
+  end
+
+  assign upstream_key_valid = hold_valid || key_kept;
 
 endmodule

@@ -45,12 +45,14 @@ module mg_evb #(
   logic         rst_pointer_n;
   logic         rst_pointer_core_n;
   logic         rst_pointer_evt_n;
+  logic         evt_running_core;
 
   logic [26:0]  current_time;
   logic         current_valid;
   logic [26:0]  previous_time;
   logic         previous_valid;
   logic [7:0]   pulse_number;
+  logic [7:0]   pulse_now_core;
 
   logic         wire_write_valid;
   logic [53:0]  wire_write_data;
@@ -78,6 +80,9 @@ module mg_evb #(
   logic         grid_upstream_busy;
   logic         grid_upstream_key_valid;
   logic [30:0]  grid_upstream_key;
+  logic [3:0]   wire_starved;
+  logic [3:0]   grid_starved;
+  logic         upstream_deadlock;
 
   logic [3:0]   event_valid;
   logic [3:0]   event_ready;
@@ -160,6 +165,14 @@ module mg_evb #(
     .rst_out_n (rst_pointer_evt_n)
   );
 
+  // Evt domain state seen in clk_core
+  evb_sync u_evt_running_core (
+    .clk      (clk_core_domain),
+    .rst_n    (rst_core_domain_n),
+    .data_in  (rst_evt_domain_n),
+    .data_out (evt_running_core)
+  );
+
   //----------------------------------------------------------------------------
   // Ingest
   //----------------------------------------------------------------------------
@@ -176,6 +189,9 @@ module mg_evb #(
     .previous_valid (previous_valid),
     .pulse_number   (pulse_number)
   );
+
+  // Stand-in: crosses without synchronization, for simulation only
+  assign pulse_now_core = pulse_number;
 
   evb_ingest u_ingest_wire (
     .clk            (clk_evt_domain),
@@ -257,6 +273,8 @@ module mg_evb #(
     .clk                     (clk_core_domain),
     .rst_n                   (rst_core_domain_n),
     .scan_en                 (scan_en),
+    .evt_running             (evt_running_core),
+    .pulse_now               (pulse_now_core),
     .wire_fifo_valid         (wire_fifo_valid),
     .wire_fifo_data          (wire_fifo_data),
     .wire_fifo_pop           (wire_fifo_pop),
@@ -265,9 +283,11 @@ module mg_evb #(
     .grid_fifo_pop           (grid_fifo_pop),
     .wire_valid              (wire_valid),
     .wire_ready              (wire_ready),
+    .wire_starved            (wire_starved),
     .wire_hit                (wire_hit),
     .grid_valid              (grid_valid),
     .grid_ready              (grid_ready),
+    .grid_starved            (grid_starved),
     .grid_hit                (grid_hit),
     .wire_upstream_busy      (wire_upstream_busy),
     .wire_upstream_key_valid (wire_upstream_key_valid),
@@ -275,6 +295,7 @@ module mg_evb #(
     .grid_upstream_busy      (grid_upstream_busy),
     .grid_upstream_key_valid (grid_upstream_key_valid),
     .grid_upstream_key       (grid_upstream_key),
+    .upstream_deadlock       (upstream_deadlock),
     .count_late_wire         (count_late_wire),
     .count_late_grid         (count_late_grid),
     .count_no_pulse_wire     (count_no_pulse_wire),
@@ -295,15 +316,18 @@ module mg_evb #(
     .wire_valid              (wire_valid[0]),
     .wire_ready              (wire_ready[0]),
     .wire_hit                (wire_hit),
+    .wire_starved            (wire_starved[0]),
     .grid_valid              (grid_valid[0]),
     .grid_ready              (grid_ready[0]),
     .grid_hit                (grid_hit),
+    .grid_starved            (grid_starved[0]),
     .wire_upstream_busy      (wire_upstream_busy),
     .wire_upstream_key_valid (wire_upstream_key_valid),
     .wire_upstream_key       (wire_upstream_key),
     .grid_upstream_busy      (grid_upstream_busy),
     .grid_upstream_key_valid (grid_upstream_key_valid),
     .grid_upstream_key       (grid_upstream_key),
+    .upstream_deadlock       (upstream_deadlock),
     .cfg_window_length       (cfg_window_length),
     .cfg_empty_wait          (cfg_empty_wait),
     .cfg_share_ratio         (cfg_share_ratio),
@@ -329,15 +353,18 @@ module mg_evb #(
     .wire_valid              (wire_valid[1]),
     .wire_ready              (wire_ready[1]),
     .wire_hit                (wire_hit),
+    .wire_starved            (wire_starved[1]),
     .grid_valid              (grid_valid[1]),
     .grid_ready              (grid_ready[1]),
     .grid_hit                (grid_hit),
+    .grid_starved            (grid_starved[1]),
     .wire_upstream_busy      (wire_upstream_busy),
     .wire_upstream_key_valid (wire_upstream_key_valid),
     .wire_upstream_key       (wire_upstream_key),
     .grid_upstream_busy      (grid_upstream_busy),
     .grid_upstream_key_valid (grid_upstream_key_valid),
     .grid_upstream_key       (grid_upstream_key),
+    .upstream_deadlock       (upstream_deadlock),
     .cfg_window_length       (cfg_window_length),
     .cfg_empty_wait          (cfg_empty_wait),
     .cfg_share_ratio         (cfg_share_ratio),
@@ -363,15 +390,18 @@ module mg_evb #(
     .wire_valid              (wire_valid[2]),
     .wire_ready              (wire_ready[2]),
     .wire_hit                (wire_hit),
+    .wire_starved            (wire_starved[2]),
     .grid_valid              (grid_valid[2]),
     .grid_ready              (grid_ready[2]),
     .grid_hit                (grid_hit),
+    .grid_starved            (grid_starved[2]),
     .wire_upstream_busy      (wire_upstream_busy),
     .wire_upstream_key_valid (wire_upstream_key_valid),
     .wire_upstream_key       (wire_upstream_key),
     .grid_upstream_busy      (grid_upstream_busy),
     .grid_upstream_key_valid (grid_upstream_key_valid),
     .grid_upstream_key       (grid_upstream_key),
+    .upstream_deadlock       (upstream_deadlock),
     .cfg_window_length       (cfg_window_length),
     .cfg_empty_wait          (cfg_empty_wait),
     .cfg_share_ratio         (cfg_share_ratio),
@@ -397,15 +427,18 @@ module mg_evb #(
     .wire_valid              (wire_valid[3]),
     .wire_ready              (wire_ready[3]),
     .wire_hit                (wire_hit),
+    .wire_starved            (wire_starved[3]),
     .grid_valid              (grid_valid[3]),
     .grid_ready              (grid_ready[3]),
     .grid_hit                (grid_hit),
+    .grid_starved            (grid_starved[3]),
     .wire_upstream_busy      (wire_upstream_busy),
     .wire_upstream_key_valid (wire_upstream_key_valid),
     .wire_upstream_key       (wire_upstream_key),
     .grid_upstream_busy      (grid_upstream_busy),
     .grid_upstream_key_valid (grid_upstream_key_valid),
     .grid_upstream_key       (grid_upstream_key),
+    .upstream_deadlock       (upstream_deadlock),
     .cfg_window_length       (cfg_window_length),
     .cfg_empty_wait          (cfg_empty_wait),
     .cfg_share_ratio         (cfg_share_ratio),
