@@ -543,6 +543,31 @@ module mg_evb_tb;
         error($sformatf("register 0x%02h reads 0x%08h, expected 0x%08h", address, value, expected));
     endtask
 
+    task read_counters(output counts_t counts);
+      for (int index = 0; index < COUNTER_COUNT; index++)
+        register_read(ADDR_COUNTER_FIRST + 8'(index), counts[index]);
+    endtask
+
+    // Windows that are only counted leave no event to wait for, so wait until the counters stop
+    task settle_counters(string label);
+      counts_t earlier;
+      counts_t later;
+      longint  start;
+
+      start = core_cycle;
+      read_counters(earlier);
+      forever begin
+        repeat (2 * int'(scoreboard.settings.empty_wait) + QUIET_MARGIN) @(posedge clk_core);
+        read_counters(later);
+        if (scoreboard.same_counts(earlier, later)) break;
+        if (core_cycle - start >= SETTLE_LIMIT) begin
+          error({label, ": counters kept moving"});
+          break;
+        end
+        earlier = later;
+      end
+    endtask
+
     task check_counters(string label);
       counts_t counts;
 
@@ -2015,6 +2040,7 @@ module mg_evb_tb;
                         low_edges, u_wire_driver.accepted - taken_before, count));
         return;
       end
+      settle_counters(label);
       check(label);
       check_counters(label);
     endtask
