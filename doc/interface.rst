@@ -234,9 +234,10 @@ ends that stream's part of it and stays for the next window.
 
 A stream that has no waiting hit ends its part of the window once the block
 knows that no hit of the window can still arrive on it. That is the case
-when a later hit of the same stream is waiting at the block's router for any
-module, or when the stream has had nothing waiting anywhere in the core
-domain for ``EMPTY_WAIT`` core cycles. The same rule decides whether a window
+when a later hit of the same stream, for any module, has reached the block's
+router since the last ``clk_evt`` reset and in the last 127 pulses, or when
+the stream has had nothing waiting anywhere in the core domain for
+``EMPTY_WAIT`` core cycles. The same rule decides whether a window
 can open with hits on one stream only. With nothing else arriving, a window
 with one stream closes within 2 x ``EMPTY_WAIT`` + 24 core cycles of the
 acceptance of its last hit, and a window with both streams within
@@ -281,6 +282,12 @@ when their output buffers are full, and back-pressure reaches
 ``evt_*_ready`` only when the buffers between are full. A stopped engine
 never closes a window on another engine's behalf, because hits queued for
 one module keep the later hits of that stream waiting at the router.
+Where each stream is held at the router by another engine whose buffer is
+full and whose window waits only for the other stream, the engines that
+hold the streams take the other stream as quiet. Their windows then open or
+close on one stream after ``EMPTY_WAIT``, so no input stops the block, and
+those windows are exact unless the two streams of one module are skewed by
+more than about 500 hits.
 
 Beam-monitor pass-through
 =========================

@@ -84,8 +84,14 @@ The router pops one hit a stream per cycle. Hits with a discard code are
 counted and dropped. Other hits are registered and offered to the engine of
 their module, and the stream waits while that engine is not ready. The
 router shows every engine, for each stream, whether a hit is waiting in the
-FIFO or the router register and the key of the next hit to be delivered.
-An engine uses that key to end a window on a stream that has nothing for it.
+FIFO or the router register, and the key of the last hit that reached the
+router register. The register keeps that hit after it leaves, so the key
+stays shown until a later hit replaces it. An engine uses the key to end a
+window on a stream that has nothing for it, and to open a window on one
+stream. A kept key is withdrawn while the ``clk_evt`` domain is in reset and
+once the current pulse number, carried into ``clk_core`` in Gray code, is
+128 to 191 pulses ahead of the key's, because the signed 8-bit pulse
+comparison fails beyond 127. It stays withdrawn until the next hit.
 
 Engine
 ------
@@ -147,16 +153,29 @@ one stream only therefore takes about twice ``EMPTY_WAIT`` to open and close
 when nothing else arrives. The window end is computed in two halves over the
 opening cycle and the next, and the router's key is registered before it is
 compared, so the rules of the interface document are applied one or two
-cycles late. This is safe because a key once seen stays valid evidence: no
+cycles late. The key that ends a stream's part or clears the other stream
+need not fall in the cycle in which the window loads, because the router
+keeps it. This is safe because a key once seen stays valid evidence: no
 hit of that stream that is older than the key can still arrive.
 
-Two limits follow from the rules. While one stream carries hits without a
-pause and the other carries none, the wait keeps restarting, so a window
-opens only when that stream pauses or its buffer fills. If the two streams'
-hits were skewed by more than a buffer's depth (about 500 hits), an engine
-whose buffer is full of later hits could wait for a key that cannot move,
-and the block would stop. The specified input skew is far below either
-case.
+While one stream carries hits without a pause and the other carries none,
+the wait keeps restarting, so a window opens only when that stream pauses
+or its buffer fills.
+
+Engines that feed on different streams can wait on each other. An engine
+whose buffer holds more than 508 entries reports itself starved while its
+window neither opens, takes a head nor closes, and is not held by its
+output. Where each stream's router register waits for a starved engine,
+each engine waits for a key that only the other's progress can move. The
+router then flags a deadlock, and an engine that holds one stream in a full
+buffer takes the other stream as quiet. Its wait runs out after
+``EMPTY_WAIT``, it opens or closes a window on one stream, and the held
+stream moves again. Such windows are exact when the engines involved have no
+waiting hits of the stream that they wait for. Otherwise a skew of more than
+one buffer (about 500 hits of one module) between the streams can end a
+stream's part early, and its later hits are counted in ``WINDOW_LATE``. An
+engine held by its output is never starved, so the hits that it holds at the
+router keep that stream busy for every other engine.
 
 Comparison and classification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
