@@ -45,14 +45,12 @@ module mg_evb #(
   logic         rst_pointer_n;
   logic         rst_pointer_core_n;
   logic         rst_pointer_evt_n;
-  logic         evt_running_core;
 
   logic [26:0]  current_time;
   logic         current_valid;
   logic [26:0]  previous_time;
   logic         previous_valid;
   logic [7:0]   pulse_number;
-  logic [7:0]   pulse_now_core;
 
   logic         wire_write_valid;
   logic [53:0]  wire_write_data;
@@ -165,14 +163,6 @@ module mg_evb #(
     .rst_out_n (rst_pointer_evt_n)
   );
 
-  // Evt domain state seen in clk_core
-  evb_sync u_evt_running_core (
-    .clk      (clk_core_domain),
-    .rst_n    (rst_core_domain_n),
-    .data_in  (rst_evt_domain_n),
-    .data_out (evt_running_core)
-  );
-
   //----------------------------------------------------------------------------
   // Ingest
   //----------------------------------------------------------------------------
@@ -189,9 +179,6 @@ module mg_evb #(
     .previous_valid (previous_valid),
     .pulse_number   (pulse_number)
   );
-
-  // Stand-in: crosses without synchronization, for simulation only
-  assign pulse_now_core = pulse_number;
 
   evb_ingest u_ingest_wire (
     .clk            (clk_evt_domain),
