@@ -9,6 +9,7 @@
     "rtl/evb_config_register.sv",
     "rtl/evb_engine.sv",
     "rtl/evb_event_fifo.sv",
+    "rtl/evb_gray_sync.sv",
     "rtl/evb_hit_fifo.sv",
     "rtl/evb_ingest.sv",
     "rtl/evb_occ.sv",
@@ -17,6 +18,7 @@
     "rtl/evb_pulse.sv",
     "rtl/evb_pulse_gate.sv",
     "rtl/evb_regport.sv",
+    "rtl/evb_reset_control.sv",
     "rtl/evb_reset_sync.sv",
     "rtl/evb_route_stream.sv",
     "rtl/evb_router.sv",

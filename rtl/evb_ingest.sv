@@ -4,8 +4,8 @@
 
 module evb_ingest (
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        running,
   input  logic        hit_valid,
   input  logic        hit_ready,
   input  logic [47:0] hit_data,
@@ -58,12 +58,11 @@ module evb_ingest (
     .clk_gated   (clk_stage1)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage1_valid <= 1'b0;
-    end else begin
-      stage1_valid <= accept;
-    end
+  // No clear in this pipeline. An asynchronous clear would reach the stage 2
+  // clock gate and the valid flops at different moments and could write a
+  // hit twice or a mixed word, so a reset stops hits at the FIFO write alone.
+  always_ff @(posedge clk) begin
+    stage1_valid <= accept;
   end
 
   always_ff @(posedge clk_stage1) begin
@@ -112,10 +111,6 @@ module evb_ingest (
     stage2_word <= {code, stage1_module, stage1_channel, stage1_amplitude, pulse, tof};
   end
 
-  // No asynchronous clear here. This bit advances the FIFO write pointer, and
-  // a clear that lands near a clock edge could split the pointer's increment
-  // while the core side samples it. The reset reaches it through stage1_valid
-  // one clock later instead.
   always_ff @(posedge clk) begin
     stage2_valid <= stage1_valid;
   end
@@ -124,7 +119,10 @@ module evb_ingest (
   // Stage 3: FIFO write
   //----------------------------------------------------------------------------
 
-  assign write_valid   = stage2_valid;
+  // The port's ready falls with a reset at once, the ready register up to
+  // three edges later. Hits taken inside in between reach this point after
+  // the synchronized run state has fallen, and are dropped without a count.
+  assign write_valid   = stage2_valid && running;
   assign write_data    = stage2_word;
   assign write_pending = {1'b0, stage1_valid} + {1'b0, stage2_valid};
 

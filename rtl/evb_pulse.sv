@@ -4,8 +4,8 @@
 
 module evb_pulse (
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        running,
   input  logic        t0_strobe,
   input  logic [26:0] t0_time,
   output logic [26:0] current_time,
@@ -15,30 +15,62 @@ module evb_pulse (
   output logic [7:0]  pulse_number
 );
 
-  logic clk_strobe;
+  logic       strobe;
+  logic       clk_strobe;
+  logic       number_load;
+  logic       clk_number;
+  logic [7:0] number_next;
+
+  assign strobe = t0_strobe && running;
+
+  //----------------------------------------------------------------------------
+  // Pulse times
+  //----------------------------------------------------------------------------
 
   evb_clock_gate u_gate (
     .clk         (clk),
-    .enable      (t0_strobe),
+    .enable      (strobe),
     .test_enable (scan_en),
     .clk_gated   (clk_strobe)
   );
 
-  always_ff @(posedge clk_strobe or negedge rst_n) begin
-    if (!rst_n) begin
-      current_valid  <= 1'b0;
-      previous_valid <= 1'b0;
-      pulse_number   <= 8'd0;
-    end else begin
-      current_valid  <= 1'b1;
-      previous_valid <= current_valid;
-      pulse_number   <= pulse_number + 8'd1;
-    end
-  end
-
   always_ff @(posedge clk_strobe) begin
     current_time  <= t0_time;
     previous_time <= current_time;
+  end
+
+  //----------------------------------------------------------------------------
+  // Valid bits
+  //----------------------------------------------------------------------------
+
+  // Cleared at a clock edge from the synchronized run state, never under a
+  // hit that stage 2 is taking.
+  always_ff @(posedge clk) begin
+    if (!running) begin
+      current_valid  <= 1'b0;
+      previous_valid <= 1'b0;
+    end else if (t0_strobe) begin
+      current_valid  <= 1'b1;
+      previous_valid <= current_valid;
+    end
+  end
+
+  //----------------------------------------------------------------------------
+  // Pulse number
+  //----------------------------------------------------------------------------
+
+  assign number_load = strobe || !running;
+  assign number_next = running ? pulse_number + 8'd1 : 8'd0;
+
+  evb_clock_gate u_number_gate (
+    .clk         (clk),
+    .enable      (number_load),
+    .test_enable (scan_en),
+    .clk_gated   (clk_number)
+  );
+
+  always_ff @(posedge clk_number) begin
+    pulse_number <= number_next;
   end
 
 endmodule

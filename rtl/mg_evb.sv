@@ -41,10 +41,15 @@ module mg_evb #(
   logic         clk_core_domain;
   logic         clk_evt_domain;
   logic         rst_core_domain_n;
+  logic         rst_core_test_n;
   logic         rst_evt_domain_n;
-  logic         rst_pointer_n;
-  logic         rst_pointer_core_n;
-  logic         rst_pointer_evt_n;
+  logic         rst_evt_test_n;
+  logic         rst_core_evt_n;
+  logic         evt_running;
+  logic         ingest_running;
+  logic         ingest_open;
+  logic         pointer_clear;
+  logic         fifo_follow;
 
   logic [26:0]  current_time;
   logic         current_valid;
@@ -55,9 +60,11 @@ module mg_evb #(
   logic         wire_write_valid;
   logic [53:0]  wire_write_data;
   logic [1:0]   wire_write_pending;
+  logic         wire_write_ready;
   logic         grid_write_valid;
   logic [53:0]  grid_write_data;
   logic [1:0]   grid_write_pending;
+  logic         grid_write_ready;
 
   logic         wire_fifo_valid;
   logic [53:0]  wire_fifo_data;
@@ -131,33 +138,43 @@ module mg_evb #(
 
   evb_reset_sync u_rst_core (
     .clk       (clk_core_domain),
-    .rst_in_n  (rst_core_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_core_domain_n)
+    .rst_in_n   (rst_core_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (rst_core_domain_n),
+    .rst_test_n (rst_core_test_n)
   );
 
   evb_reset_sync u_rst_evt (
     .clk       (clk_evt_domain),
-    .rst_in_n  (rst_evt_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_evt_domain_n)
+    .rst_in_n   (rst_evt_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (rst_evt_domain_n),
+    .rst_test_n (rst_evt_test_n)
   );
 
-  // The hit FIFO pointers clear only while both reset pins are low
-  assign rst_pointer_n = rst_core_n || rst_evt_n;
-
-  evb_reset_sync u_rst_pointer_core (
-    .clk       (clk_core_domain),
-    .rst_in_n  (rst_pointer_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_pointer_core_n)
-  );
-
-  evb_reset_sync u_rst_pointer_evt (
+  evb_reset_sync u_rst_core_evt (
     .clk       (clk_evt_domain),
-    .rst_in_n  (rst_pointer_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_pointer_evt_n)
+    .rst_in_n   (rst_core_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (rst_core_evt_n),
+    .rst_test_n ()
+  );
+
+  // The FIFO pointers clear only when the clk_evt side sees both domains in
+  // reset; the read sides follow that decision.
+  evb_reset_control u_reset_control (
+    .test_mode        (test_mode),
+    .clk_evt          (clk_evt_domain),
+    .rst_evt_n        (rst_evt_domain_n),
+    .rst_evt_test_n   (rst_evt_test_n),
+    .rst_core_evt_n   (rst_core_evt_n),
+    .evt_running      (evt_running),
+    .ingest_running   (ingest_running),
+    .pointer_clear    (pointer_clear),
+    .clk_core         (clk_core_domain),
+    .rst_core_pin_n   (rst_core_n),
+    .rst_core_test_n  (rst_core_test_n),
+    .fifo_follow      (fifo_follow)
   );
 
   //----------------------------------------------------------------------------
@@ -166,8 +183,8 @@ module mg_evb #(
 
   evb_pulse u_pulse (
     .clk            (clk_evt_domain),
-    .rst_n          (rst_evt_domain_n),
     .scan_en        (scan_en),
+    .running        (evt_running),
     .t0_strobe      (evt_t0_strobe),
     .t0_time        (evt_pulse_time),
     .current_time   (current_time),
@@ -177,12 +194,18 @@ module mg_evb #(
     .pulse_number   (pulse_number)
   );
 
+  // Ready falls with either reset at once, ahead of the ready registers,
+  // which follow at a clock edge.
+  assign ingest_open    = rst_evt_domain_n && rst_core_evt_n;
+  assign evt_wire_ready = wire_write_ready && ingest_open;
+  assign evt_grid_ready = grid_write_ready && ingest_open;
+
   evb_ingest u_ingest_wire (
     .clk            (clk_evt_domain),
-    .rst_n          (rst_evt_domain_n),
     .scan_en        (scan_en),
+    .running        (ingest_running),
     .hit_valid      (evt_wire_valid),
-    .hit_ready      (evt_wire_ready),
+    .hit_ready      (wire_write_ready),
     .hit_data       (evt_wire_data),
     .current_time   (current_time),
     .current_valid  (current_valid),
@@ -196,10 +219,10 @@ module mg_evb #(
 
   evb_ingest u_ingest_grid (
     .clk            (clk_evt_domain),
-    .rst_n          (rst_evt_domain_n),
     .scan_en        (scan_en),
+    .running        (ingest_running),
     .hit_valid      (evt_grid_valid),
-    .hit_ready      (evt_grid_ready),
+    .hit_ready      (grid_write_ready),
     .hit_data       (evt_grid_data),
     .current_time   (current_time),
     .current_valid  (current_valid),
@@ -216,37 +239,39 @@ module mg_evb #(
   //----------------------------------------------------------------------------
 
   evb_hit_fifo u_fifo_wire (
-    .clk_write           (clk_evt_domain),
-    .rst_write_n         (rst_evt_domain_n),
-    .rst_write_pointer_n (rst_pointer_evt_n),
-    .clk_read            (clk_core_domain),
-    .rst_read_n          (rst_core_domain_n),
-    .rst_read_pointer_n  (rst_pointer_core_n),
-    .scan_en             (scan_en),
-    .write_valid         (wire_write_valid),
-    .write_data          (wire_write_data),
-    .write_pending       (wire_write_pending),
-    .write_ready         (evt_wire_ready),
-    .read_valid          (wire_fifo_valid),
-    .read_data           (wire_fifo_data),
-    .read_pop            (wire_fifo_pop)
+    .clk_write        (clk_evt_domain),
+    .rst_write_test_n (rst_evt_test_n),
+    .scan_en          (scan_en),
+    .write_running    (ingest_running),
+    .write_clear      (pointer_clear),
+    .write_valid      (wire_write_valid),
+    .write_data       (wire_write_data),
+    .write_pending    (wire_write_pending),
+    .write_ready      (wire_write_ready),
+    .clk_read         (clk_core_domain),
+    .rst_read_test_n  (rst_core_test_n),
+    .read_follow      (fifo_follow),
+    .read_valid       (wire_fifo_valid),
+    .read_data        (wire_fifo_data),
+    .read_pop         (wire_fifo_pop)
   );
 
   evb_hit_fifo u_fifo_grid (
-    .clk_write           (clk_evt_domain),
-    .rst_write_n         (rst_evt_domain_n),
-    .rst_write_pointer_n (rst_pointer_evt_n),
-    .clk_read            (clk_core_domain),
-    .rst_read_n          (rst_core_domain_n),
-    .rst_read_pointer_n  (rst_pointer_core_n),
-    .scan_en             (scan_en),
-    .write_valid         (grid_write_valid),
-    .write_data          (grid_write_data),
-    .write_pending       (grid_write_pending),
-    .write_ready         (evt_grid_ready),
-    .read_valid          (grid_fifo_valid),
-    .read_data           (grid_fifo_data),
-    .read_pop            (grid_fifo_pop)
+    .clk_write        (clk_evt_domain),
+    .rst_write_test_n (rst_evt_test_n),
+    .scan_en          (scan_en),
+    .write_running    (ingest_running),
+    .write_clear      (pointer_clear),
+    .write_valid      (grid_write_valid),
+    .write_data       (grid_write_data),
+    .write_pending    (grid_write_pending),
+    .write_ready      (grid_write_ready),
+    .clk_read         (clk_core_domain),
+    .rst_read_test_n  (rst_core_test_n),
+    .read_follow      (fifo_follow),
+    .read_valid       (grid_fifo_valid),
+    .read_data        (grid_fifo_data),
+    .read_pop         (grid_fifo_pop)
   );
 
   //----------------------------------------------------------------------------

@@ -79,21 +79,27 @@ reason = "the widest writable field is 21 bits (MODULE_BASE), so the upper write
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_evt_n"]
-to     = ["u_rst_evt.u_sync.data_out", "u_rst_evt.u_sync.stage1", "u_rst_pointer_core.u_sync.data_out", "u_rst_pointer_core.u_sync.stage1", "u_rst_pointer_evt.u_sync.data_out", "u_rst_pointer_evt.u_sync.stage1"]
-reason = "evt reset pin: asserted asynchronously, released through a synchronizer in each clock; the pointer resets take both pins"
+to     = ["u_rst_evt.u_sync.data_out", "u_rst_evt.u_sync.stage1"]
+reason = "evt reset pin: asserted asynchronously and released through a synchronizer in clk_evt; no clear outside that domain takes it"
 
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_core_n"]
-to     = ["u_rst_core.u_sync.data_out", "u_rst_core.u_sync.stage1", "u_rst_pointer_core.u_sync.data_out", "u_rst_pointer_core.u_sync.stage1", "u_rst_pointer_evt.u_sync.data_out", "u_rst_pointer_evt.u_sync.stage1"]
-reason = "core reset pin: asserted asynchronously, released through a synchronizer in each clock; the pointer resets take both pins"
+to     = ["u_rst_core.u_sync.data_out", "u_rst_core.u_sync.stage1", "u_rst_core_evt.u_sync.data_out", "u_rst_core_evt.u_sync.stage1", "u_reset_control.u_core_state_core.data_out", "u_reset_control.u_core_state_core.stage1"]
+reason = "core reset pin: asserted asynchronously and released through a synchronizer in each clock, so evt ready falls with the pin; a third synchronizer gives the FIFO read sides the core reset at clk_core edges"
 
 [[crossing]]
-scheme = "reset"
-modes  = ["func"]
-from   = ["u_rst_core.u_sync.data_out"]
-reason = "the core domain's reset state reaches the FIFO write sides only through a synchronizer, so ready falls on a clk_evt edge"
+scheme = "synchroniser"
+from   = ["u_reset_control.clear_request"]
+to     = ["u_reset_control.u_clear_seen.stage1"]
+reason = "pointer clear request, a clk_evt register that changes at most once a reset and then holds for more than 16 clk_core cycles; the read sides follow the write pointers while it is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset_control.u_clear_seen.data_out"]
+to     = ["u_reset_control.u_clear_ack.stage1"]
+reason = "answer to the clear request, a level that returns to clk_evt; the write pointers clear only after it arrives, and ready rises only after it falls"
 
 [[crossing]]
 scheme = "static"
@@ -110,7 +116,7 @@ reason = "register request from an asynchronous requester"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_fifo_grid.read_gray", "u_fifo_grid.write_gray", "u_fifo_wire.read_gray", "u_fifo_wire.write_gray"]
-reason = "Gray-coded FIFO pointers, one bit changes per step"
+reason = "Gray-coded FIFO pointers, one bit changes per step; a write pointer jumps only in a pointer clear, while the read side follows it and reports the FIFO empty, and a read pointer only while it follows, with evt ready held low by the core reset or the clear"
 
 [[crossing]]
 scheme = "qualified"
@@ -120,4 +126,4 @@ reason = "held by the requester from the rise of reg_req until reg_ack, and take
 [[crossing]]
 scheme = "qualified"
 from   = ["u_fifo_grid.g_entry[*].word", "u_fifo_wire.g_entry[*].word"]
-reason = "FIFO entries are read only after the write pointer step that covers them has crossed through its synchronizer"
+reason = "FIFO entries are read only after the write pointer step that covers them has crossed through its synchronizer, and never while the read side follows the write pointer"
