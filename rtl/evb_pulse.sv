@@ -6,13 +6,15 @@ module evb_pulse (
   input  logic        clk,
   input  logic        scan_en,
   input  logic        running,
+  input  logic        clear,
   input  logic        t0_strobe,
   input  logic [26:0] t0_time,
   output logic [26:0] current_time,
   output logic        current_valid,
   output logic [26:0] previous_time,
   output logic        previous_valid,
-  output logic [7:0]  pulse_number
+  output logic [7:0]  pulse_number,
+  output logic [7:0]  pulse_gray
 );
 
   logic       strobe;
@@ -59,8 +61,11 @@ module evb_pulse (
   // Pulse number
   //----------------------------------------------------------------------------
 
-  assign number_load = strobe || !running;
-  assign number_next = running ? pulse_number + 8'd1 : 8'd0;
+  // Kept through a reset of clk_evt alone, so that the engines rank the next
+  // pulse above the hits they still hold. Only the FIFO pointer clear, with
+  // both domains in reset, sets it to 0.
+  assign number_load = strobe || clear;
+  assign number_next = clear ? 8'd0 : pulse_number + 8'd1;
 
   evb_clock_gate u_number_gate (
     .clk         (clk),
@@ -71,6 +76,7 @@ module evb_pulse (
 
   always_ff @(posedge clk_number) begin
     pulse_number <= number_next;
+    pulse_gray   <= number_next ^ (number_next >> 1);
   end
 
 endmodule

@@ -14,7 +14,8 @@ module evb_reset_control (
   input  logic clk_core,
   input  logic rst_core_pin_n,
   input  logic rst_core_test_n,
-  output logic fifo_follow
+  output logic fifo_follow,
+  output logic evt_running_core
 );
 
   logic core_running_evt;
@@ -22,6 +23,7 @@ module evb_reset_control (
   logic clear_ack;
   logic core_running;
   logic clear_seen;
+  logic evt_seen;
 
   //----------------------------------------------------------------------------
   // clk_evt side
@@ -99,6 +101,18 @@ module evb_reset_control (
     .data_out (clear_seen)
   );
 
-  assign fifo_follow = !core_running || clear_seen;
+  evb_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_evt_state_core (
+    .clk      (clk_core),
+    .rst_n    (rst_core_test_n),
+    .data_in  (rst_evt_n),
+    .data_out (evt_seen)
+  );
+
+  // The engines' view of clk_evt stays low through a pointer clear, while
+  // the pulse number jumps to 0 and its Gray copy is not a single step.
+  assign fifo_follow      = !core_running || clear_seen;
+  assign evt_running_core = evt_seen && !clear_seen;
 
 endmodule

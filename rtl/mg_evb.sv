@@ -50,12 +50,15 @@ module mg_evb #(
   logic         ingest_open;
   logic         pointer_clear;
   logic         fifo_follow;
+  logic         evt_running_core;
 
   logic [26:0]  current_time;
   logic         current_valid;
   logic [26:0]  previous_time;
   logic         previous_valid;
   logic [7:0]   pulse_number;
+  logic [7:0]   pulse_gray;
+  logic [7:0]   pulse_now_core;
 
   logic         wire_write_valid;
   logic [53:0]  wire_write_data;
@@ -160,8 +163,8 @@ module mg_evb #(
     .rst_test_n ()
   );
 
-  // The FIFO pointers clear only when the clk_evt side sees both domains in
-  // reset; the read sides follow that decision.
+  // The FIFO pointers and the pulse number clear only when the clk_evt side
+  // sees both domains in reset; the read sides follow that decision.
   evb_reset_control u_reset_control (
     .test_mode        (test_mode),
     .clk_evt          (clk_evt_domain),
@@ -174,7 +177,8 @@ module mg_evb #(
     .clk_core         (clk_core_domain),
     .rst_core_pin_n   (rst_core_n),
     .rst_core_test_n  (rst_core_test_n),
-    .fifo_follow      (fifo_follow)
+    .fifo_follow      (fifo_follow),
+    .evt_running_core (evt_running_core)
   );
 
   //----------------------------------------------------------------------------
@@ -185,13 +189,25 @@ module mg_evb #(
     .clk            (clk_evt_domain),
     .scan_en        (scan_en),
     .running        (evt_running),
+    .clear          (pointer_clear),
     .t0_strobe      (evt_t0_strobe),
     .t0_time        (evt_pulse_time),
     .current_time   (current_time),
     .current_valid  (current_valid),
     .previous_time  (previous_time),
     .previous_valid (previous_valid),
-    .pulse_number   (pulse_number)
+    .pulse_number   (pulse_number),
+    .pulse_gray     (pulse_gray)
+  );
+
+  evb_gray_sync #(
+    .WIDTH (8)
+  ) u_pulse_now_sync (
+    .clk        (clk_core_domain),
+    .rst_test_n (rst_core_test_n),
+    .gray_in    (pulse_gray),
+    .gray_out   (),
+    .binary_out (pulse_now_core)
   );
 
   // Ready falls with either reset at once, ahead of the ready registers,

@@ -91,6 +91,13 @@ reason = "core reset pin: asserted asynchronously and released through a synchro
 
 [[crossing]]
 scheme = "synchroniser"
+modes  = ["func"]
+from   = ["u_rst_evt.u_sync.data_out"]
+to     = ["u_reset_control.u_evt_state_core.stage1"]
+reason = "clk_evt reset state into clk_core: one flop whose fall is asynchronous and whose rise is a clk_evt edge; it gives evt_running_core for the engines"
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["u_reset_control.clear_request"]
 to     = ["u_reset_control.u_clear_seen.stage1"]
 reason = "pointer clear request, a clk_evt register that changes at most once a reset and then holds for more than 16 clk_core cycles; the read sides follow the write pointers while it is seen"
@@ -99,7 +106,7 @@ reason = "pointer clear request, a clk_evt register that changes at most once a 
 scheme = "synchroniser"
 from   = ["u_reset_control.u_clear_seen.data_out"]
 to     = ["u_reset_control.u_clear_ack.stage1"]
-reason = "answer to the clear request, a level that returns to clk_evt; the write pointers clear only after it arrives, and ready rises only after it falls"
+reason = "answer to the clear request, a level that returns to clk_evt; the write pointers and the pulse number clear only after it arrives, and ready rises only after it falls"
 
 [[crossing]]
 scheme = "static"
@@ -117,6 +124,12 @@ reason = "register request from an asynchronous requester"
 scheme = "synchroniser"
 from   = ["u_fifo_grid.read_gray", "u_fifo_grid.write_gray", "u_fifo_wire.read_gray", "u_fifo_wire.write_gray"]
 reason = "Gray-coded FIFO pointers, one bit changes per step; a write pointer jumps only in a pointer clear, while the read side follows it and reports the FIFO empty, and a read pointer only while it follows, with evt ready held low by the core reset or the clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_pulse.pulse_gray"]
+to     = ["u_pulse_now_sync.g_bit[*].u_sync.stage1"]
+reason = "Gray copy of the pulse number: a strobe steps it by one, so one bit changes, at most once a clk_evt cycle; the jump to 0 of a pointer clear comes while evt_running_core is low"
 
 [[crossing]]
 scheme = "qualified"
