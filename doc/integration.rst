@@ -173,8 +173,9 @@ through a two-stage synchronizer in its own clock, and each must be held
 low for at least 16 ``clk_core`` cycles (213.3 ns, 18.8 ``clk_evt``
 cycles). This covers the flush of the hit FIFOs by a ``clk_core`` reset
 alone (87.4 ns, block specification, section 9.6). A power-up reset must
-hold both pins low together, because the hit FIFO pointers are cleared only
-while both are low (block specification, section 2.2). A power-up reset
+hold both pins low together, because the hit FIFO pointers and the pulse
+number are cleared only when both domains are in reset (block
+specification, section 2.2). A power-up reset
 holds both pins low together for at least 16 ``clk_core`` cycles. Each
 path from a reset pin is bounded to 11.356 ns in the functional
 constraints.
@@ -190,18 +191,25 @@ pins must stay high. The behaviour at the ports is given in the next table
    * - Reset
      - Behaviour at the ports
    * - ``rst_evt_n`` alone
-     - Both ``evt_*_ready`` are low during the reset. With the core domain
-       out of reset they rise on the fifth ``clk_evt`` rising edge after
-       ``rst_evt_n`` rises, and on the third while ``test_mode`` is high. Up
-       to three hits accepted in the last cycles before the reset are
-       discarded, and hits already in the hit FIFOs are built into events.
+     - Both ``evt_*_ready`` are low from the fall of ``rst_evt_n``. With the
+       core domain out of reset they rise on the fifth ``clk_evt`` rising
+       edge after ``rst_evt_n`` rises (the sixth where a synchronizer
+       resolves late). At most the hit of each stream accepted at the last
+       ``clk_evt`` rising edge before ``rst_evt_n`` falls is discarded, and
+       hits already in the hit FIFOs are built into events. The pulse number
+       is kept.
    * - ``rst_core_n`` alone
-     - Both ``evt_*_ready`` fall within three ``clk_evt`` cycles of the
-       reset's start, and hits accepted in those cycles are discarded. They
-       rise three to six ``clk_evt`` cycles after the reset ends.
+     - Both ``evt_*_ready`` are low from the fall of ``rst_core_n``, and no
+       hit is taken during the reset. They rise on the fifth ``clk_evt``
+       rising edge after ``rst_core_n`` rises (the sixth where a
+       synchronizer resolves late).
        ``out_valid``, ``bm_out_valid`` and ``reg_ack`` are low during the
        reset, and every register and counter returns to its reset value.
        ``bm_out_valid`` stays low until two cycles after the reset ends.
+   * - Both resets together
+     - The hit FIFOs and the pulse number are cleared, and both
+       ``evt_*_ready`` rise on the ninth to eleventh ``clk_evt`` rising edge
+       after the later reset ends.
    * - Either reset
      - No port accepts a transfer while the logic behind it is in reset,
        and a register request made during a reset is served after it ends.

@@ -158,7 +158,12 @@ timestamp on ``evt_pulse_time``. Ingest keeps the current and the previous
 pulse, each with a timestamp, a valid bit and an 8-bit pulse number. A strobe
 moves the current pulse to the previous one, loads the new timestamp as
 current, sets its valid bit and increments the pulse number. A reset of the
-``clk_evt`` domain clears both valid bits and sets the pulse number to 0.
+``clk_evt`` domain alone clears both valid bits and keeps the pulse number,
+so the first strobe after it gives the number one above the last strobe
+before it. Only a reset of both domains together sets the pulse number to 0.
+A strobe on the first two ``clk_evt`` rising edges after ``rst_evt_n`` rises
+is ignored, and one on the first two edges after ``rst_evt_n`` falls may
+still advance the pulse number.
 
 A strobe is applied before any hit accepted in the same cycle. A hit accepted
 in the cycle before a strobe is referred to the pulses in force before it.
@@ -184,8 +189,10 @@ and the timestamp may wrap anywhere in a pulse.
 Flow control
 ------------
 
-``evt_wire_ready`` and ``evt_grid_ready`` are registered. A stream's ready is
-high while its hit FIFO has room and both clock domains are out of reset.
+``evt_wire_ready`` and ``evt_grid_ready`` are registers gated by the reset
+state of both domains, so each falls at once with either reset pin. A
+stream's ready is high while its hit FIFO has room and both clock domains
+are out of reset.
 Accepted hits are never discarded for lack of buffer space anywhere in the
 block. Hits wait in the FIFOs and the engines' buffers while ``out_ready`` is
 low, and ready falls only when they are full.
@@ -398,21 +405,27 @@ across both clocks. While ``test_mode`` is high the synchronizers are
 bypassed and the reset pins must stay high.
 
 A reset of the ``clk_evt`` domain alone clears ingest, including both pulse
-valid bits, and discards up to three hits accepted in the last cycles before
-it. Hits already in the hit FIFOs are kept and built into events. Both
-``evt_*_ready`` are low during the reset. With the core domain out of reset,
-they rise on the fifth ``clk_evt`` rising edge after ``rst_evt_n`` rises: two
-edges release the reset synchronizer, two more pass the core domain's state
-through a synchronizer, and the fifth loads the ready register. While
-``test_mode`` is high the reset synchronizer is bypassed, and ready rises on
-the third edge.
+valid bits, and keeps the pulse number. It discards at most the hit of each
+stream accepted at the last ``clk_evt`` rising edge before ``rst_evt_n``
+falls, and no discarded hit is counted. Hits already in the hit FIFOs are
+kept and built into events. Both ``evt_*_ready`` are low from the fall of
+``rst_evt_n``. With the core domain out of reset, they rise on the fifth
+``clk_evt`` rising edge after ``rst_evt_n`` rises, or the sixth where a
+synchronizer resolves late.
 
 A reset of the ``clk_core`` domain alone clears the router, the engines'
 buffers and windows (not the SRAM contents), the packer, the register port
 with every register and counter, and the pass-through valid stages. It
-empties both hit FIFOs. Both ``evt_*_ready`` fall within three ``clk_evt``
-cycles of the reset's start, and hits accepted in those cycles are discarded.
-They rise again three to six ``clk_evt`` cycles after the reset ends.
+empties both hit FIFOs. Both ``evt_*_ready`` are low from the fall of
+``rst_core_n``, and no hit is taken during the reset. They rise again on
+the fifth ``clk_evt`` rising edge after ``rst_core_n`` rises, or the sixth
+where a synchronizer resolves late.
+
+Where both domains are in reset together, the hit FIFOs and the pulse
+number are cleared, and both ``evt_*_ready`` rise on the ninth to eleventh
+``clk_evt`` rising edge after the later reset ends. Resets that meet or
+nearly meet leave the FIFOs either kept or cleared on both sides, never
+split.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``evt_*_ready``, ``out_valid``, ``bm_out_valid`` and ``reg_ack`` are low

@@ -63,19 +63,45 @@ Hit FIFOs and resets
 
 Each hit FIFO holds 16 entries in flops, with Gray-coded pointers that cross
 through two-stage synchronizer wrappers. A reset of one domain alone never
-moves a pointer, so the other side never decodes a pointer that jumped. The
-pointers are cleared only while both reset pins are low, through a reset
-synchronizer in each clock.
+moves a pointer, so the other side never decodes a pointer that jumped.
+
+Ingest, the pulse registers and the FIFOs have no asynchronous clear. Each
+reset state reaches the registers that outlive the reset through a
+two-stage synchronizer (``evb_reset_control``), so no such register samples
+a signal that changes between clock edges, and no two capture points can
+resolve one reset edge differently. The port's ready is the FIFO's ready
+register gated by reset synchronizers of both pins in ``clk_evt``, so it
+falls with either pin at once. The ready register and the ingest run state
+follow at a clock edge, and a hit taken inside in between is dropped at the
+FIFO write without a count. A hit taken at edge *E* is written at *E* + 2,
+and the run state is low there whenever the port refused a transfer at
+*E*, because the source samples ready at the port's clock edge, about one
+clock insertion delay (4 ns) before the internal synchronizer samples the
+pin.
 
 * During a ``clk_evt`` reset, writes stop and ready is low. The FIFO keeps
-  its contents, and the core side keeps reading them.
+  its contents and the pulse number, and the core side keeps reading them.
 * During a ``clk_core`` reset, the read pointer is loaded with the
-  synchronized write pointer in every cycle, which empties the FIFO. The
-  core reset reaches the write side through a two-stage synchronizer, so
-  ready falls on a ``clk_evt`` edge and never asynchronously.
+  synchronized write pointer in every cycle (the read side follows), and the
+  FIFO reports itself empty, which empties it. The read side follows while
+  the ``rst_core_n`` pin, synchronized in ``clk_core``, is low, so it stops
+  following within three core edges of the reset's end, before ready can
+  rise on the fifth ``clk_evt`` edge.
 
-Each side learns of the other side's reset only through synchronized flags,
-so no flop in a running domain is cleared by the other domain's reset.
+Only the ``clk_evt`` side decides to clear the pointers. A request register
+sets when both run states show reset, and holds until both domains run
+again and the core side has answered. The request crosses to ``clk_core``
+through two stages, where the read side follows while it sees it, and the
+answer returns through two more. The write pointer and the pulse number are
+set to 0 only once the answer has returned, while the read side follows,
+and ready stays low until the request has dropped. No gate of the two reset
+pins drives a clear, so resets that meet at any phase cannot give a runt,
+and the two sides never disagree on a clear. The read pointer is kept in
+Gray code only, so a pop that a core reset changes just before an edge moves
+one flop and never gives a mixed value. The pulse number's Gray copy steps
+once per strobe and crosses to ``clk_core`` for the engines (section
+Router); it jumps to 0 only in a pointer clear, while the engines' view of
+``clk_evt`` is held low.
 
 Router
 ------
@@ -239,7 +265,9 @@ Reset synchronizers
 Each domain's reset comes from a synchronizer wrapper with two stages. While
 ``test_mode`` is high the wrapper passes the reset pin through a
 multiplexer, so data shifted through the synchronizer flops never reaches the
-asynchronous clears.
+asynchronous clears. In test mode the pins also clear the run-state
+synchronizers and the pointer-clear request directly, because a capture
+clocks one domain only and the request's handshake needs both.
 
 Clock gating
 ------------
@@ -1172,8 +1200,8 @@ of the hit FIFOs by a reset of ``clk_core`` alone, given in the next table.
 ========================================================================= ==========
 Step                                                                      Time
 ========================================================================= ==========
-Reset reaches the write side through two stages, writes stop and ready    34.1 ns
-falls (3 ``clk_evt`` cycles)
+Reset reaches the write side through two stages and writes stop          34.1 ns
+(3 ``clk_evt`` cycles)
 Last write pointer passes the synchronizer with phase (3 ``clk_core``)    40.0 ns
 Read pointer loaded with it (1 ``clk_core``)                              13.3 ns
 Total                                                                     87.4 ns
@@ -1182,7 +1210,9 @@ Total                                                                     87.4 n
 The 87.4 ns are 6.6 ``clk_core`` cycles. The minimum of 16 ``clk_core``
 cycles (213.3 ns, 18.8 ``clk_evt`` cycles) covers them 2.4 times. A reset of
 ``clk_evt`` alone needs no sequence within the reset, because the FIFO keeps
-its contents and its write pointer stands still.
+its contents and its write pointer stands still. The pointer clear of a
+reset of both domains finishes after the resets if their overlap is short,
+and ready waits for it.
 
 SRAM read-data hold
 -------------------
