@@ -294,3 +294,80 @@ name no trial or run are not yet covered.
        functional input.
      - Trials R34a and R34b (tree stage only): shift skew 0.731 and
        0.509 ns at ss on placement parasitics.
+
+Faults found after release 1.1.1
+================================
+
+Tests at the ports and a reading of the reset crossings found the faults in
+the next table in the RTL of release 1.1.1. Each has a bench test that fails
+on that RTL, except where the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - 26
+     - A router key lasted one cycle, so a window closed early only when
+       both streams' later hits passed the router in one cycle. With the
+       module 1 wire and grid hits one cycle apart, the module 0 event left
+       after ``EMPTY_WAIT`` (1,028 core cycles) instead of within 100.
+     - Medium
+     - The router keeps each stream's last key until a later hit replaces
+       it, and withdraws it while ``clk_evt`` is in reset and once the
+       current pulse number is 128 to 191 ahead of it.
+     - Testbench run ``windows`` (keys that pass one stream at a time) and
+       run ``pulses`` (stale keys)
+   * - 27
+     - A reset of ``clk_evt`` alone set the pulse number to 0, so the next
+       pulse ranked older than the windows still held, and all its hits
+       were counted in ``WINDOW_LATE``.
+     - High
+     - The pulse number is kept through a reset of ``clk_evt`` alone and
+       cleared only with the hit FIFO pointers.
+     - Testbench run ``reset_evt`` (new pulse after a ``clk_evt`` reset)
+   * - 28
+     - Wire hits for one module and grid hits for another, inside one long
+       window (3,552 ticks), filled both engines' buffers, and each engine
+       waited for a key that only the other's progress could move. Ready
+       stayed low for good after 529 hits a stream.
+     - High
+     - Engines report a full buffer that waits only for evidence, and in
+       a deadlock of both router streams the engine that holds one stream
+       takes the other as quiet, so its wait runs out.
+     - Testbench run ``backpressure`` (streams for different engines)
+   * - 29
+     - ``evt_*_ready`` learned of a core reset through a synchronizer and
+       stayed high for three ``clk_evt`` edges, taking hits that were then
+       lost without a count.
+     - Medium
+     - Ready is gated by a reset synchronizer of ``rst_core_n`` in
+       ``clk_evt`` and falls with the pin.
+     - A check in every bench run, and run ``reset_core``
+   * - 30
+     - The asynchronous clear of ``stage1_valid`` reached the stage 2 clock
+       gate and ``stage2_valid`` at different moments near a ``clk_evt``
+       edge, which could write a hit twice, or a word mixed from two hits.
+     - Medium
+     - Ingest, the pulse registers and the FIFOs have no asynchronous
+       clear. They take the reset from two-stage synchronized run states,
+       and the FIFO write is gated by them.
+     - Testbench run ``reset_race`` checks resets at and beside clock
+       edges; zero-delay simulation cannot show the race, so it passes on
+       the old RTL as well
+   * - 31
+     - The hit FIFO pointer reset was a gate of both reset pins. A reset
+       ending within about 0.4 ns of the other's start gave a runt, and the
+       two sides could clear differently, so the core side could read an
+       earlier lap.
+     - Medium
+     - Only the ``clk_evt`` side decides a pointer clear, by a request
+       that the core side answers while its read side follows the write
+       pointer. No gate of the pins drives a clear.
+     - Testbench run ``reset_race`` (resets that meet, at every phase);
+       zero-delay simulation cannot show a runt, so it passes on the old
+       RTL as well
