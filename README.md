@@ -23,7 +23,8 @@ event-stream pins on the east edge level with the middle row gap.
 ## Targets and results
 
 The targets of the requirements are compared with the figures of run R32
-in the next table. R32 is the run of record: a `make signoff` from an empty
+in the next table, which are release 1.1.1's; the repaired RTL at main has
+not yet been laid out (section Status). R32 is the run of record: a `make signoff` from an empty
 build on a clean clone at commit 0f108b5, started once (record "R32: make
 signoff from an empty build at commit 0f108b5"). Figures on the routed
 layout are read by `signoff` and, for the clocks, by the clock report on
@@ -63,6 +64,26 @@ the macro's typical-only timing view, derated by 10%, and are estimates.
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | R32 |
 
 ## Status
+
+**The RTL at main is not yet laid out.** Six faults found at the ports and
+in the reset crossings of release 1.1.1 are repaired in the RTL (design
+review rows 26 to 31): a window's end lost unless both later hits pass the
+router in one cycle, the first pulse after a `clk_evt` reset discarded,
+streams aimed at different engines stopping the block, `evt_*_ready` high
+into a core reset, a `clk_evt` reset able to write a hit twice, and a runt
+on the hit FIFO pointer reset. The documents state the repaired behaviour.
+On the repaired RTL the bench passes all 11 runs, with 99.6% of lines and
+99.5% of branches covered and 27 of 30 mutants (18 of 20 in control logic)
+caught, and the four-state reset check passes (`signoff run --only
+lock,design,bench,coverage,mutants` and `make xcheck` at commit 779a6c1).
+The tests of faults 1 to 4a fail on the RTL of release 1.1.1; those of the
+two reset races (rows 30 and 31) pass on it as well, because a zero-delay
+simulation shows neither race. A `make signoff` of the repaired RTL from an
+empty build (run R36, commit f2e3d38, 8 threads) was started and had not
+finished when this was written, so no layout, `signoff` verdict or own
+check of the repaired design exists yet, and every figure of the target
+table above is release 1.1.1's. Release 1.2 (the new clock trees) is
+deferred behind these repairs.
 
 **Run R32 gives SIGNOFF PASS; the block is not signed off**, because one
 own target, `clk_core` insertion delay, is missed and listed. R32 is a
@@ -120,6 +141,10 @@ LVS, equivalence, the gate-level bench, power and IR drop, scan flush, the
 four-state reset check and the capture simulation.
 
 Open:
+- The layout of the repaired RTL: run R36 (`make signoff` at commit
+  f2e3d38) and its own checks, hand-off and records.
+- Tests that fail on the RTL of release 1.1.1 for the two reset races
+  (design review rows 30 and 31): zero-delay simulation cannot show them.
 - Release 1.2 (section Release 1.2): the new trees have been tried at
   the tree stage only.
 - `clk_core` insertion delay (4.396 ns on R32, 4.387 ns on R31g, 4.372 ns
@@ -137,7 +162,7 @@ Closed earlier and kept:
 - Specification, interface and register map, integration datasheet and
   design review table (doc/).
 - The whole RTL at `WINDOW_DEPTH` = 6 (run R01), frozen with the outline;
-  reference model and self-checking testbench, ten runs.
+  reference model and self-checking testbench, eleven runs.
 - Constraints for the three modes and a flow constraint file; the
   floorplan with a 400 µm central channel (run R08), SRAM rows placed for
   global routing (run R09), `u_occ_evt` beside the `clk_evt` pin (run R14)
@@ -152,7 +177,7 @@ Closed earlier and kept:
   scan flush, capture pattern, four-state reset check, clock report; the
   hand-off load checks, each rejecting its bad case.
 
-## Release 1.2 (under way)
+## Release 1.2 (deferred)
 
 Release 1.2 rebuilds both clock trees below their controllers for the
 3.5 ns `clk_core` insertion target and less clock-network power. It is
@@ -193,7 +218,9 @@ block is not signed off: that needs the own scripts to pass as well, and
 the clock report misses `clk_core` insertion delay (4.396 ns against
 3.5 ns within 0.15 ns), a target missed by four attempts and listed in
 signoff/pending and in the datasheet's open items. The commits after
-0f108b5 change only records and documents.
+0f108b5 up to 597d793 change only records, documents and the flow variant
+`taptree`; later commits repair the RTL, so release 1.1.1 is rebuilt from
+a checkout of 0f108b5.
 
 Release 1.1 was commit 35dc1a2, whose flow inputs are those of commit
 8d33e33, with the layout of run R30. It met every clock target on R30 but
