@@ -34,6 +34,7 @@ module mg_evb_tb;
   localparam int      CROSS_HITS     = 800;
   localparam int      STOP_EDGES     = 5000;
   localparam int      STALE_PULSES   = 129;
+  localparam int      AGE_EMPTY_WAIT = 500;
   localparam int      KEY_ROUNDS [5][3] = '{'{0, 1, 3}, '{1, 2, 3}, '{2, 0, 3}, '{3, 1, 0}, '{2, 3, 0}};
   localparam int      PASSING_ROUNDS [6][6] = '{'{0, 1, 2, 0, 20, 1}, '{2, 3, 2, 1, 20, 1}, '{1, 0, 2, 0, 2, 0},
                                                  '{3, 2, 2, 1, 2, 18}, '{0, 3, 0, 1, 20, 1}, '{2, 1, 1, 0, 20, 1}};
@@ -1528,7 +1529,49 @@ module mg_evb_tb;
       offer_hit(STREAM_WIRE, 2, 51, 900, 200, start + 2.0 * EVT_PERIOD);
       offer_hit(STREAM_GRID, 1, 70, 900, 101, start + 30.0 * EVT_PERIOD);
       check("keys 129 pulses old");
+
+      // Keys at the edge of their age
+      register_write(ADDR_EMPTY_WAIT, AGE_EMPTY_WAIT);
+      for (int stream = 0; stream < 2; stream++) begin
+        check_key_age(stream, 127);
+        check_key_age(stream, 128);
+      end
+      register_write(ADDR_EMPTY_WAIT, DEFAULT_EMPTY_WAIT);
       check_counters("pulses");
+    endtask
+
+    // Module 2's lone hit and module 3's later hit of one pulse wait on one stream, and module 3's
+    // leaves its key at the router. A hit of the other stream from the pulse before the current one
+    // then lets module 2's window open and end that stream's part, so the window closes at once only
+    // while the key still counts. The key's pulse number ends in 101, which at an age of 128 gives
+    // the current number bits 0 and 2 set. EMPTY_WAIT is raised so that no window opens on the wait
+    // while the pulses advance.
+    task check_key_age(int stream, int age);
+      int          expected;
+      longint      accepted;
+      logic [31:0] unpaired_start;
+      logic [31:0] unpaired_end;
+      string       label;
+
+      label = $sformatf("%s key %0d pulses old", STREAM_NAMES[stream], age);
+      do strobe(pulse_time + 27'd5000); while (scoreboard.ingest.pulse_number[2:0] != 3'b101);
+      offer_hit(stream, 2, 50, 900, 1000);
+      offer_hit(stream, 3, 51, 900, 4000);
+      wait_offered();
+      repeat (age) strobe(pulse_time + 27'd5000);
+
+      register_read(ADDR_COUNTER_FIRST + COUNT_UNPAIRED, unpaired_start);
+      offer_hit(1 - stream, 0, 52, 900, -10);
+      wait_offered();
+      accepted = last_accept_cycle;
+      while (core_cycle - accepted < KEY_CYCLES) @(posedge clk_core);
+      register_read(ADDR_COUNTER_FIRST + COUNT_UNPAIRED, unpaired_end);
+
+      expected = (age < 128) ? 1 : 0;
+      if (unpaired_end - unpaired_start != expected)
+        error($sformatf("%s: %0d windows counted %0d core cycles after the other stream's hit, wanted %0d",
+                        label, unpaired_end - unpaired_start, KEY_CYCLES, expected));
+      check(label);
     endtask
 
     // The grid hit is taken one edge ahead of the strobe, the wire hit with it
