@@ -22,8 +22,12 @@ foreach net [[ord::get_db_block] getNets] {
 
 # Capacity held back per layer, set here where the placer does not read it.
 # East-west traffic crosses the SRAM field only through the row gaps, so the
-# horizontal layers keep as much capacity as detailed routing allows.
-set_global_routing_layer_adjustment met1 0.30
+# horizontal layers keep as much capacity as detailed routing allows. With
+# 0.30 on met1, the incremental route after hold repair stopped with
+# GRT-0232 on one edge (usage 18 of 17) where the row gap between engines 1
+# and 2 meets the east SRAM column (run R36); 0.25 gives each met1 edge one
+# more track.
+set_global_routing_layer_adjustment met1 0.25
 set_global_routing_layer_adjustment met2 0.20
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
