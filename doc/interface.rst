@@ -161,7 +161,7 @@ current, sets its valid bit and increments the pulse number. A reset of the
 ``clk_evt`` domain alone clears both valid bits and keeps the pulse number,
 so the first strobe after it gives the number one above the last strobe
 before it. Only a reset of both domains together sets the pulse number to 0.
-A strobe on the first two ``clk_evt`` rising edges after ``rst_evt_n`` rises
+A strobe on the first four ``clk_evt`` rising edges after ``rst_evt_n`` rises
 is ignored, and one on the first two edges after ``rst_evt_n`` falls may
 still advance the pulse number.
 
