@@ -73,16 +73,22 @@ streams aimed at different engines stopping the block, `evt_*_ready` high
 into a core reset, a `clk_evt` reset able to write a hit twice, and a runt
 on the hit FIFO pointer reset. The documents state the repaired behaviour.
 On the repaired RTL the bench passes all 11 runs, with 99.6% of lines and
-99.5% of branches covered and 27 of 30 mutants (18 of 20 in control logic)
+99.5% of branches covered and 29 of 30 mutants (19 of 20 in control logic)
 caught, and the four-state reset check passes (`signoff run --only
-lock,design,bench,coverage,mutants` and `make xcheck` at commit 779a6c1).
-The tests of faults 1 to 4a fail on the RTL of release 1.1.1; those of the
-two reset races (rows 30 and 31) pass on it as well, because a zero-delay
-simulation shows neither race. A `make signoff` of the repaired RTL from an
-empty build (run R36, commit f2e3d38, 8 threads) was started and had not
-finished when this was written, so no layout, `signoff` verdict or own
-check of the repaired design exists yet, and every figure of the target
-table above is release 1.1.1's. Release 1.2 (the new clock trees) is
+lock,design,bench,coverage,mutants` at commit b2b4afa, `make xcheck` at
+commit 779a6c1). The two survivors are an inverted bit 0 of a read-side
+occupancy count in `evb_stream_read` and the clk_evt copy of the pointer
+clear acknowledge never reset (`u_reset_control.u_clear_ack`), which
+differs from the design only in test mode. The tests of faults 1 to 4a
+fail on the RTL of release 1.1.1; those of the two reset races (rows 30
+and 31) pass on it as well, because a zero-delay simulation shows neither
+race. A `make signoff` of the repaired RTL from an empty build (run R36,
+8 threads) reached the tree stage at commit f2e3d38 and stopped in global
+routing with `GRT-0232` on one edge after hold repair. Its route stage
+runs again at commit fc6d7dd, which gives met1 one more track per edge,
+on the same tree database. No layout, `signoff` verdict or own check of
+the repaired design exists yet, and every figure of the target table
+above is release 1.1.1's. Release 1.2 (the new clock trees) is
 deferred behind these repairs.
 
 **Run R32 gives SIGNOFF PASS; the block is not signed off**, because one
@@ -141,8 +147,9 @@ LVS, equivalence, the gate-level bench, power and IR drop, scan flush, the
 four-state reset check and the capture simulation.
 
 Open:
-- The layout of the repaired RTL: run R36 (`make signoff` at commit
-  f2e3d38) and its own checks, hand-off and records.
+- The layout of the repaired RTL: run R36 (`make signoff`, route stage at
+  commit fc6d7dd) and its own checks, hand-off and records.
+- Two surviving mutants on the repaired RTL (section Status).
 - Tests that fail on the RTL of release 1.1.1 for the two reset races
   (design review rows 30 and 31): zero-delay simulation cannot show them.
 - Release 1.2 (section Release 1.2): the new trees have been tried at
