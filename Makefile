@@ -317,6 +317,7 @@ CLOCK_PARASITICS ?=
 
 .PHONY: scan-flush scan-flush-bad-case xcheck xcheck-bad-case
 .PHONY: capture-netlist capture-sim capture-sim-bad-case clock-report clock-report-bad-case
+.PHONY: mutant-proof mutant-proof-bad-case
 
 #-------------------------------------------------------------------------------
 # Scan chain flush
@@ -394,6 +395,24 @@ clock-report:
 clock-report-bad-case:
 	CHECK_THREADS=$(CHECK_THREADS) scripts/expect_rejection clock_report \
 	  $(CHECKS)/clock_report_bad/run.log scripts/clock_report $(PLACED_ODB) $(CHECKS)/clock_report_bad
+
+#-------------------------------------------------------------------------------
+# Lost-reset mutant proof
+#-------------------------------------------------------------------------------
+
+MUTANT_PROOF := tests/cases/clear_ack_equivalence/clear_ack_equivalence.sby
+
+# The mutant that drops the reset of u_reset_control.u_clear_ack.data_out
+# changes no output of evb_reset_control, so no bench run can catch it. The
+# proof starts both copies from any shared state with every input free, and
+# the cover shows that clear_ack itself still differs. The bad case drops the
+# reset of u_evt_state.data_out instead, which evt_running shows.
+mutant-proof:
+	scripts/mutant_proof $(MUTANT_PROOF) $(CHECKS)/mutant_proof clear_ack clear_ack_cover
+
+mutant-proof-bad-case:
+	scripts/expect_rejection mutant_proof $(CHECKS)/mutant_proof_bad/run.log \
+	  scripts/mutant_proof $(MUTANT_PROOF) $(CHECKS)/mutant_proof_bad evt_state
 
 #-------------------------------------------------------------------------------
 # Hand-off views

@@ -240,6 +240,7 @@ The project needs these installed tools:
 - OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys (with
   `read_slang`);
 - Verilator and Icarus Verilog;
+- SymbiYosys (`sby`) with its solvers, for `make mutant-proof`;
 - the sky130A kit in `$PDK_ROOT` with `sky130_fd_sc_hd` and
   `sky130_sram_macros`.
 
@@ -256,6 +257,7 @@ The project needs these installed tools:
 | `make handoff` | After `make signoff`, from its layout and extraction, rebuilding neither: GDS, abstract LEF, netlists with and without supply pins, timing models at ss, tt and ff (each written in a session of its own), `signoff`'s SPEF of each corner and the mode constraints in build/handoff |
 | `make handoff-check` | After `make handoff`: each view read once by the tool that uses it, and the slow model's arcs against the block's own timing (`make handoff-check-bad-cases` runs each check on its bad case) |
 | `make scan-flush`, `make xcheck`, `make capture-sim`, `make clock-report` | Own checks (each has a `-bad-case` target that must be rejected) |
+| `make mutant-proof` | Proof with SymbiYosys that dropping the reset of `u_reset_control.u_clear_ack.data_out` changes no output of `evb_reset_control` from any shared state, and a cover that `clear_ack` itself differs (`make mutant-proof-bad-case` must see the proof fail with the reset of `u_evt_state.data_out` dropped instead) |
 
 Builds go to `build/`, which may be a link to a cache folder. Every stage is
 rebuilt when the content of its inputs changes.
