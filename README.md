@@ -78,8 +78,11 @@ caught, and the four-state reset check passes (`signoff run --only
 lock,design,bench,coverage,mutants` at commit b2b4afa, `make xcheck` at
 commit 779a6c1). The two survivors are an inverted bit 0 of a read-side
 occupancy count in `evb_stream_read` and the clk_evt copy of the pointer
-clear acknowledge never reset (`u_reset_control.u_clear_ack`), which
-differs from the design only in test mode. The tests of faults 1 to 4a
+clear acknowledge never reset (`u_reset_control.u_clear_ack`). The
+second changes no output of `evb_reset_control` from any shared state with
+every input free (`make mutant-proof`, which passes), so no bench run can
+catch it; `signoff` lists it as surviving because its own proof of that
+mutant ran out of time. The first stays a listed miss. The tests of faults 1 to 4a
 fail on the RTL of release 1.1.1; those of the two reset races (rows 30
 and 31) pass on it as well, because a zero-delay simulation shows neither
 race. A `make signoff` of the repaired RTL from an empty build (run R36,
