@@ -136,6 +136,10 @@ R34d  As R34b, u_occ_core moved to CTS        not read     --       not read   n
       the middle of the die         (harness)
 R34e  Tap tree without branch      CTS        not read     --       not read   not routed --     --
       drivers, 67 lines, mux2_8     (harness)
+R35   make signoff, empty build at  GDS,       +0.865 ns    0        +0.009 ns  0          0      50.6%
+      597d793 (flow of 0f108b5) on  sign-off
+      another processor: R32's
+      layout
 R24s  Synthesis with ABC in both    synthesis  not timed    --       --         --         --     49,975 cells
       passes (SYNTH_ARGS empty)                                                                   (56,890 with
                                                                                                   -noabc)

@@ -128,8 +128,11 @@ were found and fixed:
   0.525 ns, head lead at ff 0.136 ns at least, at sign-off. On R32 it
   padded 24: 0.507, 0.347, 0.507 and 0.134 ns.
 
-Which figures move between builds of one commit: none now, on this
-machine. Run R33, a second clean rebuild of 0f108b5 at 8 threads, landed
+Which figures move between builds of one commit: none now. Run R35, a
+clean rebuild at 6 threads on a machine with another processor, landed on
+R32's layout with the same ECO stage report, recorded figures and clock
+report (record "R35: clean rebuild of release 1.1.1 on another machine").
+Run R33, a second clean rebuild of 0f108b5 at 8 threads, landed
 on R32's layout: the same tree database byte for byte, the same ECO stage
 report line for line, the same 17 recorded sign-off figures and the same
 clock report (record "R32: make signoff from an empty build at commit
@@ -160,10 +163,11 @@ Open:
 - `clk_core` insertion delay (4.396 ns on R32, 4.387 ns on R31g, 4.372 ns
   on R30), listed after four attempts.
 - A proof of the clock closure on a second layout from a clean rebuild of
-  0f108b5: R33 repeated R32's layout exactly, so no second layout comes
-  from a clean rebuild on this machine. The second layout of 0f108b5's
-  route stage is trial R31g's, on R31's tree, which is not a clean
-  rebuild; a rebuild on another machine was not run.
+  0f108b5: R33 (8 threads) and R35 (6 threads, on another processor,
+  record "R35: clean rebuild of release 1.1.1 on another machine")
+  repeated R32's layout exactly, so no second layout comes from a clean
+  rebuild. The second layout of 0f108b5's route stage is trial R31g's, on
+  R31's tree, which is not a clean rebuild.
 - `clk_core` port skew on R32 is 0.343 ns at ss, within sign-off's 0.5 ns
   but over the 0.27 ns that the port budgets allow (R30: 0.232 ns); the
   port paths still meet setup and hold at sign-off.
