@@ -86,8 +86,8 @@ reason = "evt reset pin: asserted asynchronously and released through a synchron
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_core_n"]
-to     = ["u_rst_core.u_sync.data_out", "u_rst_core.u_sync.stage1", "u_rst_core_evt.u_sync.data_out", "u_rst_core_evt.u_sync.stage1", "u_reset_control.u_core_state_core.data_out", "u_reset_control.u_core_state_core.stage1"]
-reason = "core reset pin: asserted asynchronously and released through a synchronizer in each clock, so evt ready falls with the pin; a third synchronizer gives the FIFO read sides the core reset at clk_core edges"
+to     = ["u_rst_core.u_sync.data_out", "u_rst_core.u_sync.stage1", "u_rst_core_evt.u_sync.data_out", "u_rst_core_evt.u_sync.stage1", "u_reset_control.u_core_state_core.stage1"]
+reason = "core reset pin: asserted asynchronously and released through a synchronizer in each clock, so evt ready falls with the pin; a third synchronizer takes the pin as data and gives the FIFO read sides the core reset at clk_core edges"
 
 [[crossing]]
 scheme = "synchroniser"
