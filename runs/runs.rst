@@ -140,6 +140,12 @@ R35   make signoff, empty build at  GDS,       +0.865 ns    0        +0.009 ns  
       597d793 (flow of 0f108b5) on  sign-off
       another processor: R32's
       layout
+R36   make signoff of the repaired  GDS,       +0.820 ns    0        +0.022 ns  0          0      51.1%
+      RTL (route stage at fc6d7dd;  sign-off
+      first route stage stopped
+      with GRT-0232): SIGNOFF FAIL
+      on 6 slew pins and a crossing
+      entry
 R24s  Synthesis with ABC in both    synthesis  not timed    --       --         --         --     49,975 cells
       passes (SYNTH_ARGS empty)                                                                   (56,890 with
                                                                                                   -noabc)

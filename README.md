@@ -23,8 +23,8 @@ event-stream pins on the east edge level with the middle row gap.
 ## Targets and results
 
 The targets of the requirements are compared with the figures of run R32
-in the next table, which are release 1.1.1's; the repaired RTL at main has
-not yet been laid out (section Status). R32 is the run of record: a `make signoff` from an empty
+in the next table, which are release 1.1.1's; the first layout of the
+repaired RTL at main, run R36, is not signed off (section Status). R32 is the run of record: a `make signoff` from an empty
 build on a clean clone at commit 0f108b5, started once (record "R32: make
 signoff from an empty build at commit 0f108b5"). Figures on the routed
 layout are read by `signoff` and, for the clocks, by the clock report on
@@ -65,8 +65,8 @@ the macro's typical-only timing view, derated by 10%, and are estimates.
 
 ## Status
 
-**The RTL at main is not yet laid out.** Six faults found at the ports and
-in the reset crossings of release 1.1.1 are repaired in the RTL (design
+**The repaired RTL at main is laid out (run R36) but not signed
+off.** Six faults found at the ports and in the reset crossings of release 1.1.1 are repaired in the RTL (design
 review rows 26 to 31): a window's end lost unless both later hits pass the
 router in one cycle, the first pulse after a `clk_evt` reset discarded,
 streams aimed at different engines stopping the block, `evt_*_ready` high
@@ -85,13 +85,25 @@ catch it; `signoff` lists it as surviving because its own proof of that
 mutant ran out of time. The first stays a listed miss. The tests of faults 1 to 4a
 fail on the RTL of release 1.1.1; those of the two reset races (rows 30
 and 31) pass on it as well, because a zero-delay simulation shows neither
-race. A `make signoff` of the repaired RTL from an empty build (run R36,
-8 threads) reached the tree stage at commit f2e3d38 and stopped in global
-routing with `GRT-0232` on one edge after hold repair. Its route stage
-runs again at commit fc6d7dd, which gives met1 one more track per edge,
-on the same tree database. No layout, `signoff` verdict or own check of
-the repaired design exists yet, and every figure of the target table
-above is release 1.1.1's. Release 1.2 (the new clock trees) is
+race. Run R36 is a `make signoff` of the repaired RTL from an empty build
+(8 threads; synthesis to the tree stage at commit f2e3d38, route stage at
+commit fc6d7dd, which gives met1 one more track per edge after the first
+route stage stopped with `GRT-0232` on one edge; record "R36: make signoff
+of the repaired RTL"). `signoff run` gave SIGNOFF FAIL on two checks.
+Crossings failed on an entry that named a stage the reset pin does not
+reach; commit 5f453b8 corrects it, and `signoff run --only crossings` on
+R36's layout then passed. Electrical failed on 6 pins over the 1 ns
+transition limit at ss (worst 1.567 ns), all on the nets from the
+`out_data` registers to the ECO stage's output repeaters; they are not
+repaired and stand in signoff/pending. The other 27 checks passed: setup
++0.820 ns (ss), hold +0.022 ns (ff), 0 router violations, DRC and LVS
+clean, 132.3 mW on the workload at tt (an estimate), 0.312% IR drop. Of
+the own checks, scan flush, the four-state reset check and the capture
+simulation passed, and the clock report failed only on the listed
+`clk_core` insertion (4.505 ns; skews 0.566 ns core, 0.430 ns evt,
+0.506 ns shift). The target table above and the integration datasheet
+still give release 1.1.1's figures, and no hand-off views of R36 exist.
+Release 1.2 (the new clock trees) is
 deferred behind these repairs.
 
 **Run R32 gives SIGNOFF PASS; the block is not signed off**, because one
@@ -153,15 +165,21 @@ LVS, equivalence, the gate-level bench, power and IR drop, scan flush, the
 four-state reset check and the capture simulation.
 
 Open:
-- The layout of the repaired RTL: run R36 (`make signoff`, route stage at
-  commit fc6d7dd) and its own checks, hand-off and records.
+- The layout of the repaired RTL: run R36 misses the transition limit on
+  6 `out_data` nets (an ECO round on its routed database is the next
+  step), then a full `signoff run` at commit 5f453b8 or later, hand-off
+  views, the layout picture, and the target table and datasheet figures.
+- The flow constraints time a path from `test_mode` through the reset
+  bypass to `evt_*_ready` that can never meet (-23.5 ns in the flow, absent
+  at sign-off, record "R36: make signoff of the repaired RTL"); it is to be
+  bounded with the next flow change.
 - Two surviving mutants on the repaired RTL (section Status).
 - Tests that fail on the RTL of release 1.1.1 for the two reset races
   (design review rows 30 and 31): zero-delay simulation cannot show them.
 - Release 1.2 (section Release 1.2): the new trees have been tried at
   the tree stage only.
-- `clk_core` insertion delay (4.396 ns on R32, 4.387 ns on R31g, 4.372 ns
-  on R30), listed after four attempts.
+- `clk_core` insertion delay (4.505 ns on R36, 4.396 ns on R32, 4.387 ns
+  on R31g, 4.372 ns on R30), listed after four attempts.
 - A proof of the clock closure on a second layout from a clean rebuild of
   0f108b5: R33 (8 threads) and R35 (6 threads, on another processor,
   record "R35: clean rebuild of release 1.1.1 on another machine")
