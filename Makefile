@@ -127,21 +127,25 @@ CTS_INPUTS    := $(STAMPS)/place.hash flow/cts.mk flow/cts.tcl flow/clock_tree.t
 ROUTE_INPUTS  := $(STAMPS)/cts.hash flow/route.mk flow/global_route.tcl flow/post_global_route.tcl \
                  flow/route_eco.tcl flow/route_extract.tcl flow/route_eco_drt.tcl flow/clock_trim.tcl \
                  flow/clock_tree.tcl $(VARIANT_ROUTE_INPUTS)
-FINISH_INPUTS := $(STAMPS)/route.hash $(VARIANT_FINISH_INPUTS)
+ECO_INPUTS    := $(STAMPS)/route.hash flow/slew_eco.tcl $(VARIANT_ECO_INPUTS)
+FINISH_INPUTS := $(STAMPS)/eco.hash $(VARIANT_FINISH_INPUTS)
 
 REPORTS   := $(FLOW_BUILD)/reports/sky130hd/mg_evb/$(VARIANT)
 GRT_GATE  := $(REPORTS)/5_1_grt_gate.rpt
 ECO_REPORT := $(REPORTS)/5_2_route_eco.rpt
+SLEW_REPORT := $(REPORTS)/5_4_slew_eco.rpt
 MODES     := func shift capture
 
-.PHONY: cts route finish cts-modes final-modes power-sources handoff
+.PHONY: cts route eco finish cts-modes final-modes power-sources handoff
 
 cts:    $(STAMPS)/cts.done
 route:  $(STAMPS)/route.done
+eco:    $(STAMPS)/eco.done
 finish: $(STAMPS)/finish.done
 
 $(STAMPS)/cts.hash:    $(CTS_INPUTS)
 $(STAMPS)/route.hash:  $(ROUTE_INPUTS)
+$(STAMPS)/eco.hash:    $(ECO_INPUTS)
 $(STAMPS)/finish.hash: $(FINISH_INPUTS)
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
@@ -168,7 +172,16 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/route.done
+# Repeaters on the routed nets near the slew limit (flow/slew_eco.tcl). The
+# stage reads 5_3_fillcell.odb and writes 5_route.odb, so it reruns alone
+# when only its script changes.
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/slew_eco.tcl RUN_LOG_NAME_STEM=5_4_slew_eco
+	cat $(SLEW_REPORT)
+	grep -q "^verdict done" $(SLEW_REPORT)
+	touch $@
+
+$(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/eco.done
 	$(ORFS) clean_finish
 	$(ORFS) do-finish
 	$(ORFS) do-gds
