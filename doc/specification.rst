@@ -1197,15 +1197,15 @@ A reset is asserted asynchronously and clears its flops at once. The
 longest sequence that must finish within a reset is the flush
 of the hit FIFOs by a reset of ``clk_core`` alone, given in the next table.
 
-========================================================================= ==========
-Step                                                                      Time
-========================================================================= ==========
-Reset reaches the write side through two stages and writes stop          34.1 ns
+============================================================================ ==========
+Step                                                                         Time
+============================================================================ ==========
+Reset reaches the write side through two stages and writes stop              34.1 ns
 (3 ``clk_evt`` cycles)
-Last write pointer passes the synchronizer with phase (3 ``clk_core``)    40.0 ns
-Read pointer loaded with it (1 ``clk_core``)                              13.3 ns
-Total                                                                     87.4 ns
-========================================================================= ==========
+Last write pointer passes the synchronizer with phase (3 ``clk_core``)       40.0 ns
+Read pointer loaded with it (1 ``clk_core``)                                 13.3 ns
+Total                                                                        87.4 ns
+============================================================================ ==========
 
 The 87.4 ns are 6.6 ``clk_core`` cycles. The minimum of 16 ``clk_core``
 cycles (213.3 ns, 18.8 ``clk_evt`` cycles) covers them 2.4 times. A reset of

@@ -130,11 +130,11 @@ R34a  Tap tree (variant taptree),   CTS        not read     --       not read   
       67 trunk lines                (harness)
 R34b  Tap tree with branch          CTS        not read     --       not read   not routed --     --
       drivers, 19 trunk lines       (harness)
-R34c  Tap tree, larger taps,       CTS        not read     --       not read   not routed --     --
+R34c  Tap tree, larger taps,        CTS        not read     --       not read   not routed --     --
       8 trunk lines                 (harness)
-R34d  As R34b, u_occ_core moved to CTS        not read     --       not read   not routed --     --
+R34d  As R34b, u_occ_core moved to  CTS        not read     --       not read   not routed --     --
       the middle of the die         (harness)
-R34e  Tap tree without branch      CTS        not read     --       not read   not routed --     --
+R34e  Tap tree without branch       CTS        not read     --       not read   not routed --     --
       drivers, 67 lines, mux2_8     (harness)
 R35   make signoff, empty build at  GDS,       +0.865 ns    0        +0.009 ns  0          0      50.6%
       597d793 (flow of 0f108b5) on  sign-off
@@ -146,6 +146,9 @@ R36   make signoff of the repaired  GDS,       +0.820 ns    0        +0.022 ns  
       with GRT-0232): SIGNOFF FAIL
       on 6 slew pins and a crossing
       entry
+R37   Slew ECO stage (2317895) on   GDS,       +0.820 ns    0        +0.022 ns  0          0      51.1%
+      R36's routed layout: six      sign-off
+      repeaters, SIGNOFF PASS
 R24s  Synthesis with ABC in both    synthesis  not timed    --       --         --         --     49,975 cells
       passes (SYNTH_ARGS empty)                                                                   (56,890 with
                                                                                                   -noabc)

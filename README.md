@@ -13,100 +13,110 @@ design is SystemVerilog, implemented flat in sky130 (sky130hd cells and
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros) with OpenROAD-flow-scripts and
 the project's own hooks.
 
-![Routed layout of run R32](runs/r32_layout.png)
+![Routed layout of run R37](runs/r37_layout.png)
 
-Routed layout of run R32 (placement density drawn): eight SRAMs in two
+Routed layout of run R37 (placement density drawn): eight SRAMs in two
 columns and four rows with a 400 µm central channel, the engines' logic in
 the channel and the row gaps, ingest and `u_occ_evt` on the west edge, the
 event-stream pins on the east edge level with the middle row gap.
 
 ## Targets and results
 
-The targets of the requirements are compared with the figures of run R32
-in the next table, which are release 1.1.1's; the first layout of the
-repaired RTL at main, run R36, is not signed off (section Status). R32 is the run of record: a `make signoff` from an empty
-build on a clean clone at commit 0f108b5, started once (record "R32: make
-signoff from an empty build at commit 0f108b5"). Figures on the routed
-layout are read by `signoff` and, for the clocks, by the clock report on
-`signoff`'s parasitics. Figures on paths into or out of the SRAMs rest on
-the macro's typical-only timing view, derated by 10%, and are estimates.
+The targets of the requirements are compared with the figures of run R37
+in the next table. R37 is the layout of the repaired RTL at main: the
+routed layout of run R36 (a `make signoff` from an empty build, synthesis
+to the tree stage at commit f2e3d38, route stage at commit fc6d7dd, whose
+stage inputs are those of main) with the slew ECO stage of commit 2317895,
+then fill, GDS, `signoff run` and the own checks (record "R37: slew ECO
+stage on R36's layout"). R37 is not a build from an empty folder. Figures
+on the routed layout are read by `signoff` and, for the clocks, by the
+clock report on `signoff`'s parasitics. Figures on paths into or out of
+the SRAMs rest on the macro's typical-only timing view, derated by 10%,
+and are estimates. Release 1.1.1's figures (run R32) are in the run
+records.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup, every mode, ss, tt and ff | slack >= 0 | met; worst +0.865 ns (capture, ss); SRAM paths are estimates | R32 |
-| Hold, every mode, ss, tt and ff | slack >= 0 | met; worst +0.009 ns (ff, every mode); SRAM paths are estimates | R32 |
-| Insertion delay through each controller | 3.5 ns core, 4.0 ns evt, within 0.15 ns | **missed**: 4.396 ns core at ss (missed by four attempts: R07, R10, R12, R16a); 4.091 ns evt, within its band | R32 |
-| Skew | 0.6 ns per fast domain, 0.8 ns in shift | met: 0.507 ns core, 0.347 ns evt, shift 0.507 ns at ss (on R31g, R31's tree: 0.553, 0.416 and 0.525 ns) | R32 |
-| Head registers against `clk1` | lead 0.1 to 0.6 ns at ss and ff | 0.265 to 0.476 ns at ss, 0.134 to 0.196 ns at ff | R32 |
-| Clock slew, port skew | 150 ps at tt, 0.5 ns | 139.2 ps worst; port skew 0.343 ns at most (`clk_core`, ss; over the port budgets' allowance of 0.27 ns, see the integration datasheet) | R32 |
-| Transition | 1 ns at ss; SRAM data and control inputs 0.2 ns | no pin over a limit | R32 |
-| Capacitance | the cells' and the SRAM's limits | no pin over a limit at ss, tt or ff | R32 |
-| Global routing | no overflow | 0 overflowing edges | R32 |
-| Routing, antennas | no violation | 0 router violations, opens or shorts; 0 antenna nets | R32 |
-| LVS | clean | passes | R32 |
-| DRC | clean | passes (the kit's deck) | R32 |
-| Power | reported | 129.0 mW on the workload at tt (81.3 mW in the SRAMs, an estimate) | R32 |
-| Static IR drop | 3% per rail | 0.307% at most | R32 |
-| Gate-level bench on the synthesized and final netlists | every run passes | 20 of 20 tests pass, each from four seeds | R32 |
-| Equivalence, final netlist to synthesis and RTL | proved | passes | R32 |
-| Crossings and structure | every crossing listed with its scheme | pass | R32 |
-| Sustained rate, stall cycles | 0 | 0 on the final netlist | R32 (gate-level workload) |
-| Sustained rate, dropped hits | 0 | 0 on the final netlist | R32 (gate-level workload) |
-| Capacity | >= 1,000 hits per 1,000 core cycles: hits of both streams accepted in 1,000 `clk_core` cycles with a hit offered on each stream in every `clk_evt` cycle, in 2+2 clusters spread over the modules | 1,980 on the final netlist | R32 (gate-level capacity run) |
-| Capture pattern, each domain | two pulses, none in the other, no runt | passes | capture-sim, routed netlist R32 |
-| Scan | 16 balanced chains | 16 chains, flush passes | routed netlist R32 |
-| Utilization | 45% at the start | 50.6% with the SRAMs on the routed layout | R32 |
+| Setup, every mode, ss, tt and ff | slack >= 0 | met; worst +0.820 ns (func and capture, ss); SRAM paths are estimates | R37 |
+| Hold, every mode, ss, tt and ff | slack >= 0 | met; worst +0.022 ns (ff, every mode); SRAM paths are estimates | R37 |
+| Insertion delay through each controller | 3.5 ns core, 4.0 ns evt, within 0.15 ns | **missed**: 4.505 ns core at ss (missed by four attempts: R07, R10, R12, R16a); 4.100 ns evt, within its band | R37 |
+| Skew | 0.6 ns per fast domain, 0.8 ns in shift | met: 0.569 ns core, 0.429 ns evt, shift 0.507 ns at ss | R37 |
+| Head registers against `clk1` | lead 0.1 to 0.6 ns at ss and ff | 0.281 to 0.545 ns at ss, 0.138 to 0.243 ns at ff | R37 |
+| Clock slew, port skew | 150 ps at tt, 0.5 ns | 138.3 ps worst; port skew 0.286 ns at most (`clk_core`, ss; over the port budgets' allowance of 0.27 ns, see the integration datasheet), `clk_evt` 0.083 ns, `clk_shift` 0.257 ns | R37 |
+| Transition | 1 ns at ss; SRAM data and control inputs 0.2 ns | no pin over a limit; worst SRAM input 0.169 ns at ss | R37 |
+| Capacitance | the cells' and the SRAM's limits | no pin over a limit at ss, tt or ff | R37 |
+| Global routing | no overflow | 0 overflowing edges | R36 route stage, R37 ECO |
+| Routing, antennas | no violation | 0 router violations, opens or shorts; 0 antenna nets | R37 |
+| LVS | clean | passes | R37 |
+| DRC | clean | passes (the kit's deck) | R37 |
+| Power | reported | 132.3 mW on the workload at tt (81.3 mW in the SRAMs, an estimate) | R37 |
+| Static IR drop | 3% per rail | 0.312% at most | R37 |
+| Gate-level bench on the synthesized and final netlists | every run passes | 22 of 22 tests pass, each from four seeds | R37 |
+| Equivalence, final netlist to synthesis and RTL | proved | passes | R37 |
+| Crossings and structure | every crossing listed with its scheme | pass | R37 |
+| Sustained rate, stall cycles | 0 | 0 on the final netlist | R37 (gate-level workload) |
+| Sustained rate, dropped hits | 0 | 0 on the final netlist | R37 (gate-level workload) |
+| Capacity | >= 1,000 hits per 1,000 core cycles: hits of both streams accepted in 1,000 `clk_core` cycles with a hit offered on each stream in every `clk_evt` cycle, in 2+2 clusters spread over the modules | 1,981 on the final netlist | R37 (gate-level capacity run) |
+| Capture pattern, each domain | two pulses, none in the other, no runt | passes | capture-sim, routed netlist R37 |
+| Scan | 16 balanced chains | 16 chains, flush passes | routed netlist R37 |
+| Utilization | 45% at the start | 51.1% with the SRAMs on the routed layout | R37 |
 | Die area | 6,140,000 to 6,200,000 µm² (locked) | 6,168,133 µm² | RTL freeze |
 | Aspect ratio | 1.15 to 1.25 | 1.199 | RTL freeze |
 | SRAM area | >= 2,276,000 µm² | 2,276,308 µm² | RTL freeze |
-| Cells | at most 102,000 (1.5 x 68,000) | 56,882 after synthesis, 78,923 on the routed layout | R32 |
-| Coverage | 90% lines and branches | 99.6% lines, 99.4% branches | R32 |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | R32 |
+| Cells | at most 102,000 (1.5 x 68,000) | 57,653 after synthesis, 81,403 on the routed layout | R37 |
+| Coverage | 90% lines and branches | 99.6% lines, 99.5% branches | R37 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 (section Status) | R37 |
 
 ## Status
 
-**The repaired RTL at main is laid out (run R36) but not signed
-off.** Six faults found at the ports and in the reset crossings of release 1.1.1 are repaired in the RTL (design
+**The repaired RTL at main is laid out and gives SIGNOFF PASS (run R37);
+the block is not signed off**, because one own target, `clk_core`
+insertion delay, is missed and listed. Six faults found at the ports and
+in the reset crossings of release 1.1.1 are repaired in the RTL (design
 review rows 26 to 31): a window's end lost unless both later hits pass the
 router in one cycle, the first pulse after a `clk_evt` reset discarded,
 streams aimed at different engines stopping the block, `evt_*_ready` high
 into a core reset, a `clk_evt` reset able to write a hit twice, and a runt
 on the hit FIFO pointer reset. The documents state the repaired behaviour.
-On the repaired RTL the bench passes all 11 runs, with 99.6% of lines and
-99.5% of branches covered and 29 of 30 mutants (19 of 20 in control logic)
-caught, and the four-state reset check passes (`signoff run --only
-lock,design,bench,coverage,mutants` at commit b2b4afa, `make xcheck` at
-commit 779a6c1). The two survivors are an inverted bit 0 of a read-side
-occupancy count in `evb_stream_read` and the clk_evt copy of the pointer
-clear acknowledge never reset (`u_reset_control.u_clear_ack`). The
-second changes no output of `evb_reset_control` from any shared state with
-every input free (`make mutant-proof`, which passes), so no bench run can
-catch it; `signoff` lists it as surviving because its own proof of that
-mutant ran out of time. The first stays a listed miss. The tests of faults 1 to 4a
-fail on the RTL of release 1.1.1; those of the two reset races (rows 30
-and 31) pass on it as well, because a zero-delay simulation shows neither
-race. Run R36 is a `make signoff` of the repaired RTL from an empty build
-(8 threads; synthesis to the tree stage at commit f2e3d38, route stage at
+The tests of faults 1 to 4a fail on the RTL of release 1.1.1; those of the
+two reset races (rows 30 and 31) pass on it as well, because a zero-delay
+simulation shows neither race.
+
+Run R36 is a `make signoff` of the repaired RTL from an empty build (8
+threads; synthesis to the tree stage at commit f2e3d38, route stage at
 commit fc6d7dd, which gives met1 one more track per edge after the first
 route stage stopped with `GRT-0232` on one edge; record "R36: make signoff
-of the repaired RTL"). `signoff run` gave SIGNOFF FAIL on two checks.
-Crossings failed on an entry that named a stage the reset pin does not
-reach; commit 5f453b8 corrects it, and `signoff run --only crossings` on
-R36's layout then passed. Electrical failed on 6 pins over the 1 ns
-transition limit at ss (worst 1.567 ns), all on the nets from the
-`out_data` registers to the ECO stage's output repeaters; they are not
-repaired and stand in signoff/pending. The other 27 checks passed: setup
-+0.820 ns (ss), hold +0.022 ns (ff), 0 router violations, DRC and LVS
-clean, 132.3 mW on the workload at tt (an estimate), 0.312% IR drop. Of
-the own checks, scan flush, the four-state reset check and the capture
+of the repaired RTL"). It failed sign-off on a crossing entry that named a
+stage the reset pin does not reach (corrected at commit 5f453b8) and on 6
+pins over the 1 ns transition limit at ss, worst 1.567 ns: the nets from
+`out_data` port buffers in the middle row gap to their output repeaters,
+which the router took about 2,200 µm round an SRAM because the gap was
+full. Commit 2317895 adds a slew ECO stage on the routed layout
+(`make eco`, between routing and finishing), which puts repeaters on the
+routed path of each net over 0.9 ns. Run R37 is that stage on R36's routed
+layout, then fill, GDS, `signoff run` and the own checks at 2317895 (8
+threads; record "R37: slew ECO stage on R36's layout"). The stage put one
+repeater on each of the 6 nets, whose worst pin then read 0.597 ns at ss.
+`signoff run` gave SIGNOFF PASS, 28 checks passed, lock not applicable in
+that clone; `signoff run --only lock` with the lock present then passed.
+Of the own checks, scan flush, the four-state reset check and the capture
 simulation passed, and the clock report failed only on the listed
-`clk_core` insertion (4.505 ns; skews 0.566 ns core, 0.430 ns evt,
-0.506 ns shift). The target table above and the integration datasheet
-still give release 1.1.1's figures, and no hand-off views of R36 exist.
-Release 1.2 (the new clock trees) is
+`clk_core` insertion (4.505 ns; skews 0.569 ns core, 0.429 ns evt,
+0.507 ns shift). `make handoff` and `make handoff-check` ran on R37's
+layout (4 passed, 0 failed; each bad case rejected). The bench passes all
+11 runs on the RTL and 22 of 22 tests at gate level, with 99.6% of lines
+and 99.5% of branches covered and 29 of 30 mutants (19 of 20 in control
+logic) caught (R37's `signoff run`). The two survivors are an inverted
+bit 0 of a read-side occupancy count in `evb_stream_read` and the clk_evt
+copy of the pointer clear acknowledge never reset
+(`u_reset_control.u_clear_ack`). The second changes no output of
+`evb_reset_control` from any shared state with every input free (`make
+mutant-proof`, which passes), so no bench run can catch it; `signoff`
+lists it as surviving because its own proof of that mutant ran out of
+time. The first stays a listed miss. Release 1.2 (the new clock trees) is
 deferred behind these repairs.
 
-**Run R32 gives SIGNOFF PASS; the block is not signed off**, because one
+**Release 1.1.1 (run R32) gives SIGNOFF PASS and is not signed off**, because one
 own target, `clk_core` insertion delay, is missed and listed. R32 is a
 `make signoff` from an empty build on a clean clone at commit 0f108b5
 (11 threads, started once; record "R32: make signoff from an empty build
@@ -140,7 +150,7 @@ were found and fixed:
   0.525 ns, head lead at ff 0.136 ns at least, at sign-off. On R32 it
   padded 24: 0.507, 0.347, 0.507 and 0.134 ns.
 
-Which figures move between builds of one commit: none now. Run R35, a
+Which figures move between builds of one commit of release 1.1.1: none now. Run R35, a
 clean rebuild at 6 threads on a machine with another processor, landed on
 R32's layout with the same ECO stage report, recorded figures and clock
 report (record "R35: clean rebuild of release 1.1.1 on another machine").
@@ -158,36 +168,40 @@ setup (+0.640 to +0.865 ns), 0.012 ns in hold (+0.004 to +0.016 ns),
 `clk_core` insertion, 0.092 ns in `clk_evt` insertion, 0.008 ns in the
 head lead at ff and 0.8 mW in power.
 
-Closed on R32: setup and hold in every mode and corner, transition,
-capacitance and fanout limits, clock pin slew, port skew, the clock tree
-check, every skew target, the head-register lead, routing, antennas, DRC,
-LVS, equivalence, the gate-level bench, power and IR drop, scan flush, the
-four-state reset check and the capture simulation.
+Closed on R37 (the repaired RTL): setup and hold in every mode and
+corner, transition, capacitance and fanout limits, clock pin slew, the
+clock tree check, every skew target, the head-register lead, routing,
+antennas, DRC, LVS, equivalence, crossings, the gate-level bench, power and
+IR drop, scan flush, the four-state reset check, the capture simulation,
+and the hand-off views with their load checks.
 
 Open:
-- The layout of the repaired RTL: run R36 misses the transition limit on
-  6 `out_data` nets (an ECO round on its routed database is the next
-  step), then a full `signoff run` at commit 5f453b8 or later, hand-off
-  views, the layout picture, and the target table and datasheet figures.
+- R37 is R36's build with the slew ECO stage added; a `make signoff` from
+  an empty build at commit 2317895 or later has not been run (about 7
+  hours at 8 threads). The route stage's output repeaters still sit two
+  thirds of the way to the pins and can be routed round the SRAMs; the slew
+  ECO stage mends the nets that this leaves over 0.9 ns.
+- The integration datasheet's figures: see the datasheet's opening section
+  for the run that each of its tables names.
 - The flow constraints time a path from `test_mode` through the reset
   bypass to `evt_*_ready` that can never meet (-23.5 ns in the flow, absent
   at sign-off, record "R36: make signoff of the repaired RTL"); it is to be
-  bounded with the next flow change.
+  bounded with the next change of the synthesis inputs.
 - Two surviving mutants on the repaired RTL (section Status).
 - Tests that fail on the RTL of release 1.1.1 for the two reset races
   (design review rows 30 and 31): zero-delay simulation cannot show them.
 - Release 1.2 (section Release 1.2): the new trees have been tried at
   the tree stage only.
-- `clk_core` insertion delay (4.505 ns on R36, 4.396 ns on R32, 4.387 ns
-  on R31g, 4.372 ns on R30), listed after four attempts.
+- `clk_core` insertion delay (4.505 ns on R37 and R36, 4.396 ns on R32,
+  4.387 ns on R31g, 4.372 ns on R30), listed after four attempts.
 - A proof of the clock closure on a second layout from a clean rebuild of
   0f108b5: R33 (8 threads) and R35 (6 threads, on another processor,
   record "R35: clean rebuild of release 1.1.1 on another machine")
   repeated R32's layout exactly, so no second layout comes from a clean
   rebuild. The second layout of 0f108b5's route stage is trial R31g's, on
   R31's tree, which is not a clean rebuild.
-- `clk_core` port skew on R32 is 0.343 ns at ss, within sign-off's 0.5 ns
-  but over the 0.27 ns that the port budgets allow (R30: 0.232 ns); the
+- `clk_core` port skew is 0.286 ns at ss on R37 (0.343 ns on R32), within
+  sign-off's 0.5 ns but over the 0.27 ns that the port budgets allow; the
   port paths still meet setup and hold at sign-off.
 
 Closed earlier and kept:
@@ -283,7 +297,7 @@ The project needs these installed tools:
 | `make ci` | The test command: bench, coverage and mutants, the flow through global placement, the placed-design gate and its bad cases, and `signoff --early` |
 | `make bench` | The testbench on the RTL through `signoff` |
 | `make place` | Synthesis, floorplan, power grid, scan and placement at both corners |
-| `make cts`, `make route`, `make finish` | Clock trees and repair; global and detailed routing with the ECO stage on the routed layout; fill and GDS |
+| `make cts`, `make route`, `make eco`, `make finish` | Clock trees and repair; global and detailed routing with the ECO stage on the routed layout; repeaters on routed nets near the slew limit (slew ECO stage, which reruns alone when only its script changes); GDS |
 | `make signoff` | The whole flow to GDS, `signoff run` on it (recorded in runs/signoff.csv) and the own checks |
 | `make <target> FLOW_VARIANT=taptree` | The same targets for the release 1.2 trees, in folders of their own |
 | `make handoff` | After `make signoff`, from its layout and extraction, rebuilding neither: GDS, abstract LEF, netlists with and without supply pins, timing models at ss, tt and ff (each written in a session of its own), `signoff`'s SPEF of each corner and the mode constraints in build/handoff |
@@ -308,8 +322,9 @@ pins within an edge is reported but not checked. The constraint files source
 `/opt/signoff/sdc.tcl`, and the netlists need the run-time SRAM views in
 build/flow/views, which build/handoff does not hold. The run records "R22:
 hand-off views and their load checks", "R24: make signoff from an empty
-build at commit 44b4430" and "R30: make signoff from an empty build at
-commit 8d33e33" give the figures.
+build at commit 44b4430", "R30: make signoff from an empty build at
+commit 8d33e33" and "R37: slew ECO stage on R36's layout" give the
+figures.
 
 ## Documents
 
