@@ -2,31 +2,19 @@
 # slew_eco.tcl : repeaters on routed nets that come near the slew limit
 #-------------------------------------------------------------------------------
 
-# A stage of its own on the finished routing: it reads 5_3_fillcell.odb,
-# which the route stage leaves, and writes 5_route.odb, so that it can run
-# again without routing again. Its summary is 5_4_slew_eco.rpt.
+# Reads 5_3_fillcell.odb and writes 5_route.odb, so that it can run again
+# without routing again.
 #
-# The route stage's ECO repairs slew on extracted wires, but the nets that
-# it adds itself are judged on estimates. Where the row gap between engines
-# 1 and 2 is full, detailed routing takes such a net round the SRAM field:
-# on the layout of run R36 the wires from six out_data port buffers in the
-# gap to their output repeaters, 730 um apart, ran about 2,200 um on met1
-# and met2 by the west channel and the gap below (3.7 kOhm, 0.42 pF) and
-# reached 1.06 to 1.57 ns at ss at sign-off, against 1.0 ns.
-#
-# Here the layout is extracted (route_extract.tcl, in a session of its own),
-# and each net with a pin over 0.9 ns at the slow scene, one driver and one
-# load gets buf_8 repeaters on its routed path. The slew of a distributed RC
-# line grows with the square of its length, so a net at slew s is cut into
-# max(2, ceil(sqrt(s / 0.4 ns))) pieces of equal routed length, each then
-# near 0.4 ns or less. Each piece can take the part of the old route that it
-# replaces, whose capacity the old wire frees. Fillers come out, only the
-# new cells are legalized, the changed nets are routed globally and then in
-# detail (route_eco_drt.tcl, one attempt a session, in the scratch folder
-# 5_4_slew_eco of the results), fillers go back, and the result is
-# extracted again. A net that the rule cannot mend (several loads, or no
-# routed path between its pins) is named in the report and left to
-# sign-off.
+# The route stage's ECO judges the nets that it adds on estimates. Where the
+# row gap between engines 1 and 2 is full, detailed routing takes such a net
+# round the SRAM field: on run R36 six out_data nets, 730 um from port
+# buffer to output repeater, ran about 2,200 um on met1 and met2 (3.7 kOhm,
+# 0.42 pF) and reached 1.57 ns at ss against 1.0 ns. Each net over 0.9 ns
+# with one driver and one load therefore gets buf_8 repeaters on its routed
+# path. The slew of a distributed RC line grows with the square of its
+# length, so a net at slew s is cut into max(2, ceil(sqrt(s / 0.4 ns)))
+# pieces of equal routed length, and each piece can reuse the part of the
+# old route that it replaces.
 
 set here    [file dirname [info script]]
 set results $::env(RESULTS_DIR)
@@ -38,8 +26,7 @@ set scratch_reports $reports/5_4_slew_eco
 set slew_threshold 0.9
 set piece_slew     0.4
 
-# A session of its own for a script of this folder, with its settings; the
-# settings are restored afterwards
+# Script of this folder in a session of its own
 proc session {script args} {
   set saved {}
   foreach {name value} $args {
@@ -70,10 +57,9 @@ proc note {text} {
   puts $text
 }
 
-# Extracts RESULTS_DIR/odb into stem_slow.spef and stem_fast.spef and copies
-# the summary line to the report. route_extract.tcl appends that line to
-# REPORTS_DIR/5_2_route_eco.rpt, so its REPORTS_DIR here is the scratch
-# folder and the route stage's report stays as that stage wrote it.
+# route_extract.tcl appends its summary line to REPORTS_DIR/5_2_route_eco.rpt,
+# so here it reports to the scratch folder, and the line is copied to this
+# stage's report. The route stage's report stays as that stage wrote it.
 proc extract {odb stem label} {
   file delete -force $::scratch_reports/5_2_route_eco.rpt
   if {[session route_extract.tcl ECO_ODB $odb ECO_SPEF $stem ECO_LABEL $label \
@@ -239,8 +225,7 @@ proc nearest_point {edges x y} {
   return $best
 }
 
-# Shortest path through the graph from one point to another, as a list of
-# points; empty when they are not connected
+# Shortest path between two points, empty if none
 proc shortest_path {edges from to} {
   set distance [dict create $from 0]
   set previous {}
@@ -293,7 +278,7 @@ proc path_length {path} {
   return $total
 }
 
-# The point at a given routed length from the start of the path
+# Point at a routed length along the path
 proc point_at {path target} {
   set walked 0
   for {set i 1} {$i < [llength $path]} {incr i} {
