@@ -222,7 +222,7 @@ The packer takes one event per cycle from the engines in round-robin order
 into its output register. The register port synchronizes ``reg_req`` into
 ``clk_core`` through two stages, decodes the address, and returns
 ``reg_ack`` from a register. ``reg_rdata`` is registered and changes only
-when a read is served.
+when a read is served or a core reset clears it.
 
 Clocks and modes
 ================
