@@ -557,8 +557,9 @@ Open items
 ==========
 
 Run R37 gives SIGNOFF PASS: every check of ``signoff run`` that applies to
-the run passes (28 checks; lock, frozen, rebuilt, levels, faults and record
-do not apply to it, and lock passes where the lock is present), and the
+the run passes (28 checks; frozen, rebuilt, levels, faults and record do not
+apply to it, and lock, which did not apply in the run's clone, passed when
+run with the lock present), and the
 block's own scan flush, four-state reset check and capture simulation pass.
 The block is still not signed off, because one item of its own clock
 report misses its target. That item is given in the next table.
@@ -589,11 +590,6 @@ that the chip must give the neighbours of the ``clk_core`` ports: the port
 budgets count from the arrivals of section 2.3, so a neighbour clocked by
 those arrivals sees the budgets of section 5.2 as given.
 
-Port skew is not an item of the clock report, but the port budgets take an
-allowance for it (section 2.3). On run R37 the ``clk_core`` port skew at ss
-is 0.286 ns, over the allowance of 0.27 ns and within sign-off's limit of
-0.5 ns; at tt (0.181 ns) and ff (0.133 ns) it is within the allowance. The
-``clk_evt`` port skew (0.080 ns at most, against 0.23 ns) and the
-``clk_shift`` port skew (0.257 ns at most, against 0.80 ns) are within
-the allowance at every corner. Every port path of run R37 meets setup and
-hold at sign-off in every mode and corner (section 5.2).
+The ``clk_core`` port skew at ss on run R37, 0.286 ns, is over the
+allowance of 0.27 ns that the port budgets take (section 2.3); the port
+paths still meet setup and hold at sign-off.
