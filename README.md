@@ -181,8 +181,6 @@ Open:
   hours at 8 threads). The route stage's output repeaters still sit two
   thirds of the way to the pins and can be routed round the SRAMs; the slew
   ECO stage mends the nets that this leaves over 0.9 ns.
-- The integration datasheet's figures: see the datasheet's opening section
-  for the run that each of its tables names.
 - The flow constraints time a path from `test_mode` through the reset
   bypass to `evt_*_ready` that can never meet (-23.5 ns in the flow, absent
   at sign-off, record "R36: make signoff of the repaired RTL"); it is to be
@@ -333,7 +331,6 @@ derived sizes and synthesis settings), the interface and register map
 (ports, pin edges, registers and the outcome of requests that meet), the
 design review (the faults found in the plan and the test or run that covers
 each) and the integration datasheet (clocks, insertion delay, resets, test
-sequences, pins, power and hand-off views, with the figures of run R30;
-its skew and head-register figures are also given for run R32). The folder
+sequences, pins, power and hand-off views, with the figures of run R37). The folder
 runs/ holds the table of runs and a record of each run that decided
 something.
