@@ -300,12 +300,15 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(NUM_CORES)
 
-# The test command of the README: the bench, coverage and mutants, the flow
-# through global placement, the placed-design gate with its bad cases, and
-# the early sign-off run on the placed database.
+# The test command of the README: the bench, coverage and mutants, the reset
+# structure check with its bad case, the flow through global placement, the
+# placed-design gate with its bad cases, and the early sign-off run on the
+# placed database.
 ci:
 	scripts/ci_steps.sh \
 	  "function=$(MAKE) --no-print-directory function" \
+	  "reset_structure=$(MAKE) --no-print-directory reset-structure" \
+	  "reset_structure_case=$(MAKE) --no-print-directory reset-structure-bad-case" \
 	  "place=$(MAKE) --no-print-directory ci-place" \
 	  "gate=$(MAKE) --no-print-directory check-floorplan FLOW_CI=1" \
 	  "gate_cases=$(MAKE) --no-print-directory check-floorplan-cases FLOW_CI=1" \
@@ -328,7 +331,7 @@ CAPTURE_ODB ?=
 CLOCK_ODB   ?= $(RESULTS)/4_cts.odb
 CLOCK_PARASITICS ?=
 
-.PHONY: scan-flush scan-flush-bad-case xcheck xcheck-bad-case
+.PHONY: scan-flush scan-flush-bad-case xcheck xcheck-bad-case reset-structure reset-structure-bad-case
 .PHONY: capture-netlist capture-sim capture-sim-bad-case clock-report clock-report-bad-case
 .PHONY: mutant-proof mutant-proof-bad-case
 
@@ -366,6 +369,26 @@ xcheck-bad-case:
 	patch -s -p1 -d $(XCHECK_BAD) < tests/cases/xcheck_packer_valid_reset.patch
 	scripts/expect_rejection xcheck $(XCHECK_BAD)/run.log \
 	  scripts/xcheck $(XCHECK_BAD)/work $(addprefix $(XCHECK_BAD)/rtl/,$(notdir $(RTL_FILES)))
+
+#-------------------------------------------------------------------------------
+# Asynchronous controls gated from both reset pins
+#-------------------------------------------------------------------------------
+
+# A gate of the two pins gives a runt when one reset ends as the other
+# starts, and each flop that it clears may then clear or not on its own.
+RESET_STRUCTURE_BAD := $(CHECKS)/reset_structure_bad
+
+reset-structure:
+	scripts/reset_structure $(CHECKS)/reset_structure $(RTL_FILES)
+
+reset-structure-bad-case:
+	rm -rf $(RESET_STRUCTURE_BAD)
+	mkdir -p $(RESET_STRUCTURE_BAD)/rtl
+	cp $(RTL_FILES) $(RESET_STRUCTURE_BAD)/rtl/
+	patch -s -p1 -d $(RESET_STRUCTURE_BAD) < tests/cases/reset_structure_pin_gate.patch
+	scripts/expect_rejection reset_structure $(RESET_STRUCTURE_BAD)/run.log \
+	  scripts/reset_structure $(RESET_STRUCTURE_BAD)/work \
+	  $(addprefix $(RESET_STRUCTURE_BAD)/rtl/,$(notdir $(RTL_FILES)))
 
 #-------------------------------------------------------------------------------
 # Capture pulses
@@ -540,5 +563,6 @@ signoff: finish
 	  "signoff=signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --record --out $(SIGNOFF_OUT) -j $(NUM_CORES)" \
 	  "scan_flush=$(MAKE) --no-print-directory scan-flush SCAN_ODB=$(FINAL_ODB)" \
 	  "xcheck=$(MAKE) --no-print-directory xcheck" \
+	  "reset_structure=$(MAKE) --no-print-directory reset-structure" \
 	  "capture_sim=$(MAKE) --no-print-directory capture-sim CAPTURE_ODB=$(FINAL_ODB)" \
 	  "clock_report=$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(FINAL_ODB) CLOCK_PARASITICS=$(SIGNOFF_PARASITICS)"

@@ -368,6 +368,9 @@ on that RTL, except where the row says otherwise.
      - Only the ``clk_evt`` side decides a pointer clear, by a request
        that the core side answers while its read side follows the write
        pointer. No gate of the pins drives a clear.
-     - Testbench run ``reset_race`` (resets that meet, at every phase);
-       zero-delay simulation cannot show a runt, so it passes on the old
-       RTL as well
+     - Testbench run ``reset_race`` (resets that meet, at every phase),
+       which passes on the old RTL as well, since zero-delay simulation
+       cannot show a runt; ``make reset-structure``, which finds no
+       asynchronous control reached from both reset pins through logic
+       and fails on the old RTL (52 controls of the FIFO pointers and
+       their synchronizers)

@@ -80,7 +80,11 @@ into a core reset, a `clk_evt` reset able to write a hit twice, and a runt
 on the hit FIFO pointer reset. The documents state the repaired behaviour.
 The tests of faults 1 to 4a fail on the RTL of release 1.1.1; those of the
 two reset races (rows 30 and 31) pass on it as well, because a zero-delay
-simulation shows neither race.
+simulation shows neither race. For row 31, `make reset-structure` finds no
+asynchronous control that both reset pins reach through logic in main's RTL,
+which is R37's; on the RTL
+of release 1.1.1 it fails on 52 (the FIFO pointers and their
+synchronizers). Row 30 has no test that fails on the old RTL.
 
 Run R36 is a `make signoff` of the repaired RTL from an empty build (8
 threads; synthesis to the tree stage at commit f2e3d38, route stage at
@@ -186,8 +190,10 @@ Open:
   at sign-off, record "R36: make signoff of the repaired RTL"); it is to be
   bounded with the next change of the synthesis inputs.
 - Two surviving mutants on the repaired RTL (section Status).
-- Tests that fail on the RTL of release 1.1.1 for the two reset races
-  (design review rows 30 and 31): zero-delay simulation cannot show them.
+- A test that fails on the RTL of release 1.1.1 for the `clk_evt` reset
+  race of design review row 30: zero-delay simulation cannot show it, and
+  no structural rule for it has been written (row 31 has
+  `make reset-structure`).
 - Release 1.2 (section Release 1.2): the new trees have been tried at
   the tree stage only.
 - `clk_core` insertion delay (4.505 ns on R37 and R36, 4.396 ns on R32,
@@ -218,7 +224,8 @@ Closed earlier and kept:
   `clk_shift` on a line of repeaters 200 µm apart; a latency budget of the
   trees by segment (`scripts/clock_budget.tcl`).
 - Own checks, each rejecting its bad case and each run by `make signoff`:
-  scan flush, capture pattern, four-state reset check, clock report; the
+  scan flush, capture pattern, four-state reset check, reset structure
+  (also in CI), clock report; the
   hand-off load checks, each rejecting its bad case.
 
 ## Release 1.2 (deferred)
@@ -292,7 +299,7 @@ The project needs these installed tools:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, coverage and mutants, the flow through global placement, the placed-design gate and its bad cases, and `signoff --early` |
+| `make ci` | The test command: bench, coverage and mutants, the reset structure check and its bad case, the flow through global placement, the placed-design gate and its bad cases, and `signoff --early` |
 | `make bench` | The testbench on the RTL through `signoff` |
 | `make place` | Synthesis, floorplan, power grid, scan and placement at both corners |
 | `make cts`, `make route`, `make eco`, `make finish` | Clock trees and repair; global and detailed routing with the ECO stage on the routed layout; repeaters on routed nets near the slew limit (slew ECO stage, which reruns alone when only its script changes); GDS |
@@ -300,7 +307,7 @@ The project needs these installed tools:
 | `make <target> FLOW_VARIANT=taptree` | The same targets for the release 1.2 trees, in folders of their own |
 | `make handoff` | After `make signoff`, from its layout and extraction, rebuilding neither: GDS, abstract LEF, netlists with and without supply pins, timing models at ss, tt and ff (each written in a session of its own), `signoff`'s SPEF of each corner and the mode constraints in build/handoff |
 | `make handoff-check` | After `make handoff`: each view read once by the tool that uses it, and the slow model's arcs against the block's own timing (`make handoff-check-bad-cases` runs each check on its bad case) |
-| `make scan-flush`, `make xcheck`, `make capture-sim`, `make clock-report` | Own checks (each has a `-bad-case` target that must be rejected) |
+| `make scan-flush`, `make xcheck`, `make reset-structure`, `make capture-sim`, `make clock-report` | Own checks (each has a `-bad-case` target that must be rejected); `make reset-structure` fails where both reset pins reach an asynchronous control of the RTL through logic |
 | `make mutant-proof` | Proof with SymbiYosys that dropping the reset of `u_reset_control.u_clear_ack.data_out` changes no output of `evb_reset_control` from any shared state, and a cover that `clear_ack` itself differs (`make mutant-proof-bad-case` must see the proof fail with the reset of `u_evt_state.data_out` dropped instead) |
 
 Builds go to `build/`, which may be a link to a cache folder. Every stage is
