@@ -25,6 +25,10 @@ module mg_evb_tb;
   localparam int      SETTLE_LIMIT   = 100000;
   localparam int      WARM_CYCLES    = 300;
   localparam int      MEASURE_CYCLES = 2000;
+  localparam int      FULL_WINDOWS   = 120;
+  localparam int      FULL_WARM      = 20;
+  localparam int      FULL_MEASURED  = 80;
+  localparam int      FULL_CYCLES    = DEPTH_VALUE + 4;
   localparam int      RACE_HITS      = 400;
   localparam int      PACE_CYCLES    = 8;
   localparam int      FIFO_DEPTH     = 16;
@@ -887,6 +891,43 @@ module mg_evb_tb;
 
       $display("FIGURE hits_per_kcycle %0d", rate);
       if (rate < 1000) error($sformatf("%0d hits per 1,000 core cycles", rate));
+
+      full_grid_windows(1, tof);
+      check("full grid windows");
+      check_counters("full grid windows");
+    endtask
+
+    // A full window may take one cycle to open, one a load of the six grid hits, one for a
+    // marker, one to close and one to bring up the next head. Only the grid stream carries
+    // six hits, so its read side must keep up with one hit a cycle.
+    task full_grid_windows(int module_index, int tof);
+      longint seen;
+      longint limit;
+      longint first_cycle;
+      longint cycles;
+
+      for (int index = 0; index < FULL_WINDOWS; index++) begin
+        offer_counted_window(module_index, STREAM_WIRE, 2, tof, index % 2);
+        offer_counted_window(module_index, STREAM_GRID, DEPTH_VALUE, tof, index % DEPTH_VALUE);
+        tof += 40;
+      end
+
+      // Windows counted once the buffers have filled
+      seen  = scoreboard.events_total;
+      limit = core_cycle + 2 * FULL_WINDOWS * FULL_CYCLES;
+      while (scoreboard.events_total < seen + FULL_WARM && core_cycle < limit) @(posedge clk_core);
+      first_cycle = core_cycle;
+      while (scoreboard.events_total < seen + FULL_WARM + FULL_MEASURED && core_cycle < limit) @(posedge clk_core);
+      if (core_cycle >= limit) begin
+        error($sformatf("module %0d gave %0d full grid windows in %0d core cycles", module_index,
+                        scoreboard.events_total - seen, 2 * FULL_WINDOWS * FULL_CYCLES));
+        return;
+      end
+
+      cycles = core_cycle - first_cycle;
+      if (cycles > FULL_MEASURED * FULL_CYCLES)
+        error($sformatf("module %0d took %0d core cycles for %0d full grid windows, at most %0d allowed", module_index,
+                        cycles, FULL_MEASURED, FULL_MEASURED * FULL_CYCLES));
     endtask
 
     //--------------------------------------------------------------------------
