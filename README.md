@@ -65,7 +65,7 @@ records.
 | SRAM area | >= 2,276,000 µm² | 2,276,308 µm² | RTL freeze |
 | Cells | at most 102,000 (1.5 x 68,000) | 57,653 after synthesis, 81,403 on the routed layout | R37 |
 | Coverage | 90% lines and branches | 99.6% lines, 99.5% branches | R37 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 (section Status) | R37 |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (function check at commit f76312c; 29 of 30 in R37's sign-off, section Status) | f76312c, R37 |
 
 ## Status
 
@@ -107,17 +107,22 @@ Of the own checks, scan flush, the four-state reset check and the capture
 simulation passed, and the clock report failed only on the listed
 `clk_core` insertion (4.505 ns; skews 0.569 ns core, 0.429 ns evt,
 0.507 ns shift). `make handoff` and `make handoff-check` ran on R37's
-layout (4 passed, 0 failed; each bad case rejected). The bench passes all
-11 runs on the RTL and 22 of 22 tests at gate level, with 99.6% of lines
-and 99.5% of branches covered and 29 of 30 mutants (19 of 20 in control
-logic) caught (R37's `signoff run`). The two survivors are an inverted
-bit 0 of a read-side occupancy count in `evb_stream_read` and the clk_evt
+layout (4 passed, 0 failed; each bad case rejected). In R37's `signoff
+run` the bench passed all 11 runs on the RTL and 22 of 22 tests at gate
+level, with 99.6% of lines and 99.5% of branches covered and 29 of 30
+mutants (19 of 20 in control logic) caught. The survivor in all logic, an
+inverted bit 0 of a read-side occupancy count in `evb_stream_read`, only
+slows that read side to two words in three cycles; commit f76312c adds to
+the capacity run a train of full windows for module 1, 80 of which must
+leave within 800 core cycles, 10 a window (721 on the RTL, 961 with the
+mutant), and the function check at that commit catches 30 of 30 (19 of 20
+in control logic, 99.6% of lines, 99.5% of branches). The gate-level bench
+has not yet run that check. The survivor in control logic, the clk_evt
 copy of the pointer clear acknowledge never reset
-(`u_reset_control.u_clear_ack`). The second changes no output of
-`evb_reset_control` from any shared state with every input free (`make
-mutant-proof`, which passes), so no bench run can catch it; `signoff`
-lists it as surviving because its own proof of that mutant ran out of
-time. The first stays a listed miss. Release 1.2 (the new clock trees) is
+(`u_reset_control.u_clear_ack`), changes no output of `evb_reset_control`
+from any shared state with every input free (`make mutant-proof`, which
+passes), so no bench run can catch it; `signoff` lists it as surviving
+because its own proof of that mutant ran out of time. Release 1.2 (the new clock trees) is
 deferred behind these repairs.
 
 **Release 1.1.1 (run R32) gives SIGNOFF PASS and is not signed off**, because one
@@ -189,7 +194,8 @@ Open:
   bypass to `evt_*_ready` that can never meet (-23.5 ns in the flow, absent
   at sign-off, record "R36: make signoff of the repaired RTL"); it is to be
   bounded with the next change of the synthesis inputs.
-- Two surviving mutants on the repaired RTL (section Status).
+- The control mutant that `signoff` lists as surviving, shown equivalent by
+  `make mutant-proof` (section Status).
 - A test that fails on the RTL of release 1.1.1 for the `clk_evt` reset
   race of design review row 30: zero-delay simulation cannot show it, and
   no structural rule for it has been written (row 31 has
