@@ -159,12 +159,25 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
 # its sign-off report whatever the misses.
 ROUTE_GATE ?= strict
 
-$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
+# Three steps with stamps of their own, so that a run stopped part way
+# resumes at the step it was in. Each follows the route inputs' hash through
+# the step before it.
+$(STAMPS)/grt.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 	$(ORFS) clean_route
 	$(ORFS) do-5_1_grt
 	cat $(GRT_GATE)
 	grep -q "^verdict PASS" $(GRT_GATE) || [ "$(ROUTE_GATE)" = report ]
+	touch $@
+
+$(STAMPS)/drt.done: $(STAMPS)/grt.done
 	$(ORFS) do-5_2_route
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
+	touch $@
+
+# The ECO writes 5_2_route.odb in place, so a resumed step starts again
+# from the detailed router's copy.
+$(STAMPS)/route.done: $(STAMPS)/drt.done
+	cp $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_2_route.odb
 	-$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
 	grep -q "^verdict done" $(ECO_REPORT) 2>/dev/null \
 	  || echo "verdict stopped: the routed layout goes on without the ECO" >> $(ECO_REPORT)
