@@ -112,6 +112,13 @@ set_input_delay {*}$evt_clock   -min 0.0 -add_delay $test_inputs
 set_max_delay 11.356 -ignore_clock_latency -from $test_inputs -to [get_clocks {clk_core clk_evt}]
 set_false_path -hold -from $test_inputs
 
+# test_mode also reaches evt_wire_ready and evt_grid_ready, through the reset
+# synchronizers' test bypass. The pin is constant in every mode and changes
+# only between modes, while nothing samples the ready outputs, so this path
+# from a shift-timed input to a clk_evt output is never taken in one cycle.
+# The mode constraints hold test_mode by case analysis, where it has no path.
+set_false_path -from [get_ports test_mode] -to $hit_ready
+
 # test_capture_sel is set before the shift and held through the capture, so
 # it is asynchronous to both clocks and bounded without a hold requirement,
 # as in capture mode.
@@ -171,6 +178,11 @@ set_input_delay {*}$evt_clock  -max 0.0 [get_ports rst_evt_n]
 set_input_delay {*}$evt_clock  -min 0.0 [get_ports rst_evt_n]
 set_max_delay 11.356 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
+
+# The ready outputs fall with either reset pin, through gates. That path is
+# timed against clk_evt's output budget; in shift, where the ready outputs
+# also carry clk_shift's budget, both pins are held high.
+set_false_path -from $reset_inputs -through $hit_ready -to [get_clocks clk_shift]
 
 #-------------------------------------------------------------------------------
 # clk_core and clk_evt crossings
