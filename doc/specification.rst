@@ -92,16 +92,20 @@ Only the ``clk_evt`` side decides to clear the pointers. A request register
 sets when both run states show reset, and holds until both domains run
 again and the core side has answered. The request crosses to ``clk_core``
 through two stages, where the read side follows while it sees it, and the
-answer returns through two more. The write pointer and the pulse number are
-set to 0 only once the answer has returned, while the read side follows,
-and ready stays low until the request has dropped. No gate of the two reset
-pins drives a clear, so resets that meet at any phase cannot give a runt,
-and the two sides never disagree on a clear. The read pointer is kept in
+answer returns through two more. The pointer clear lasts from the answer's
+return until the request drops, while the read side follows. It holds the
+write pointer at 0, and ready stays low until the request has dropped. It
+sets the pulse number to 0 in its first cycle and in any of its cycles
+while ``clk_evt`` is still in reset. It can last for about five ``clk_evt``
+edges beyond the later reset, and every strobe taken after the ``clk_evt``
+reset counts from 0. No gate of the two reset pins drives a clear, so
+resets that meet at any phase cannot give a runt, and the two sides never
+disagree on a clear. The read pointer is kept in
 Gray code only, so a pop that a core reset changes just before an edge moves
 one flop and never gives a mixed value. The pulse number's Gray copy steps
 once per strobe and crosses to ``clk_core`` for the engines (section
-Router); it jumps to 0 only in a pointer clear, while the engines' view of
-``clk_evt`` is held low.
+Router); it jumps to 0 only during a pointer clear, while the engines' view
+of ``clk_evt`` is held low.
 
 Router
 ------
@@ -701,12 +705,14 @@ that synthesis adds beyond the estimate are small.
 RTL freeze
 ----------
 
-The RTL is frozen at the content of commit b98bb69 (``rtl/``, unchanged
-since), and the outline is fixed from it at commit a5c30d4. The frozen
-figures are given in the next table. The flow now takes the core size from
+The outline is fixed at commit a5c30d4 from the RTL of commit b98bb69,
+whose figures are given in the next table. The RTL has changed since within
+that outline, each change for a fault in the design review (section Faults
+found after release 1.1.1); the current synthesized size is in the README
+(section Targets and results). The flow takes the core size from
 ``FIXED_CORE_SIZE`` instead of computing it, and the die outline is a limit
-of the block from here on. After the freeze an RTL change needs a reason
-from a report, a review or a failing test.
+of the block. After the freeze an RTL change needs a reason from a report, a
+review or a failing test.
 
 ========================================== ===================================
 Frozen figure                              Value
