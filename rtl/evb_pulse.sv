@@ -19,8 +19,6 @@ module evb_pulse (
 
   logic       strobe;
   logic       clk_strobe;
-  logic       clear_seen;
-  logic       number_clear;
   logic       number_load;
   logic       clk_number;
   logic [7:0] number_next;
@@ -64,17 +62,11 @@ module evb_pulse (
   //----------------------------------------------------------------------------
 
   // Kept through a reset of clk_evt alone, so that the engines rank the next
-  // pulse above the hits they still hold. The FIFO pointer clear, which only
-  // a reset of both domains raises, sets it to 0 in its first cycle, and
-  // again in any cycle while clk_evt is still in reset; the clear may last
-  // beyond that reset, and every strobe taken then counts from 0.
-  always_ff @(posedge clk) begin
-    clear_seen <= clear;
-  end
-
-  assign number_clear = clear && (!clear_seen || !running);
-  assign number_load  = strobe || number_clear;
-  assign number_next  = (number_clear ? 8'd0 : pulse_number) + {7'd0, strobe};
+  // pulse above the hits they still hold. It clears as the pointer clear is
+  // requested, which happens only with both domains seen in reset, so that
+  // no strobe is taken while it clears and every later strobe counts.
+  assign number_load = strobe || clear;
+  assign number_next = clear ? 8'd0 : pulse_number + 8'd1;
 
   evb_clock_gate u_number_gate (
     .clk         (clk),

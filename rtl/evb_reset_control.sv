@@ -11,6 +11,7 @@ module evb_reset_control (
   output logic evt_running,
   output logic ingest_running,
   output logic pointer_clear,
+  output logic number_clear,
   input  logic clk_core,
   input  logic rst_core_pin_n,
   input  logic rst_core_test_n,
@@ -53,10 +54,12 @@ module evb_reset_control (
   // request lasts until both domains run again and the core side has
   // answered, which is a full reset. In test mode the pins clear the
   // pointers directly, since a capture clocks one domain only.
+  assign number_clear = !evt_running && !core_running_evt && !test_mode;
+
   always_ff @(posedge clk_evt or negedge rst_evt_test_n) begin
     if (!rst_evt_test_n) begin
       clear_request <= 1'b0;
-    end else if (!evt_running && !core_running_evt && !test_mode) begin
+    end else if (number_clear) begin
       clear_request <= 1'b1;
     end else if (evt_running && core_running_evt && clear_ack) begin
       clear_request <= 1'b0;
@@ -110,8 +113,10 @@ module evb_reset_control (
     .data_out (evt_seen)
   );
 
-  // The engines' view of clk_evt stays low through a pointer clear, while
-  // the pulse number jumps to 0 and its Gray copy is not a single step.
+  // The engines' view of clk_evt stays low through a pointer clear. The
+  // pulse number's Gray copy jumps to 0 as the request is set, and reaches
+  // the engines with the request or while clk_evt is seen in reset; a core
+  // reset has then just emptied the router and engines.
   assign fifo_follow      = !core_running || clear_seen;
   assign evt_running_core = evt_seen && !clear_seen;
 

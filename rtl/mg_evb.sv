@@ -49,6 +49,7 @@ module mg_evb #(
   logic         ingest_running;
   logic         ingest_open;
   logic         pointer_clear;
+  logic         number_clear;
   logic         fifo_follow;
   logic         evt_running_core;
 
@@ -177,6 +178,7 @@ module mg_evb #(
     .evt_running      (evt_running),
     .ingest_running   (ingest_running),
     .pointer_clear    (pointer_clear),
+    .number_clear     (number_clear),
     .clk_core         (clk_core_domain),
     .rst_core_pin_n   (rst_core_n),
     .rst_core_test_n  (rst_core_test_n),
@@ -192,7 +194,7 @@ module mg_evb #(
     .clk            (clk_evt_domain),
     .scan_en        (scan_en),
     .running        (evt_running),
-    .clear          (pointer_clear),
+    .clear          (number_clear),
     .t0_strobe      (evt_t0_strobe),
     .t0_time        (evt_pulse_time),
     .current_time   (current_time),
