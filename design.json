@@ -85,7 +85,8 @@
       "+test=reset_sweep",
       "+test=reset_race",
       "+test=backpressure",
-      "+test=capture"
+      "+test=capture",
+      "+test=reset_both"
     ]
   },
   "spec": "doc/specification.rst",

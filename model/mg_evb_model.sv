@@ -8,11 +8,12 @@ package mg_evb_model_pkg;
   // Sizes and codes
   //----------------------------------------------------------------------------
 
-  localparam int MODULE_COUNT = 4;
-  localparam int STREAM_WIRE  = 0;
-  localparam int STREAM_GRID  = 1;
-  localparam int TIME_MODULUS = 1 << 27;
-  localparam int TOF_LIMIT    = 1 << 23;
+  localparam int MODULE_COUNT  = 4;
+  localparam int STREAM_WIRE   = 0;
+  localparam int STREAM_GRID   = 1;
+  localparam int TIME_MODULUS  = 1 << 27;
+  localparam int TOF_LIMIT     = 1 << 23;
+  localparam int IGNORED_EDGES = 4;
 
   localparam logic [1:0] CODE_KEPT     = 2'd0;
   localparam logic [1:0] CODE_LATE     = 2'd1;
@@ -191,6 +192,7 @@ package mg_evb_model_pkg;
     bit          current_valid  = 0;
     bit          previous_valid = 0;
     logic [7:0]  pulse_number   = '0;
+    int          running_edges  = IGNORED_EDGES + 1;
 
     // A reset of clk_evt alone keeps the pulse number, so that the next pulse ranks newer than the
     // hits still waiting in the engines. Only a reset of both domains starts the numbers again.
@@ -206,6 +208,15 @@ package mg_evb_model_pkg;
       current_time   = pulse_time;
       current_valid  = 1;
       pulse_number   = pulse_number + 8'd1;
+    endfunction
+
+    // A strobe counts from the fifth clk_evt edge after the evt reset pin rises, whatever the core
+    // reset does. One on the first two edges after the pin falls may still count, so the runs
+    // drive none there.
+    function void clock_edge(bit reset_pin_high, bit t0_strobe, logic [26:0] pulse_time);
+      if (!reset_pin_high)                     running_edges = 0;
+      else if (running_edges <= IGNORED_EDGES) running_edges++;
+      if (t0_strobe && running_edges > IGNORED_EDGES) pulse_start(pulse_time);
     endfunction
 
     function ingest_result_t refer(logic [26:0] timestamp);

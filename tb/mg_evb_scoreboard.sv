@@ -65,8 +65,8 @@ package mg_evb_scoreboard_pkg;
     // Inputs seen at the ports
     //--------------------------------------------------------------------------
 
-    function void pulse_start(logic [26:0] pulse_time);
-      ingest.pulse_start(pulse_time);
+    function void evt_edge(bit reset_pin_high, bit t0_strobe, logic [26:0] pulse_time);
+      ingest.clock_edge(reset_pin_high, t0_strobe, pulse_time);
     endfunction
 
     // A hit taken at the instant of an evt reset may be lost, or kept with the pulses before it

@@ -297,10 +297,8 @@ module mg_evb_tb;
 
     if (evt_checks && !test_mode) begin
       // Pulse start ahead of the hits of this edge
-      if (evt_t0_strobe) begin
-        scoreboard.pulse_start(evt_pulse_time);
-        strobe_edge = evt_cycle;
-      end
+      scoreboard.evt_edge(rst_evt_n, evt_t0_strobe, evt_pulse_time);
+      if (evt_t0_strobe) strobe_edge = evt_cycle;
 
       if (wire_taken) begin
         take_hit(STREAM_WIRE, evt_wire_data);
@@ -2016,6 +2014,138 @@ module mg_evb_tb;
     endtask
 
     //--------------------------------------------------------------------------
+    // Run: reset of both domains
+    //--------------------------------------------------------------------------
+
+    task run_reset_both();
+      power_up();
+
+      // Core pin rising last, strobes while it is still low
+      reset_both_case(1, 40,  {8},     -1, 1);
+      reset_both_case(1, 80,  {8, 12}, -1, 2);
+      reset_both_case(1, 120, {8, 12}, 2,  3);
+      reset_both_case(1, 60,  {8},     1,  2);
+
+      // evt pin rising last, strobes from the last ignored edge on
+      reset_both_case(0, 20, {5},    -1, 1);
+      reset_both_case(0, 60, {6},    -1, 1);
+      reset_both_case(0, 40, {7},    -1, 1);
+      reset_both_case(0, 30, {4, 6}, -1, 1);
+    endtask
+
+    task reset_both_settings();
+      register_write(ADDR_WINDOW_LENGTH, 16);
+      register_write(ADDR_EMPTY_WAIT, 200);
+      register_write(ADDR_SHARE_RATIO, 0);
+    endtask
+
+    // A wire and a grid hit for each module, 40 ticks apart from module to module
+    task offer_module_pairs(int first_tof);
+      for (int module_index = 0; module_index < MODULE_COUNT; module_index++) begin
+        offer_hit(STREAM_WIRE, module_index, 20 + $urandom_range(80), 100 + $urandom_range(3900), first_tof + 40 * module_index);
+        offer_hit(STREAM_GRID, module_index, 20 + $urandom_range(80), 100 + $urandom_range(3900), first_tof + 40 * module_index);
+      end
+    endtask
+
+    // Strobe sampled at the given evt edge, counted as the evt monitor counts them
+    task strobe_at_edge(longint target_edge, logic [26:0] start, string label);
+      while (evt_cycle < target_edge - 1) begin
+        @(posedge clk_evt);
+        #(DRIVE_DELAY);
+      end
+      if (evt_cycle != target_edge - 1) error($sformatf("%s: strobe for evt edge %0d driven after edge %0d", label, target_edge, evt_cycle));
+      pins.evt_t0_strobe  = 1'b1;
+      pins.evt_pulse_time = start;
+      ->pins_posted;
+      @(posedge clk_evt);
+      #(DRIVE_DELAY);
+      pins.evt_t0_strobe  = 1'b0;
+      pins.evt_pulse_time = $urandom;
+      ->pins_posted;
+      if (strobe_edge != target_edge) error($sformatf("%s: strobe seen at evt edge %0d, wanted %0d", label, strobe_edge, target_edge));
+    endtask
+
+    // Strobe times step by 1,000 ticks, so a hit 120 ticks after one strobe belongs to the pulse
+    // before the next
+    task reset_both_strobe(longint target_edge, inout logic [26:0] starts [$], input string label);
+      logic [26:0] start;
+
+      start = starts.size() == 0 ? 27'($urandom) : starts[$] + 27'd1000;
+      strobe_at_edge(target_edge, start, label);
+      starts.push_back(start);
+    endtask
+
+    // Both pins fall together. The earlier one rises after the shortest reset and the later one
+    // hold_cycles core cycles after it. Strobes fall on evt_edges counted from the rise of
+    // rst_evt_n, and on core_edge counted from the rise of rst_core_n unless it is negative. The
+    // last strobe always counts, and the pulse it starts is numbered expected.
+    task reset_both_case(bit evt_first, int hold_cycles, int evt_edges [$], int core_edge, int expected);
+      string       label;
+      logic [26:0] start;
+      logic [26:0] starts [$];
+      longint      evt_rise_edge;
+      realtime     later_rise;
+
+      label = $sformatf("both resets, %s pin %0d core cycles later, strobes at evt edges", DOMAIN_NAMES[evt_first], hold_cycles);
+      foreach (evt_edges[index]) label = $sformatf("%s %0d", label, evt_edges[index]);
+      if (core_edge >= 0) label = $sformatf("%s and core edge %0d", label, core_edge);
+
+      // Five pulses of one pair each
+      out_ready_percent = 100;
+      reset_both_settings();
+      start = 27'($urandom);
+      for (int pulse = 0; pulse < 5; pulse++) begin
+        strobe(start + 27'(100000 * pulse));
+        offer_hit(STREAM_WIRE, pulse % 4, 30, 900, 150);
+        offer_hit(STREAM_GRID, pulse % 4, 40, 900, 150);
+        wait_offered();
+      end
+      check({label, ", before"});
+
+      // Resets, with strobes after the rise of rst_evt_n
+      step_clear_of_edges();
+      assert_resets(1, 1, label);
+      u_wire_driver.flush();
+      u_grid_driver.flush();
+      #(16.0 * core_period + 0.05);
+      step_clear_of_edges();
+      release_resets(!evt_first, evt_first);
+      later_rise    = $realtime + real'(hold_cycles) * core_period;
+      evt_rise_edge = evt_cycle;
+      if (evt_first) foreach (evt_edges[index]) reset_both_strobe(evt_rise_edge + evt_edges[index], starts, label);
+      if ($realtime >= later_rise) error({label, ": strobes ran past the rise of the later pin"});
+      #(later_rise - $realtime);
+      step_clear_of_edges();
+      release_resets(evt_first, !evt_first);
+      if (!evt_first) begin
+        evt_rise_edge = evt_cycle;
+        foreach (evt_edges[index]) reset_both_strobe(evt_rise_edge + evt_edges[index], starts, label);
+      end
+      if (core_edge >= 0) reset_both_strobe(evt_cycle + core_edge, starts, label);
+      wait_ready(20);
+      reset_both_settings();
+
+      // Hits of the pulse before the last one, then of the last one
+      pulse_time = starts[$];
+      if (expected >= 2) begin
+        offer(STREAM_WIRE, hit_word(0, 50, 700, starts[$-1] + 27'd120));
+        offer(STREAM_GRID, hit_word(0, 60, 700, starts[$-1] + 27'd120));
+      end
+      offer_module_pairs(100);
+      check({label, ", after"});
+      if (scoreboard.ingest.pulse_number != 8'(expected))
+        error($sformatf("%s: model numbers the pulse %0d, wanted %0d", label, scoreboard.ingest.pulse_number, expected));
+
+      // One more pulse, numbered one above
+      strobe(pulse_time + 27'd100000);
+      offer_module_pairs(100);
+      check({label, ", next pulse"});
+      if (scoreboard.ingest.pulse_number != 8'(expected + 1))
+        error($sformatf("%s: model numbers the next pulse %0d, wanted %0d", label, scoreboard.ingest.pulse_number, expected + 1));
+      check_counters(label);
+    endtask
+
+    //--------------------------------------------------------------------------
     // Run: back-pressure
     //--------------------------------------------------------------------------
 
@@ -2342,6 +2472,7 @@ module mg_evb_tb;
       "reset_core":   runs.run_reset_core();
       "reset_sweep":  runs.run_reset_sweep();
       "reset_race":   runs.run_reset_race();
+      "reset_both":   runs.run_reset_both();
       "backpressure": runs.run_backpressure();
       "capture":      runs.run_capture();
       default:        error($sformatf("unknown run '%s'", test_name));
