@@ -2031,6 +2031,12 @@ module mg_evb_tb;
       reset_both_case(0, 60, {6},    -1, 1);
       reset_both_case(0, 40, {7},    -1, 1);
       reset_both_case(0, 30, {4, 6}, -1, 1);
+
+      // Core pin falling from 3 ns to two evt cycles before rst_evt_n rises
+      reset_overlap_case(3.0,  5);
+      reset_overlap_case(3.0,  7);
+      reset_overlap_case(12.0, 6);
+      reset_overlap_case(22.0, 5);
     endtask
 
     task reset_both_settings();
@@ -2081,7 +2087,6 @@ module mg_evb_tb;
     // last strobe always counts, and the pulse it starts is numbered expected.
     task reset_both_case(bit evt_first, int hold_cycles, int evt_edges [$], int core_edge, int expected);
       string       label;
-      logic [26:0] start;
       logic [26:0] starts [$];
       longint      evt_rise_edge;
       realtime     later_rise;
@@ -2089,18 +2094,7 @@ module mg_evb_tb;
       label = $sformatf("both resets, %s pin %0d core cycles later, strobes at evt edges", DOMAIN_NAMES[evt_first], hold_cycles);
       foreach (evt_edges[index]) label = $sformatf("%s %0d", label, evt_edges[index]);
       if (core_edge >= 0) label = $sformatf("%s and core edge %0d", label, core_edge);
-
-      // Five pulses of one pair each
-      out_ready_percent = 100;
-      reset_both_settings();
-      start = 27'($urandom);
-      for (int pulse = 0; pulse < 5; pulse++) begin
-        strobe(start + 27'(100000 * pulse));
-        offer_hit(STREAM_WIRE, pulse % 4, 30, 900, 150);
-        offer_hit(STREAM_GRID, pulse % 4, 40, 900, 150);
-        wait_offered();
-      end
-      check({label, ", before"});
+      reset_both_before(label);
 
       // Resets, with strobes after the rise of rst_evt_n
       step_clear_of_edges();
@@ -2122,6 +2116,84 @@ module mg_evb_tb;
         foreach (evt_edges[index]) reset_both_strobe(evt_rise_edge + evt_edges[index], starts, label);
       end
       if (core_edge >= 0) reset_both_strobe(evt_cycle + core_edge, starts, label);
+      reset_both_after(label, starts, expected);
+    endtask
+
+    // An evt reset of about the shortest length, with the core pin falling overlap_ns before
+    // rst_evt_n rises half an evt cycle after an edge, and rising after its own shortest reset.
+    // One strobe falls on strobe_edge counted from the rise of rst_evt_n and starts pulse 1.
+    task reset_overlap_case(realtime overlap_ns, int strobe_edge);
+      string       label;
+      logic [26:0] starts [$];
+      longint      evt_rise_edge;
+      realtime     evt_rise;
+      realtime     core_fall;
+      realtime     core_rise;
+      realtime     third_edge;
+      realtime     core_lag;
+
+      label = $sformatf("both resets, core pin falling %0.1f ns before the evt pin rises, strobe at evt edge %0d",
+                        overlap_ns, strobe_edge);
+      reset_both_before(label);
+
+      // evt reset, then the core reset inside it
+      step_clear_of_edges();
+      assert_resets(0, 1, label);
+      u_wire_driver.flush();
+      u_grid_driver.flush();
+      #(16.0 * core_period + 0.05);
+
+      // Start from an evt edge that puts the first core edge 10 to 12 ns after the third evt edge
+      // of the core reset, so that a clear returning through clk_core arrives as late as it can.
+      // The phase moves by 2 ns each evt cycle, so one of seven edges fits.
+      do begin
+        @(posedge clk_evt);
+        evt_rise   = $realtime + EVT_PERIOD * ($ceil(overlap_ns / EVT_PERIOD) + 0.5);
+        core_fall  = evt_rise - overlap_ns;
+        third_edge = $realtime + EVT_PERIOD * ($floor((core_fall - $realtime) / EVT_PERIOD) + 3.0);
+        core_lag   = core_period / 2.0 - third_edge;
+        core_lag   = core_lag - core_period * $floor(core_lag / core_period);
+      end while (core_lag < 10.0 || core_lag > 12.0);
+
+      // The core pin falls with rst_evt_n low, which assert_resets takes as a core reset alone,
+      // so the model restarts the pulse numbers here
+      #(core_fall - $realtime);
+      step_clear_of_edges();
+      assert_resets(1, 0, label);
+      scoreboard.ingest.reset(1);
+      core_rise = $realtime + 16.0 * core_period + 0.05;
+      #(evt_rise - $realtime);
+      step_clear_of_edges();
+      release_resets(0, 1);
+
+      // Strobe with the core pin still low
+      evt_rise_edge = evt_cycle;
+      reset_both_strobe(evt_rise_edge + strobe_edge, starts, label);
+      if ($realtime >= core_rise) error({label, ": strobe ran past the rise of the core pin"});
+      #(core_rise - $realtime);
+      step_clear_of_edges();
+      release_resets(1, 0);
+      reset_both_after(label, starts, 1);
+    endtask
+
+    // Five pulses of one pair each
+    task reset_both_before(string label);
+      logic [26:0] start;
+
+      out_ready_percent = 100;
+      reset_both_settings();
+      start = 27'($urandom);
+      for (int pulse = 0; pulse < 5; pulse++) begin
+        strobe(start + 27'(100000 * pulse));
+        offer_hit(STREAM_WIRE, pulse % 4, 30, 900, 150);
+        offer_hit(STREAM_GRID, pulse % 4, 40, 900, 150);
+        wait_offered();
+      end
+      check({label, ", before"});
+    endtask
+
+    // Events once ready is back, with the last of starts numbered expected
+    task reset_both_after(string label, logic [26:0] starts [$], int expected);
       wait_ready(20);
       reset_both_settings();
 
