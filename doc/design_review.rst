@@ -374,3 +374,38 @@ on that RTL, except where the row says otherwise.
        asynchronous control reached from both reset pins through logic
        and fails on the old RTL (52 controls of the FIFO pointers and
        their synchronizers)
+
+Faults found in the repairs
+===========================
+
+Tests at the ports found the fault in the next table in the RTL that
+repaired rows 26 to 31 (commit 929bb39). Its bench test fails on that RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - 32
+     - The pulse number was held at 0 through the whole pointer clear,
+       which lasts until about five ``clk_evt`` edges after the later of
+       the two resets of a reset of both domains. A strobe taken after
+       the ``clk_evt`` reset but within the clear set the valid bit and
+       loaded the time but not the number, so the events of that pulse
+       carried 0, a valid previous pulse 255, and every later pulse was
+       numbered as many too low until the next reset of both domains.
+     - Medium
+     - The number clears as the pointer clear is requested, on both run
+       states low, which holds only while ``clk_evt`` is still seen in
+       reset, so no strobe meets the clear. A first mend that cleared it
+       in the pointer clear's first cycle still lost a strobe on the
+       first edges that count where the resets overlap by less than
+       about two ``clk_evt`` cycles.
+     - Testbench run ``reset_both``: pins rising apart in either order,
+       one to three strobes, and short overlaps; fails on the RTL of
+       commit 929bb39 and, in the short-overlap cases, on that of the
+       first mend (commit 559ed04)
