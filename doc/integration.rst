@@ -204,7 +204,9 @@ pins must stay high. The behaviour at the ports is given in the next table
    * - Both resets together
      - The hit FIFOs and the pulse number are cleared, and both
        ``evt_*_ready`` rise on the ninth to eleventh ``clk_evt`` rising edge
-       after the later reset ends.
+       after the later reset ends. Strobes from the fifth ``clk_evt``
+       rising edge after ``rst_evt_n`` rises count from 0, also while
+       ``rst_core_n`` or ready is still low.
    * - Either reset
      - No port accepts a transfer while the logic behind it is in reset,
        and a register request made during a reset is served after it ends.

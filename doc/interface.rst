@@ -423,9 +423,10 @@ where a synchronizer resolves late.
 
 Where both domains are in reset together, the hit FIFOs and the pulse
 number are cleared, and both ``evt_*_ready`` rise on the ninth to eleventh
-``clk_evt`` rising edge after the later reset ends. Resets that meet or
-nearly meet leave the FIFOs either kept or cleared on both sides, never
-split.
+``clk_evt`` rising edge after the later reset ends. Strobes from the fifth
+``clk_evt`` rising edge after ``rst_evt_n`` rises count from 0, also while
+``rst_core_n`` or ready is still low. Resets that meet or nearly meet
+leave the FIFOs either kept or cleared on both sides, never split.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``evt_*_ready``, ``out_valid``, ``bm_out_valid`` and ``reg_ack`` are low

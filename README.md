@@ -23,8 +23,12 @@ event-stream pins on the east edge level with the middle row gap.
 ## Targets and results
 
 The targets of the requirements are compared with the figures of run R37
-in the next table. R37 is the layout of the repaired RTL at main: the
-routed layout of run R36 (a `make signoff` from an empty build, synthesis
+in the next table. R37 is the layout of the RTL of commit 929bb39, which
+repairs design review rows 26 to 31. Main's RTL also repairs row 32 (commit
+4770f57, the pulse number's clear); its layout, run R39, a `make signoff`
+from an empty build at commit 013aae9 (12 threads, started 16:31 on
+2026-12-30), has not finished, and until it has, the table gives R37's
+figures for the RTL before that repair. R37 is the routed layout of run R36 (a `make signoff` from an empty build, synthesis
 to the tree stage at commit f2e3d38, route stage at commit fc6d7dd, whose
 stage inputs are those of main) with the slew ECO stage of commit 2317895,
 then fill, GDS, `signoff run` and the own checks (record "R37: slew ECO
@@ -69,10 +73,22 @@ records.
 
 ## Status
 
-**The repaired RTL at main is laid out and gives SIGNOFF PASS (run R37);
+**Main's RTL has no finished layout.** It repairs one more fault (design
+review row 32, commit 4770f57): a strobe taken while the pointer clear of
+a reset of both domains was still under way left the pulse number at 0,
+so the events of that pulse and every later one until the next such reset
+were numbered too low. The number now clears as the clear is requested,
+which happens only while `clk_evt` is seen in reset. Bench run
+`reset_both` fails on the RTL before the repair (commit 929bb39) and
+passes on main; its short-overlap cases also fail on a first repair that
+cleared the number in the pointer clear's first cycle (commit 559ed04).
+The function check at commit f960c5b passes (local CI run, 1,229 s).
+Run R39, the layout of this RTL, is described above the table.
+
+**The RTL of commit 929bb39 is laid out and gives SIGNOFF PASS (run R37);
 the block is not signed off**, because one own target, `clk_core`
 insertion delay, is missed and listed. Six faults found at the ports and
-in the reset crossings of release 1.1.1 are repaired in the RTL (design
+in the reset crossings of release 1.1.1 are repaired in that RTL (design
 review rows 26 to 31): a window's end lost unless both later hits pass the
 router in one cycle, the first pulse after a `clk_evt` reset discarded,
 streams aimed at different engines stopping the block, `evt_*_ready` high
@@ -81,8 +97,8 @@ on the hit FIFO pointer reset. The documents state the repaired behaviour.
 The tests of faults 1 to 4a fail on the RTL of release 1.1.1; those of the
 two reset races (rows 30 and 31) pass on it as well, because a zero-delay
 simulation shows neither race. For row 31, `make reset-structure` finds no
-asynchronous control that both reset pins reach through logic in main's RTL,
-which is R37's; on the RTL
+asynchronous control that both reset pins reach through logic in main's RTL
+or R37's; on the RTL
 of release 1.1.1 it fails on 52 (the FIFO pointers and their
 synchronizers). Row 30 has no test that fails on the old RTL.
 
@@ -185,15 +201,21 @@ IR drop, scan flush, the four-state reset check, the capture simulation,
 and the hand-off views with their load checks.
 
 Open:
-- R37 is R36's build with the slew ECO stage added; a `make signoff` from
-  an empty build at commit 2317895 or later has not been run (about 7
-  hours at 8 threads). The route stage's output repeaters still sit two
-  thirds of the way to the pins and can be routed round the SRAMs; the slew
-  ECO stage mends the nets that this leaves over 0.9 ns.
-- The flow constraints time a path from `test_mode` through the reset
-  bypass to `evt_*_ready` that can never meet (-23.5 ns in the flow, absent
-  at sign-off, record "R36: make signoff of the repaired RTL"); it is to be
-  bounded with the next change of the synthesis inputs.
+- The layout of main's RTL: run R39 (above the table) with its sign-off,
+  own checks, hand-off views, datasheet figures and run record. The route
+  stage now runs in three steps with stamps of their own (global route,
+  detailed route, route ECO with fill; commit 447f751), so a stopped run
+  resumes at the step it was in. R37 is R36's build with the slew ECO
+  stage added, not a build from an empty folder. The route stage's output
+  repeaters still sit two thirds of the way to the pins and can be routed
+  round the SRAMs; the slew ECO stage mends the nets that this leaves over
+  0.9 ns.
+- The flow constraints no longer time `test_mode` through the reset
+  bypass, or the reset pins, to `evt_*_ready` against the shift budget
+  (commit fac7816; those paths read -23.3 and -15.8 ns on R37's final
+  layout with the flow's constraints, and the worst flow path there is
+  then -0.430 ns, `test_mode` to the core flops' reset recovery). R39 is
+  the first layout built with them; sign-off constraints are unchanged.
 - The control mutant that `signoff` lists as surviving, shown equivalent by
   `make mutant-proof` (section Status).
 - A test that fails on the RTL of release 1.1.1 for the `clk_evt` reset
@@ -218,7 +240,7 @@ Closed earlier and kept:
 - Specification, interface and register map, integration datasheet and
   design review table (doc/).
 - The whole RTL at `WINDOW_DEPTH` = 6 (run R01), frozen with the outline;
-  reference model and self-checking testbench, eleven runs.
+  reference model and self-checking testbench, twelve runs.
 - Constraints for the three modes and a flow constraint file; the
   floorplan with a 400 µm central channel (run R08), SRAM rows placed for
   global routing (run R09), `u_occ_evt` beside the `clk_evt` pin (run R14)
@@ -308,7 +330,7 @@ The project needs these installed tools:
 | `make ci` | The test command: bench, coverage and mutants, the reset structure check and its bad case, the flow through global placement, the placed-design gate and its bad cases, and `signoff --early` |
 | `make bench` | The testbench on the RTL through `signoff` |
 | `make place` | Synthesis, floorplan, power grid, scan and placement at both corners |
-| `make cts`, `make route`, `make eco`, `make finish` | Clock trees and repair; global and detailed routing with the ECO stage on the routed layout; repeaters on routed nets near the slew limit (slew ECO stage, which reruns alone when only its script changes); GDS |
+| `make cts`, `make route`, `make eco`, `make finish` | Clock trees and repair; global and detailed routing with the ECO stage on the routed layout, in three steps that each resume where a stopped run left off; repeaters on routed nets near the slew limit (slew ECO stage, which reruns alone when only its script changes); GDS |
 | `make signoff` | The whole flow to GDS, `signoff run` on it (recorded in runs/signoff.csv) and the own checks |
 | `make <target> FLOW_VARIANT=taptree` | The same targets for the release 1.2 trees, in folders of their own |
 | `make handoff` | After `make signoff`, from its layout and extraction, rebuilding neither: GDS, abstract LEF, netlists with and without supply pins, timing models at ss, tt and ff (each written in a session of its own), `signoff`'s SPEF of each corner and the mode constraints in build/handoff |
