@@ -314,7 +314,7 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(NUM_CORES)
 
 # The test command of the README: the bench, coverage and mutants, the reset
-# structure check with its bad case, the flow through global placement, the
+# structure check with its bad cases, the flow through global placement, the
 # placed-design gate with its bad cases, and the early sign-off run on the
 # placed database.
 ci:
@@ -322,6 +322,7 @@ ci:
 	  "function=$(MAKE) --no-print-directory function" \
 	  "reset_structure=$(MAKE) --no-print-directory reset-structure" \
 	  "reset_structure_case=$(MAKE) --no-print-directory reset-structure-bad-case" \
+	  "reset_structure_sampling_case=$(MAKE) --no-print-directory reset-structure-sampling-bad-case" \
 	  "place=$(MAKE) --no-print-directory ci-place" \
 	  "gate=$(MAKE) --no-print-directory check-floorplan FLOW_CI=1" \
 	  "gate_cases=$(MAKE) --no-print-directory check-floorplan-cases FLOW_CI=1" \
@@ -384,12 +385,19 @@ xcheck-bad-case:
 	  scripts/xcheck $(XCHECK_BAD)/work $(addprefix $(XCHECK_BAD)/rtl/,$(notdir $(RTL_FILES)))
 
 #-------------------------------------------------------------------------------
-# Asynchronous controls gated from both reset pins
+# Reset structure: pin gates and same-edge samples of clears
 #-------------------------------------------------------------------------------
 
 # A gate of the two pins gives a runt when one reset ends as the other
 # starts, and each flop that it clears may then clear or not on its own.
+# A register or clock gate that a reset leaves alone, sampling at one edge a
+# register that the reset clears, may take the clear at that edge or not.
+# Each bad case must fail by its own rule, not by a failure the RTL already
+# has.
 RESET_STRUCTURE_BAD := $(CHECKS)/reset_structure_bad
+RESET_SAMPLING_BAD  := $(CHECKS)/reset_structure_sampling_bad
+
+.PHONY: reset-structure-sampling-bad-case
 
 reset-structure:
 	scripts/reset_structure $(CHECKS)/reset_structure $(RTL_FILES)
@@ -402,6 +410,19 @@ reset-structure-bad-case:
 	scripts/expect_rejection reset_structure $(RESET_STRUCTURE_BAD)/run.log \
 	  scripts/reset_structure $(RESET_STRUCTURE_BAD)/work \
 	  $(addprefix $(RESET_STRUCTURE_BAD)/rtl/,$(notdir $(RTL_FILES)))
+	grep "^FAIL: pin gate:" $(RESET_STRUCTURE_BAD)/run.log \
+	  || { echo "reset_structure: the pin gate rule passed the bad case"; exit 1; }
+
+reset-structure-sampling-bad-case:
+	rm -rf $(RESET_SAMPLING_BAD)
+	mkdir -p $(RESET_SAMPLING_BAD)/rtl
+	cp $(RTL_FILES) $(RESET_SAMPLING_BAD)/rtl/
+	patch -s -p1 -d $(RESET_SAMPLING_BAD) < tests/cases/reset_structure_ingest_clear.patch
+	scripts/expect_rejection reset_structure $(RESET_SAMPLING_BAD)/run.log \
+	  scripts/reset_structure $(RESET_SAMPLING_BAD)/work \
+	  $(addprefix $(RESET_SAMPLING_BAD)/rtl/,$(notdir $(RTL_FILES)))
+	grep "^FAIL: sampling: u_ingest_wire.stage1_valid, cleared by rst_evt_n," $(RESET_SAMPLING_BAD)/run.log \
+	  || { echo "reset_structure: the sampling rule passed the bad case"; exit 1; }
 
 #-------------------------------------------------------------------------------
 # Capture pulses
