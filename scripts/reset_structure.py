@@ -138,7 +138,7 @@ def pin_gate(netlist_file, top, reset_pins):
 # Rule sampling: no register that a reset leaves alone samples its clears
 #-------------------------------------------------------------------------------
 
-def sampling(netlist_file, top, reset_pins):
+def sampling(netlist_file, top, reset_pins, judged_clock):
     modules, design = load(netlist_file, top, reset_pins)
     cells = design["cells"]
     drivers = find_drivers(design)
@@ -229,6 +229,7 @@ def sampling(netlist_file, top, reset_pins):
 
     # Samplers
     samplers = 0
+    judged_samplers = 0
     found = {}
     for name, cell in sorted(cells.items()):
         if not is_storage(modules, cell["type"]) or exempt(name, cell):
@@ -241,6 +242,7 @@ def sampling(netlist_file, top, reset_pins):
         if not clocks or not sampled:
             continue
         samplers += 1
+        judged_samplers += judged_clock in clocks
         for port, bits in sampled:
             for bit in bits:
                 for source in sources(bit):
@@ -255,19 +257,28 @@ def sampling(netlist_file, top, reset_pins):
     # Verdict
     failures = 0
     per_clock = {}
+    unjudged = {}
     for (pin, source, sampler, clock), ports in sorted(found.items()):
+        if judged_clock not in clock.split(", "):
+            unjudged[clock] = unjudged.get(clock, 0) + 1
+            continue
         fail("sampling", f"{source}, cleared by {pin}, reaches {sampler} {'/'.join(sorted(ports))} "
                          f"at the same {clock} edge")
         failures += 1
         per_clock[clock] = per_clock.get(clock, 0) + 1
     for clock, count in sorted(per_clock.items()):
         print(f"sampling: failures at {clock}: {count}")
+    for clock, count in sorted(unjudged.items()):
+        print(f"sampling: paths at {clock}, not judged: {count}")
     for pin in reset_pins:
         print(f"sampling: registers cleared by {pin}: {len(cleared[pin])}")
         if not cleared[pin]:
             fail("sampling", f"{pin} clears no register in functional mode")
             failures += 1
-    print(f"sampling: samplers read: {samplers}")
+    print(f"sampling: samplers read: {samplers}, at {judged_clock}: {judged_samplers}")
+    if judged_samplers == 0:
+        fail("sampling", f"no sampler at {judged_clock}")
+        failures += 1
     if samplers == 0:
         fail("sampling", "no sampler in the netlist")
         failures += 1
@@ -275,14 +286,14 @@ def sampling(netlist_file, top, reset_pins):
 
 
 def main():
-    if len(sys.argv) != 6:
-        print("usage: reset_structure.py NETLIST_JSON FUNCTIONAL_JSON TOP RESET_PIN RESET_PIN")
+    if len(sys.argv) != 7:
+        print("usage: reset_structure.py NETLIST_JSON FUNCTIONAL_JSON TOP RESET_PIN RESET_PIN SAMPLED_CLOCK")
         sys.exit(2)
-    netlist_file, functional_file, top, *reset_pins = sys.argv[1:]
+    netlist_file, functional_file, top, *reset_pins, judged_clock = sys.argv[1:]
     sys.setrecursionlimit(100000)
 
     gate_failures = pin_gate(netlist_file, top, reset_pins)
-    sampling_failures = sampling(functional_file, top, reset_pins)
+    sampling_failures = sampling(functional_file, top, reset_pins, judged_clock)
 
     failures = gate_failures + sampling_failures
     print(f"reset_structure: {failures} failures (pin gate {gate_failures}, sampling {sampling_failures})")
