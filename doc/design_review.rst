@@ -358,7 +358,11 @@ on that RTL, except where the row says otherwise.
        and the FIFO write is gated by them.
      - Testbench run ``reset_race`` checks resets at and beside clock
        edges; zero-delay simulation cannot show the race, so it passes on
-       the old RTL as well
+       the old RTL as well. ``make reset-structure``, whose sampling rule
+       finds no register, latch or clock-gate enable at ``clk_evt`` that a
+       reset leaves alone and that samples a register the reset clears,
+       fails on the old RTL (88 paths, among them ``stage1_valid`` into
+       the stage 2 clock gate and ``stage2_valid`` of both ingest units)
    * - 31
      - The hit FIFO pointer reset was a gate of both reset pins. A reset
        ending within about 0.4 ns of the other's start gave a runt, and the

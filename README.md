@@ -96,11 +96,19 @@ into a core reset, a `clk_evt` reset able to write a hit twice, and a runt
 on the hit FIFO pointer reset. The documents state the repaired behaviour.
 The tests of faults 1 to 4a fail on the RTL of release 1.1.1; those of the
 two reset races (rows 30 and 31) pass on it as well, because a zero-delay
-simulation shows neither race. For row 31, `make reset-structure` finds no
-asynchronous control that both reset pins reach through logic in main's RTL
-or R37's; on the RTL
-of release 1.1.1 it fails on 52 (the FIFO pointers and their
-synchronizers). Row 30 has no test that fails on the old RTL.
+simulation shows neither race. `make reset-structure` has a rule for each
+race (commits 5f6b996, b2be27f and 5cd9547). For row 31 it finds no
+asynchronous control that both reset pins reach through logic (636 read
+in main's RTL). For row 30 it finds no register, latch or clock-gate enable
+at `clk_evt` that a reset leaves alone and that samples a register the
+reset clears (107 samplers at `clk_evt` in main's RTL). It judges only
+`clk_evt`, whose hit FIFOs and pulse registers outlive either reset; the
+581 such paths at `clk_core`, into data registers loaded under cleared
+valid bits, SRAM inputs and the FIFO read pointer, which is reloaded after
+a core reset, are counted and not judged. On the RTL of release 1.1.1 it
+fails on 140: 52 controls of the FIFO pointers and their synchronizers,
+and 88 sampling paths at `clk_evt`, among them `stage1_valid` into the
+stage 2 clock gate and `stage2_valid` of both ingest units.
 
 Run R36 is a `make signoff` of the repaired RTL from an empty build (8
 threads; synthesis to the tree stage at commit f2e3d38, route stage at
@@ -218,10 +226,10 @@ Open:
   the first layout built with them; sign-off constraints are unchanged.
 - The control mutant that `signoff` lists as surviving, shown equivalent by
   `make mutant-proof` (section Status).
-- A test that fails on the RTL of release 1.1.1 for the `clk_evt` reset
-  race of design review row 30: zero-delay simulation cannot show it, and
-  no structural rule for it has been written (row 31 has
-  `make reset-structure`).
+- The sampling rule of `make reset-structure` does not judge `clk_core`
+  (581 paths counted on main, section Status); that they are safe rests on
+  a reading of the router, window, packer and cluster stages, not on a
+  check of each.
 - Release 1.2 (section Release 1.2): the new trees have been tried at
   the tree stage only.
 - `clk_core` insertion delay (4.505 ns on R37 and R36, 4.396 ns on R32,
@@ -327,7 +335,7 @@ The project needs these installed tools:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, coverage and mutants, the reset structure check and its bad case, the flow through global placement, the placed-design gate and its bad cases, and `signoff --early` |
+| `make ci` | The test command: bench, coverage and mutants, the reset structure check and its two bad cases, the flow through global placement, the placed-design gate and its bad cases, and `signoff --early` |
 | `make bench` | The testbench on the RTL through `signoff` |
 | `make place` | Synthesis, floorplan, power grid, scan and placement at both corners |
 | `make cts`, `make route`, `make eco`, `make finish` | Clock trees and repair; global and detailed routing with the ECO stage on the routed layout, in three steps that each resume where a stopped run left off; repeaters on routed nets near the slew limit (slew ECO stage, which reruns alone when only its script changes); GDS |
@@ -335,7 +343,7 @@ The project needs these installed tools:
 | `make <target> FLOW_VARIANT=taptree` | The same targets for the release 1.2 trees, in folders of their own |
 | `make handoff` | After `make signoff`, from its layout and extraction, rebuilding neither: GDS, abstract LEF, netlists with and without supply pins, timing models at ss, tt and ff (each written in a session of its own), `signoff`'s SPEF of each corner and the mode constraints in build/handoff |
 | `make handoff-check` | After `make handoff`: each view read once by the tool that uses it, and the slow model's arcs against the block's own timing (`make handoff-check-bad-cases` runs each check on its bad case) |
-| `make scan-flush`, `make xcheck`, `make reset-structure`, `make capture-sim`, `make clock-report` | Own checks (each has a `-bad-case` target that must be rejected); `make reset-structure` fails where both reset pins reach an asynchronous control of the RTL through logic |
+| `make scan-flush`, `make xcheck`, `make reset-structure`, `make capture-sim`, `make clock-report` | Own checks (each has a `-bad-case` target that must be rejected); `make reset-structure` fails where both reset pins reach an asynchronous control of the RTL through logic, or where a register, latch or clock-gate enable at `clk_evt` that a reset leaves alone samples a register that the reset clears (`make reset-structure-sampling-bad-case` is the second rule's bad case) |
 | `make mutant-proof` | Proof with SymbiYosys that dropping the reset of `u_reset_control.u_clear_ack.data_out` changes no output of `evb_reset_control` from any shared state, and a cover that `clear_ack` itself differs (`make mutant-proof-bad-case` must see the proof fail with the reset of `u_evt_state.data_out` dropped instead) |
 
 Builds go to `build/`, which may be a link to a cache folder. Every stage is
