@@ -82,7 +82,10 @@ which happens only while `clk_evt` is seen in reset. Bench run
 `reset_both` fails on the RTL before the repair (commit 929bb39) and
 passes on main; its short-overlap cases also fail on a first repair that
 cleared the number in the pointer clear's first cycle (commit 559ed04).
-The function check at commit f960c5b passes (local CI run, 1,229 s).
+CI at commit 63ab210 passes (local run, 8 of 8 steps; function check:
+bench 12 runs, 99.6% of lines and 99.5% of branches covered, 30 of 30
+mutants and 19 of 20 in control logic caught, the survivor being mutant
+108, section Status).
 Run R39, the layout of this RTL, is described above the table.
 
 **The RTL of commit 929bb39 is laid out and gives SIGNOFF PASS (run R37);
