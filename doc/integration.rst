@@ -205,8 +205,9 @@ pins must stay high. The behaviour at the ports is given in the next table
      - The hit FIFOs and the pulse number are cleared, and both
        ``evt_*_ready`` rise on the ninth to eleventh ``clk_evt`` rising edge
        after the later reset ends. Strobes from the fifth ``clk_evt``
-       rising edge after ``rst_evt_n`` rises count from 0, also while
-       ``rst_core_n`` or ready is still low.
+       rising edge after ``rst_evt_n`` rises (the sixth where a
+       synchronizer resolves late) count from 0, also while ``rst_core_n``
+       or ready is still low.
    * - Either reset
      - No port accepts a transfer while the logic behind it is in reset,
        and a register request made during a reset is served after it ends.

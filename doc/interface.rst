@@ -162,8 +162,9 @@ current, sets its valid bit and increments the pulse number. A reset of the
 so the first strobe after it gives the number one above the last strobe
 before it. Only a reset of both domains together sets the pulse number to 0.
 A strobe on the first four ``clk_evt`` rising edges after ``rst_evt_n`` rises
-is ignored, and one on the first two edges after ``rst_evt_n`` falls may
-still advance the pulse number.
+is ignored (the first five where the reset synchronizer resolves late), and
+one on the first two edges after ``rst_evt_n`` falls may still advance the
+pulse number.
 
 A strobe is applied before any hit accepted in the same cycle. A hit accepted
 in the cycle before a strobe is referred to the pulses in force before it.
@@ -423,10 +424,10 @@ where a synchronizer resolves late.
 
 Where both domains are in reset together, the hit FIFOs and the pulse
 number are cleared, and both ``evt_*_ready`` rise on the ninth to eleventh
-``clk_evt`` rising edge after the later reset ends. Strobes from the fifth
-``clk_evt`` rising edge after ``rst_evt_n`` rises count from 0, also while
-``rst_core_n`` or ready is still low. Resets that meet or nearly meet
-leave the FIFOs either kept or cleared on both sides, never split.
+``clk_evt`` rising edge after the later reset ends. Strobes that are not
+ignored after ``rst_evt_n`` rises count from 0, also while ``rst_core_n``
+or ready is still low. Resets that meet or nearly meet leave the FIFOs
+either kept or cleared on both sides, never split.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``evt_*_ready``, ``out_valid``, ``bm_out_valid`` and ``reg_ack`` are low
