@@ -28,9 +28,10 @@ repairs design review rows 26 to 31. Main's RTL also repairs row 32 (commit
 4770f57, the pulse number's clear); its layout, run R39, a `make signoff`
 from an empty build at commit 013aae9 (12 threads, started 16:31 on
 2026-12-30), has not finished, and until it has, the table gives R37's
-figures for the RTL before that repair. R37 is the routed layout of run R36 (a `make signoff` from an empty build, synthesis
-to the tree stage at commit f2e3d38, route stage at commit fc6d7dd, whose
-stage inputs are those of main) with the slew ECO stage of commit 2317895,
+figures for the RTL before that repair. R37 is the routed layout of run
+R36 (a `make signoff` from an empty build, synthesis to the tree stage at
+commit f2e3d38, route stage at commit fc6d7dd, whose stage inputs are
+those of commit 929bb39) with the slew ECO stage of commit 2317895,
 then fill, GDS, `signoff run` and the own checks (record "R37: slew ECO
 stage on R36's layout"). R37 is not a build from an empty folder. Figures
 on the routed layout are read by `signoff` and, for the clocks, by the
@@ -69,7 +70,7 @@ records.
 | SRAM area | >= 2,276,000 µm² | 2,276,308 µm² | RTL freeze |
 | Cells | at most 102,000 (1.5 x 68,000) | 57,653 after synthesis, 81,403 on the routed layout | R37 |
 | Coverage | 90% lines and branches | 99.6% lines, 99.5% branches | R37 |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (function check at commit f76312c; 29 of 30 in R37's sign-off, section Status) | f76312c, R37 |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (function check in CI at commit 63ab210; 29 of 30 in R37's sign-off, section Status) | 63ab210, R37 |
 
 ## Status
 
@@ -84,9 +85,9 @@ passes on main; its short-overlap cases also fail on a first repair that
 cleared the number in the pointer clear's first cycle (commit 559ed04).
 CI at commit 63ab210 passes (local run, 8 of 8 steps; function check:
 bench 12 runs, 99.6% of lines and 99.5% of branches covered, 30 of 30
-mutants and 19 of 20 in control logic caught, the survivor being mutant
-108, section Status).
-Run R39, the layout of this RTL, is described above the table.
+mutants and 19 of 20 in control logic caught; the survivor, mutant 108, is
+shown equivalent by `make mutant-proof`, as described below). Run R39, the
+layout of this RTL, is described above the table.
 
 **The RTL of commit 929bb39 is laid out and gives SIGNOFF PASS (run R37);
 the block is not signed off**, because one own target, `clk_core`
