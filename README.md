@@ -214,7 +214,11 @@ and the hand-off views with their load checks.
 
 Open:
 - The layout of main's RTL: run R39 (above the table) with its sign-off,
-  own checks, hand-off views, datasheet figures and run record. The route
+  own checks, hand-off views, datasheet figures and run record. Its
+  global route step has finished and passed the flow's timing gate
+  (register paths: setup +1.487 ns at ss, hold +0.039 ns at ff, on the
+  flow's constraints and global-route parasitics; R36's gate read hold
+  -0.013 ns at ss and -0.195 ns at ff and failed). The route
   stage now runs in three steps with stamps of their own (global route,
   detailed route, route ECO with fill; commit 447f751), so a stopped run
   resumes at the step it was in. R37 is R36's build with the slew ECO
