@@ -218,7 +218,9 @@ Open:
   global route step has finished and passed the flow's timing gate
   (register paths: setup +1.487 ns at ss, hold +0.039 ns at ff, on the
   flow's constraints and global-route parasitics; R36's gate read hold
-  -0.013 ns at ss and -0.195 ns at ff and failed). The route
+  -0.013 ns at ss and -0.195 ns at ff and failed). Its detailed route
+  step has finished too, with 0 router violations (84 minutes at 12
+  threads); the route ECO step and the later stages are still to run. The route
   stage now runs in three steps with stamps of their own (global route,
   detailed route, route ECO with fill; commit 447f751), so a stopped run
   resumes at the step it was in. R37 is R36's build with the slew ECO
