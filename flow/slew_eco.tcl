@@ -10,11 +10,14 @@
 # round the SRAM field: on run R36 six out_data nets, 730 um from port
 # buffer to output repeater, ran about 2,200 um on met1 and met2 (3.7 kOhm,
 # 0.42 pF) and reached 1.57 ns at ss against 1.0 ns. Each net over 0.9 ns
-# with one driver and one load therefore gets buf_8 repeaters on its routed
-# path. The slew of a distributed RC line grows with the square of its
-# length, so a net at slew s is cut into max(2, ceil(sqrt(s / 0.4 ns)))
-# pieces of equal routed length, and each piece can reuse the part of the
-# old route that it replaces.
+# therefore gets buf_8 repeaters on its routed path, from the driver to the
+# point where the routes to its loads over the threshold part (the load
+# itself on a net with one load). The last repeater drives those loads, and
+# the others stay on the driver. The slew of a distributed RC line grows
+# with the square of its length, so a net at slew s is cut into
+# max(2, ceil(sqrt(s / 0.4 ns))) pieces of equal routed length, counted to
+# the farthest of those loads, and each piece can reuse the part of the old
+# route that it replaces.
 
 set here    [file dirname [info script]]
 set results $::env(RESULTS_DIR)
@@ -139,8 +142,9 @@ if {[dict size $over] != $expected} {
 }
 note "pins over $slew_threshold ns at a scene: [dict size $over]"
 
-# Worst slew of each net
+# Worst slew and pins over the threshold of each net
 set nets {}
+set over_pins {}
 dict for {pin slew} $over {
   set object [get_pins -quiet $pin]
   if {![llength $object]} {
@@ -149,6 +153,11 @@ dict for {pin slew} $over {
   set net [[sta::sta_to_db_net [get_nets -of_objects $object]] getName]
   if {![dict exists $nets $net] || [dict get $nets $net] < $slew} {
     dict set nets $net $slew
+  }
+  if {[llength [get_pins -quiet $pin]]} {
+    dict lappend over_pins $net [sta::sta_to_db_pin $object]
+  } else {
+    dict lappend over_pins $net [sta::sta_to_db_port $object]
   }
 }
 
@@ -204,6 +213,30 @@ proc wire_graph {wire} {
     for {set i 1} {$i < [llength $on]} {incr i} {
       set p [lindex $on [expr {$i - 1}]]
       set q [lindex $on $i]
+      set length [expr {abs([lindex $p 0] - [lindex $q 0]) + abs([lindex $p 1] - [lindex $q 1])}]
+      dict lappend edges $p [list $q $length]
+      dict lappend edges $q [list $p $length]
+    }
+  }
+  return $edges
+}
+
+# Points of the wire on one pin connect through the pin's shape, which the
+# router may enter at one point and leave at another.
+proc join_pins {edges net} {
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    set inside {}
+    foreach point [dict keys $edges] {
+      lassign $point x y
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        lappend inside $point
+      }
+    }
+    set inside [lsort -integer -index 0 [lsort -integer -index 1 $inside]]
+    for {set i 1} {$i < [llength $inside]} {incr i} {
+      set p [lindex $inside [expr {$i - 1}]]
+      set q [lindex $inside $i]
       set length [expr {abs([lindex $p 0] - [lindex $q 0]) + abs([lindex $p 1] - [lindex $q 1])}]
       dict lappend edges $p [list $q $length]
       dict lappend edges $q [list $p $length]
@@ -327,31 +360,88 @@ set unmended 0
 dict for {name slew} $nets {
   set net [$block findNet $name]
   set driver [$net getFirstOutput]
-  set loads [input_loads $net]
-  set bterms [$net getBTerms]
-  if {$driver eq "NULL" || [llength $loads] + [llength $bterms] != 1 || [$net getWire] eq "NULL"} {
-    note "not mended: $name at [format %.3f $slew] ns, [llength $loads] cell loads and [llength $bterms] ports"
+  if {$driver eq "NULL" || [$net getWire] eq "NULL"} {
+    note "not mended: $name at [format %.3f $slew] ns, no driver or no routed wire"
     incr unmended
     continue
   }
-  set load [expr {[llength $loads] ? [lindex $loads 0] : [lindex $bterms 0]}]
-  set edges [wire_graph [$net getWire]]
-  set path  [shortest_path $edges [nearest_point $edges {*}[term_center $driver]] \
-                                  [nearest_point $edges {*}[term_center $load]]]
-  if {![llength $path]} {
+
+  # Loads over the threshold are far, the others near; with only the
+  # driver over, every load is far.
+  set far {}
+  set near {}
+  set near_ports 0
+  foreach load [input_loads $net] {
+    if {$load in [dict get $over_pins $name]} {
+      lappend far $load
+    } else {
+      lappend near $load
+    }
+  }
+  foreach port [$net getBTerms] {
+    if {$port in [dict get $over_pins $name]} {
+      lappend far $port
+    } else {
+      incr near_ports
+    }
+  }
+  if {![llength $far]} {
+    set far [concat $near [$net getBTerms]]
+    set near {}
+    set near_ports 0
+  }
+  if {$near_ports} {
+    note "not mended: $name at [format %.3f $slew] ns, a port below the threshold"
+    incr unmended
+    continue
+  }
+
+  # Routed paths from the driver to the far loads, and their common part
+  set edges [join_pins [wire_graph [$net getWire]] $net]
+  set start [nearest_point $edges {*}[term_center $driver]]
+  set paths {}
+  foreach load $far {
+    lappend paths [shortest_path $edges $start [nearest_point $edges {*}[term_center $load]]]
+  }
+  if {"" in $paths} {
     note "not mended: $name at [format %.3f $slew] ns, no routed path between its pins"
     incr unmended
     continue
   }
-  set length [path_length $path]
+  set common [lindex $paths 0]
+  foreach path $paths {
+    set index 0
+    while {$index < [llength $common] && [lindex $common $index] eq [lindex $path $index]} {
+      incr index
+    }
+    set common [lrange $common 0 [expr {$index - 1}]]
+  }
+  set shared [path_length $common]
+  set length $shared
+  foreach path $paths {
+    set length [expr {max($length, [path_length $path])}]
+  }
   set pieces [expr {max(2, int(ceil(sqrt($slew / $piece_slew))))}]
+  if {$shared < $length / $pieces / 2} {
+    note "not mended: $name at [format %.3f $slew] ns, its far loads part within [expr {$shared / 1000}] um of the driver"
+    incr unmended
+    continue
+  }
+
   # Repeaters from the load back to the driver: each takes the net's load
   # side, and the driver moves to a new net ahead of it, so that the net
-  # keeps its load pins and a port net its name.
+  # keeps its far loads and a port net its name. No repeater goes beyond
+  # the point where the far loads part.
   set sites {}
   set below $net
+  set placed {}
   for {set i [expr {$pieces - 1}]} {$i >= 1} {incr i -1} {
-    set site  [point_at $path [expr {$length * $i / $pieces}]]
+    set target [expr {min($shared, $length * $i / $pieces)}]
+    if {$target in $placed} {
+      continue
+    }
+    lappend placed $target
+    set site  [point_at $common $target]
     set cell  "eco_slew_$repeaters"
     set inst  [odb::dbInst_create $block $buffer_master $cell]
     set above [odb::dbNet_create $block ${cell}_net]
@@ -367,8 +457,19 @@ dict for {name slew} $nets {
     set sites [linsert $sites 0 "([expr {[lindex $site 0] / 1000}], [expr {[lindex $site 1] / 1000}])"]
     incr repeaters
   }
-  note [format "%s at %.3f ns: routed %d um, %d pieces, repeaters at %s" $name $slew \
-          [expr {$length / 1000}] $pieces [join $sites " "]]
+
+  # Near loads go back to the driver
+  foreach load $near {
+    $load disconnect
+    $load connect $below
+  }
+  set split ""
+  if {[llength $far] + [llength $near] > 1} {
+    set split [format ", %d far loads, %d near, parting at %d um" [llength $far] [llength $near] \
+                 [expr {$shared / 1000}]]
+  }
+  note [format "%s at %.3f ns: routed %d um, %d pieces, repeaters at %s%s" $name $slew \
+          [expr {$length / 1000}] $pieces [join $sites " "] $split]
 }
 note "repeaters $repeaters, nets not mended $unmended"
 
