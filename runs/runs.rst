@@ -149,6 +149,12 @@ R36   make signoff of the repaired  GDS,       +0.820 ns    0        +0.022 ns  
 R37   Slew ECO stage (2317895) on   GDS,       +0.820 ns    0        +0.022 ns  0          0      51.1%
       R36's routed layout: six      sign-off
       repeaters, SIGNOFF PASS
+R39   make signoff, empty build at  GDS,       +1.510 ns    0        +0.019 ns  0          0      50.8%
+      013aae9 (pulse number         sign-off
+      repair); first sign-off FAIL
+      on 8 slew pins, slew ECO
+      stage again at 6df801d:
+      SIGNOFF PASS
 R24s  Synthesis with ABC in both    synthesis  not timed    --       --         --         --     49,975 cells
       passes (SYNTH_ARGS empty)                                                                   (56,890 with
                                                                                                   -noabc)

@@ -13,145 +13,115 @@ design is SystemVerilog, implemented flat in sky130 (sky130hd cells and
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros) with OpenROAD-flow-scripts and
 the project's own hooks.
 
-![Routed layout of run R37](runs/r37_layout.png)
+![Routed layout of run R39](runs/r39_layout.png)
 
-Routed layout of run R37 (placement density drawn): eight SRAMs in two
+Routed layout of run R39 (placement density drawn): eight SRAMs in two
 columns and four rows with a 400 µm central channel, the engines' logic in
 the channel and the row gaps, ingest and `u_occ_evt` on the west edge, the
 event-stream pins on the east edge level with the middle row gap.
 
 ## Targets and results
 
-The targets of the requirements are compared with the figures of run R37
-in the next table. R37 is the layout of the RTL of commit 929bb39, which
-repairs design review rows 26 to 31. Main's RTL also repairs row 32 (commit
-4770f57, the pulse number's clear); its layout, run R39, a `make signoff`
-from an empty build at commit 013aae9 (12 threads, started 16:31 on
-2026-12-30), has not finished, and until it has, the table gives R37's
-figures for the RTL before that repair. R37 is the routed layout of run
-R36 (a `make signoff` from an empty build, synthesis to the tree stage at
-commit f2e3d38, route stage at commit fc6d7dd, whose stage inputs are
-those of commit 929bb39) with the slew ECO stage of commit 2317895,
-then fill, GDS, `signoff run` and the own checks (record "R37: slew ECO
-stage on R36's layout"). R37 is not a build from an empty folder. Figures
-on the routed layout are read by `signoff` and, for the clocks, by the
-clock report on `signoff`'s parasitics. Figures on paths into or out of
-the SRAMs rest on the macro's typical-only timing view, derated by 10%,
-and are estimates. Release 1.1.1's figures (run R32) are in the run
+The targets of the requirements are compared with the figures of run R39
+in the next table. R39 is the layout of main's RTL, which repairs design
+review rows 26 to 32. It is a `make signoff` from an empty build on a
+clean clone at commit 013aae9 with 12 threads, resumed after a stop at
+commit fb68bd6, whose stage inputs are the same. Its first sign-off failed
+on 8 pins over the transition limit, on two nets with several loads that
+the slew ECO stage could not yet mend. Commit 6df801d extends that stage
+to such nets, and the slew ECO stage, fill, GDS, `signoff run` and the own
+checks then ran again at that commit (record "R39: make signoff of the
+pulse number repair"). Figures on the routed layout are read by `signoff`
+and, for the clocks, by the clock report on `signoff`'s parasitics.
+Figures on paths into or out of the SRAMs rest on the macro's typical-only
+timing view, derated by 10%, and are estimates. Earlier layouts' figures
+(R37 for the RTL of commit 929bb39, R32 for release 1.1.1) are in the run
 records.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup, every mode, ss, tt and ff | slack >= 0 | met; worst +0.820 ns (func and capture, ss); SRAM paths are estimates | R37 |
-| Hold, every mode, ss, tt and ff | slack >= 0 | met; worst +0.022 ns (ff, every mode); SRAM paths are estimates | R37 |
-| Insertion delay through each controller | 3.5 ns core, 4.0 ns evt, within 0.15 ns | **missed**: 4.505 ns core at ss (missed by four attempts: R07, R10, R12, R16a); 4.100 ns evt, within its band | R37 |
-| Skew | 0.6 ns per fast domain, 0.8 ns in shift | met: 0.569 ns core, 0.429 ns evt, shift 0.507 ns at ss | R37 |
-| Head registers against `clk1` | lead 0.1 to 0.6 ns at ss and ff | 0.281 to 0.545 ns at ss, 0.138 to 0.243 ns at ff | R37 |
-| Clock slew, port skew | 150 ps at tt, 0.5 ns | 138.3 ps worst; port skew 0.286 ns at most (`clk_core`, ss; over the port budgets' allowance of 0.27 ns, see the integration datasheet), `clk_evt` 0.083 ns, `clk_shift` 0.257 ns | R37 |
-| Transition | 1 ns at ss; SRAM data and control inputs 0.2 ns | no pin over a limit; worst SRAM input 0.169 ns at ss | R37 |
-| Capacitance | the cells' and the SRAM's limits | no pin over a limit at ss, tt or ff | R37 |
-| Global routing | no overflow | 0 overflowing edges | R36 route stage, R37 ECO |
-| Routing, antennas | no violation | 0 router violations, opens or shorts; 0 antenna nets | R37 |
-| LVS | clean | passes | R37 |
-| DRC | clean | passes (the kit's deck) | R37 |
-| Power | reported | 132.3 mW on the workload at tt (81.3 mW in the SRAMs, an estimate) | R37 |
-| Static IR drop | 3% per rail | 0.312% at most | R37 |
-| Gate-level bench on the synthesized and final netlists | every run passes | 22 of 22 tests pass, each from four seeds | R37 |
-| Equivalence, final netlist to synthesis and RTL | proved | passes | R37 |
-| Crossings and structure | every crossing listed with its scheme | pass | R37 |
-| Sustained rate, stall cycles | 0 | 0 on the final netlist | R37 (gate-level workload) |
-| Sustained rate, dropped hits | 0 | 0 on the final netlist | R37 (gate-level workload) |
-| Capacity | >= 1,000 hits per 1,000 core cycles: hits of both streams accepted in 1,000 `clk_core` cycles with a hit offered on each stream in every `clk_evt` cycle, in 2+2 clusters spread over the modules | 1,981 on the final netlist | R37 (gate-level capacity run) |
-| Capture pattern, each domain | two pulses, none in the other, no runt | passes | capture-sim, routed netlist R37 |
-| Scan | 16 balanced chains | 16 chains, flush passes | routed netlist R37 |
-| Utilization | 45% at the start | 51.1% with the SRAMs on the routed layout | R37 |
+| Setup, every mode, ss, tt and ff | slack >= 0 | met; worst +1.510 ns (func and capture, ss); SRAM paths are estimates | R39 |
+| Hold, every mode, ss, tt and ff | slack >= 0 | met; worst +0.019 ns (ff, every mode); SRAM paths are estimates | R39 |
+| Insertion delay through each controller | 3.5 ns core, 4.0 ns evt, within 0.15 ns | **missed**: 4.510 ns core at ss (missed by four attempts: R07, R10, R12, R16a); 4.050 ns evt, within its band | R39 |
+| Skew | 0.6 ns per fast domain, 0.8 ns in shift | met: 0.583 ns core, 0.308 ns evt, shift 0.515 ns at ss | R39 |
+| Head registers against `clk1` | lead 0.1 to 0.6 ns at ss and ff | 0.237 to 0.549 ns at ss, 0.131 to 0.231 ns at ff | R39 |
+| Clock slew, port skew | 150 ps at tt, 0.5 ns | 132.8 ps worst; port skew 0.166 ns `clk_core`, 0.126 ns `clk_evt`, 0.172 ns `clk_shift` at ss, within the port budgets' allowances (integration datasheet) | R39 |
+| Transition | 1 ns at ss; SRAM data and control inputs 0.2 ns | no pin over a limit; worst SRAM input 0.166 ns at ss | R39 |
+| Capacitance | the cells' and the SRAM's limits | no pin over a limit at ss, tt or ff | R39 |
+| Global routing | no overflow | 0 overflowing edges | R39 |
+| Routing, antennas | no violation | 0 router violations, opens or shorts; 0 antenna nets | R39 |
+| LVS | clean | passes | R39 |
+| DRC | clean | passes (the kit's deck) | R39 |
+| Power | reported | 129.0 mW (81.3 mW in the SRAMs) on the workload at tt (SRAMs included, an estimate) | R39 |
+| Static IR drop | 3% per rail | 0.307% at most | R39 |
+| Gate-level bench on the synthesized and final netlists | every run passes | 24 of 24 items pass (12 runs on each netlist), each from four starts | R39 |
+| Equivalence, final netlist to synthesis and RTL | proved | passes | R39 |
+| Crossings and structure | every crossing listed with its scheme | pass | R39 |
+| Sustained rate, stall cycles | 0 | 0 on the final netlist | R39 (gate-level workload) |
+| Sustained rate, dropped hits | 0 | 0 on the final netlist | R39 (gate-level workload) |
+| Capacity | >= 1,000 hits per 1,000 core cycles: hits of both streams accepted in 1,000 `clk_core` cycles with a hit offered on each stream in every `clk_evt` cycle, in 2+2 clusters spread over the modules | 1,981 on the final netlist | R39 (gate-level capacity run) |
+| Capture pattern, each domain | two pulses, none in the other, no runt | passes | capture-sim, routed netlist R39 |
+| Scan | 16 balanced chains | 16 chains, flush passes | routed netlist R39 |
+| Utilization | 45% at the start | 50.8% with the SRAMs on the routed layout | R39 |
 | Die area | 6,140,000 to 6,200,000 µm² (locked) | 6,168,133 µm² | RTL freeze |
 | Aspect ratio | 1.15 to 1.25 | 1.199 | RTL freeze |
 | SRAM area | >= 2,276,000 µm² | 2,276,308 µm² | RTL freeze |
-| Cells | at most 102,000 (1.5 x 68,000) | 57,653 after synthesis, 81,403 on the routed layout | R37 |
-| Coverage | 90% lines and branches | 99.6% lines, 99.5% branches | R37 |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (function check in CI at commit 63ab210; 29 of 30 in R37's sign-off, section Status) | 63ab210, R37 |
+| Cells | at most 102,000 (1.5 x 68,000) | 57,737 after synthesis | R39 |
+| Coverage | 90% lines and branches | 99.6% lines, 99.5% branches | R39 |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control (survivor: mutant 108, section Status) | R39 |
 
 ## Status
 
-**Main's RTL has no finished layout.** It repairs one more fault (design
-review row 32, commit 4770f57): a strobe taken while the pointer clear of
-a reset of both domains was still under way left the pulse number at 0,
-so the events of that pulse and every later one until the next such reset
-were numbered too low. The number now clears as the clear is requested,
-which happens only while `clk_evt` is seen in reset. Bench run
-`reset_both` fails on the RTL before the repair (commit 929bb39) and
-passes on main; its short-overlap cases also fail on a first repair that
-cleared the number in the pointer clear's first cycle (commit 559ed04).
-CI at commit 63ab210 passes (local run, 8 of 8 steps; function check:
-bench 12 runs, 99.6% of lines and 99.5% of branches covered, 30 of 30
-mutants and 19 of 20 in control logic caught; the survivor, mutant 108, is
-shown equivalent by `make mutant-proof`, as described below). Run R39, the
-layout of this RTL, is described above the table.
+**Main's RTL is laid out (run R39) and gives SIGNOFF PASS; the block is not
+signed off**, because one own target, `clk_core` insertion delay
+(4.510 ns at ss against 3.5 ns within 0.15 ns), is missed and listed in
+signoff/pending. Of the own checks, scan flush, the four-state reset check, the reset structure check and the capture simulation pass, and the clock report fails only on that target (skews 0.583 ns core, 0.308 ns evt, 0.515 ns shift at ss).
 
-**The RTL of commit 929bb39 is laid out and gives SIGNOFF PASS (run R37);
-the block is not signed off**, because one own target, `clk_core`
-insertion delay, is missed and listed. Six faults found at the ports and
-in the reset crossings of release 1.1.1 are repaired in that RTL (design
-review rows 26 to 31): a window's end lost unless both later hits pass the
-router in one cycle, the first pulse after a `clk_evt` reset discarded,
-streams aimed at different engines stopping the block, `evt_*_ready` high
-into a core reset, a `clk_evt` reset able to write a hit twice, and a runt
-on the hit FIFO pointer reset. The documents state the repaired behaviour.
-The tests of faults 1 to 4a fail on the RTL of release 1.1.1; those of the
-two reset races (rows 30 and 31) pass on it as well, because a zero-delay
-simulation shows neither race. `make reset-structure` has a rule for each
-race (commits 5f6b996, b2be27f and 5cd9547). For row 31 it finds no
-asynchronous control that both reset pins reach through logic (636 read
-in main's RTL). For row 30 it finds no register, latch or clock-gate enable
+The RTL repairs seven faults of release 1.1.1, found at the ports and in
+the reset crossings (design review rows 26 to 32): a window's end lost
+unless both later hits pass the router in one cycle, the first pulse after
+a `clk_evt` reset discarded, streams aimed at different engines stopping
+the block, `evt_*_ready` high into a core reset, a `clk_evt` reset able to
+write a hit twice, a runt on the hit FIFO pointer reset, and, after a reset
+of both domains, strobes taken while the pointer clear was under way
+leaving the pulse number at 0 (commit 4770f57). The documents state the
+repaired behaviour. The tests of rows 26 to 29 and bench run `reset_both`
+(row 32) fail on the RTL before their repairs; `reset_both` also fails on
+a first repair that cleared the number in the pointer clear's first cycle
+(commit 559ed04). The two reset races (rows 30 and 31) do not show in a
+zero-delay simulation, and `make reset-structure` has a rule for each
+(commits 5f6b996, b2be27f and 5cd9547). For row 31 it finds no
+asynchronous control that both reset pins reach through logic (636 read in
+main's RTL). For row 30 it finds no register, latch or clock-gate enable
 at `clk_evt` that a reset leaves alone and that samples a register the
-reset clears (107 samplers at `clk_evt` in main's RTL). It judges only
-`clk_evt`, whose hit FIFOs and pulse registers outlive either reset; the
-581 such paths at `clk_core`, into data registers loaded under cleared
-valid bits, SRAM inputs and the FIFO read pointer, which is reloaded after
-a core reset, are counted and not judged. On the RTL of release 1.1.1 it
-fails on 140: 52 controls of the FIFO pointers and their synchronizers,
-and 88 sampling paths at `clk_evt`, among them `stage1_valid` into the
-stage 2 clock gate and `stage2_valid` of both ingest units.
+reset clears (107 samplers at `clk_evt`). It judges only `clk_evt`, whose
+hit FIFOs and pulse registers outlive either reset; the 581 such paths at
+`clk_core` are counted and not judged. On the RTL of release 1.1.1 the
+check fails on 140 items: 52 controls of the FIFO pointers and their
+synchronizers, and 88 sampling paths at `clk_evt`, among them
+`stage1_valid` into the stage 2 clock gate and `stage2_valid` of both
+ingest units.
 
-Run R36 is a `make signoff` of the repaired RTL from an empty build (8
-threads; synthesis to the tree stage at commit f2e3d38, route stage at
-commit fc6d7dd, which gives met1 one more track per edge after the first
-route stage stopped with `GRT-0232` on one edge; record "R36: make signoff
-of the repaired RTL"). It failed sign-off on a crossing entry that named a
-stage the reset pin does not reach (corrected at commit 5f453b8) and on 6
-pins over the 1 ns transition limit at ss, worst 1.567 ns: the nets from
-`out_data` port buffers in the middle row gap to their output repeaters,
-which the router took about 2,200 µm round an SRAM because the gap was
-full. Commit 2317895 adds a slew ECO stage on the routed layout
-(`make eco`, between routing and finishing), which puts repeaters on the
-routed path of each net over 0.9 ns. Run R37 is that stage on R36's routed
-layout, then fill, GDS, `signoff run` and the own checks at 2317895 (8
-threads; record "R37: slew ECO stage on R36's layout"). The stage put one
-repeater on each of the 6 nets, whose worst pin then read 0.597 ns at ss.
-`signoff run` gave SIGNOFF PASS, 28 checks passed, lock not applicable in
-that clone; `signoff run --only lock` with the lock present then passed.
-Of the own checks, scan flush, the four-state reset check and the capture
-simulation passed, and the clock report failed only on the listed
-`clk_core` insertion (4.505 ns; skews 0.569 ns core, 0.429 ns evt,
-0.507 ns shift). `make handoff` and `make handoff-check` ran on R37's
-layout (4 passed, 0 failed; each bad case rejected). In R37's `signoff
-run` the bench passed all 11 runs on the RTL and 22 of 22 tests at gate
-level, with 99.6% of lines and 99.5% of branches covered and 29 of 30
-mutants (19 of 20 in control logic) caught. The survivor in all logic, an
-inverted bit 0 of a read-side occupancy count in `evb_stream_read`, only
-slows that read side to two words in three cycles; commit f76312c adds to
-the capacity run a train of full windows for module 1, 80 of which must
-leave within 800 core cycles, 10 a window (721 on the RTL, 961 with the
-mutant), and the function check at that commit catches 30 of 30 (19 of 20
-in control logic, 99.6% of lines, 99.5% of branches). The gate-level bench
-has not yet run that check. The survivor in control logic, the clk_evt
-copy of the pointer clear acknowledge never reset
-(`u_reset_control.u_clear_ack`), changes no output of `evb_reset_control`
-from any shared state with every input free (`make mutant-proof`, which
-passes), so no bench run can catch it; `signoff` lists it as surviving
-because its own proof of that mutant ran out of time. Release 1.2 (the new clock trees) is
-deferred behind these repairs.
+In R39's `signoff run` the bench passed all 12 runs on the RTL and at gate
+level, with 99.6% of lines and 99.5% of branches covered and
+30 of 30 mutants (19 of 20 in control logic) caught. The survivor in control logic, the `clk_evt` copy of
+the pointer clear acknowledge never reset (`u_reset_control.u_clear_ack`,
+mutant 108), changes no output of `evb_reset_control` from any shared state
+with every input free (`make mutant-proof`, which passes), so no bench run
+can catch it, and `signoff` lists it as surviving.
+
+R39's route stage needed every ECO script of the flow, and none was
+retired: the route ECO step ended with 9 pins over the slew threshold on
+the flow's extraction, which the slew ECO stage mended. The first sign-off
+found the stage's limit to nets with one load (record R39, section First
+sign-off).
+
+Run R37 laid out the RTL of commit 929bb39 (rows 26 to 31): the slew ECO
+stage of commit 2317895 on the routed layout of run R36, a `make signoff`
+from an empty build, then fill, GDS, `signoff run` and the own checks. It
+gave SIGNOFF PASS, and its clock report failed only on the listed
+`clk_core` insertion (4.505 ns); records "R36: make signoff of the repaired
+RTL" and "R37: slew ECO stage on R36's layout".
 
 **Release 1.1.1 (run R32) gives SIGNOFF PASS and is not signed off**, because one
 own target, `clk_core` insertion delay, is missed and listed. R32 is a
@@ -205,35 +175,29 @@ setup (+0.640 to +0.865 ns), 0.012 ns in hold (+0.004 to +0.016 ns),
 `clk_core` insertion, 0.092 ns in `clk_evt` insertion, 0.008 ns in the
 head lead at ff and 0.8 mW in power.
 
-Closed on R37 (the repaired RTL): setup and hold in every mode and
-corner, transition, capacitance and fanout limits, clock pin slew, the
-clock tree check, every skew target, the head-register lead, routing,
-antennas, DRC, LVS, equivalence, crossings, the gate-level bench, power and
-IR drop, scan flush, the four-state reset check, the capture simulation,
-and the hand-off views with their load checks.
+Closed on R39 (main's RTL): setup and hold in every mode and corner,
+transition, capacitance and fanout limits, clock pin slew, the clock tree
+check, every skew target, the head-register lead, port skew within the
+port budgets' allowances, routing, antennas, DRC, LVS, equivalence,
+crossings, the gate-level bench with run `reset_both` and the capacity
+run's train of full windows, power and IR drop, scan flush, the four-state reset check, the reset structure check and the capture simulation.
 
 Open:
-- The layout of main's RTL: run R39 (above the table) with its sign-off,
-  own checks, hand-off views, datasheet figures and run record. Its
-  global route step has finished and passed the flow's timing gate
-  (register paths: setup +1.487 ns at ss, hold +0.039 ns at ff, on the
-  flow's constraints and global-route parasitics; R36's gate read hold
-  -0.013 ns at ss and -0.195 ns at ff and failed). Its detailed route
-  step has finished too, with 0 router violations (84 minutes at 12
-  threads); the route ECO step and the later stages are still to run. The route
-  stage now runs in three steps with stamps of their own (global route,
-  detailed route, route ECO with fill; commit 447f751), so a stopped run
-  resumes at the step it was in. R37 is R36's build with the slew ECO
-  stage added, not a build from an empty folder. The route stage's output
-  repeaters still sit two thirds of the way to the pins and can be routed
-  round the SRAMs; the slew ECO stage mends the nets that this leaves over
-  0.9 ns.
-- The flow constraints no longer time `test_mode` through the reset
-  bypass, or the reset pins, to `evt_*_ready` against the shift budget
-  (commit fac7816; those paths read -23.3 and -15.8 ns on R37's final
-  layout with the flow's constraints, and the worst flow path there is
-  then -0.430 ns, `test_mode` to the core flops' reset recovery). R39 is
-  the first layout built with them; sign-off constraints are unchanged.
+- `clk_core` insertion delay (4.510 ns on R39, 4.505 ns on R37, 4.396 ns
+  on R32, 4.372 ns on R30), listed after four attempts.
+- R39 is a build from an empty folder up to routing; its slew ECO stage ran
+  again at commit 6df801d on the same routed layout, so no single
+  `make signoff` at one commit has given R39's layout.
+- The route stage's output repeaters and placement buffers can still be
+  routed round the SRAMs. The slew ECO stage mends the nets that this
+  leaves over 0.9 ns (5 repeaters on 4 nets on R39), and one of them,
+  net11753 on R39, ran 2,659 µm for a 400 µm span; why the router left the
+  central channel there was not examined.
+- The worst path on the flow constraints on R39 is `rst_core_n` to
+  `evt_wire_ready`, -1.127 ns at ss, because the flow's input delay at the
+  mean clock arrival counts the `clk_core` latency against the 11.356 ns
+  bound. Sign-off passes every setup path; why its endpoint list does not
+  show this path was not traced.
 - The control mutant that `signoff` lists as surviving, shown equivalent by
   `make mutant-proof` (section Status).
 - The sampling rule of `make reset-structure` does not judge `clk_core`
@@ -242,17 +206,12 @@ Open:
   check of each.
 - Release 1.2 (section Release 1.2): the new trees have been tried at
   the tree stage only.
-- `clk_core` insertion delay (4.505 ns on R37 and R36, 4.396 ns on R32,
-  4.387 ns on R31g, 4.372 ns on R30), listed after four attempts.
 - A proof of the clock closure on a second layout from a clean rebuild of
   0f108b5: R33 (8 threads) and R35 (6 threads, on another processor,
   record "R35: clean rebuild of release 1.1.1 on another machine")
   repeated R32's layout exactly, so no second layout comes from a clean
   rebuild. The second layout of 0f108b5's route stage is trial R31g's, on
   R31's tree, which is not a clean rebuild.
-- `clk_core` port skew is 0.286 ns at ss on R37 (0.343 ns on R32), within
-  sign-off's 0.5 ns but over the 0.27 ns that the port budgets allow; the
-  port paths still meet setup and hold at sign-off.
 
 Closed earlier and kept:
 - Specification, interface and register map, integration datasheet and
