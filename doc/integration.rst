@@ -22,21 +22,22 @@ RTL freeze (mg_evb block specification, section 6.2). Its behaviour at the
 ports is given in the interface document (mg_evb interface and register
 map), and the design behind it in the block specification.
 
-The measured figures in this datasheet come from run R37, the layout of
-the repaired RTL at commit 2317895 and of its hand-off views, and each
-table names its run (record "R37: slew ECO stage on R36's layout"). R37
-takes the routed layout of run R36, a ``make signoff`` from an empty build
-with 8 threads (synthesis to the tree stage at commit f2e3d38, the route
-stage at commit fc6d7dd), and adds the slew ECO stage (``make eco``),
-which put one ``buf_8`` repeater on each of six ``out_data`` nets that had
-been routed round the SRAM field. Fill, GDS, ``signoff run`` and the own
-checks then ran at commit 2317895. R37 gives SIGNOFF PASS, and the block's
-own scan flush, four-state reset check and capture simulation pass. The
-block is not signed off, because one target of its own clock report, the
-``clk_core`` insertion delay (4.505 ns at ss against 3.5 ns), is missed,
-and it is listed in section 8. Figures on paths into or out of the SRAMs,
-the power and the IR drop rest on the macro's typical-only Liberty view and
-are marked as estimates.
+The measured figures in this datasheet come from run R39, the layout of
+the RTL at commit 6df801d, with the pulse number's clear repaired, and of
+its hand-off views, and each table names its run (record "R39: make
+signoff of the pulse number repair"). R39 is a ``make signoff`` from an
+empty build on a clean clone at commit 013aae9 with 12 threads, resumed at
+commit fb68bd6 after a stop with the same stage inputs. Its first sign-off
+failed on 8 pins over the 1 ns transition limit, on two nets with several
+loads. Commit 6df801d extends the slew ECO stage (``make eco``) to such
+nets, and the slew ECO stage, fill, GDS, ``signoff run`` and the own
+checks then ran again at 6df801d. R39 gives SIGNOFF PASS, and the block's
+own scan flush, four-state reset check, reset structure check and capture
+simulation pass. The block is not signed off, because one target of its
+own clock report, the ``clk_core`` insertion delay (4.510 ns at ss against
+3.5 ns), is missed, and it is listed in section 8. Figures on paths into
+or out of the SRAMs, the power and the IR drop rest on the macro's
+typical-only Liberty view and are marked as estimates.
 
 Clocks
 ======
@@ -96,12 +97,12 @@ with the block must therefore be clocked later than the block's clock pin
 by that arrival, so that both ends of each port path see the same edge.
 The clock trees are built to 3.5 ns for ``clk_core`` and 4.0 ns for
 ``clk_evt``, each within 0.15 ns, in functional mode at ss (block
-specification, section 8.2). Run R37 meets the ``clk_evt`` target
-(4.100 ns) and misses the ``clk_core`` target (4.505 ns against 3.5 ns).
+specification, section 8.2). Run R39 meets the ``clk_evt`` target
+(4.050 ns) and misses the ``clk_core`` target (4.510 ns against 3.5 ns).
 
-The mean arrivals of run R37 on sign-off's parasitics are given in the next
-table. The port register figures are sign-off's (287 port registers on
-``clk_core``, 131 on ``clk_evt``, of which 129 in capture, and 480 in
+The mean arrivals of run R39 on sign-off's parasitics are given in the next
+table. The port register figures are sign-off's (284 port registers on
+``clk_core``, 131 on ``clk_evt``, of which 129 in capture, and 477 in
 shift), and the figures over every sink are the clock report's (11,267
 sinks on ``clk_core``, 2,058 on ``clk_evt`` and 13,309 flops in shift). The
 clock report reads no typical corner.
@@ -109,21 +110,21 @@ clock report reads no typical corner.
 ======= =========== ======== =============== ================ ================ =====
 Mode    Clock       Corner   Target          Port registers   Every sink       Run
 ======= =========== ======== =============== ================ ================ =====
-func    clk_core    ss       3.5 ± 0.15 ns   4.500 ns         4.505 ns         R37
-func    clk_core    tt                       2.477 ns                          R37
-func    clk_core    ff                       1.631 ns         1.632 ns         R37
-func    clk_evt     ss       4.0 ± 0.15 ns   4.082 ns         4.100 ns         R37
-func    clk_evt     tt                       2.208 ns                          R37
-func    clk_evt     ff                       1.443 ns         1.449 ns         R37
-capture clk_core    ss                       5.094 ns         5.101 ns         R37
-capture clk_core    tt                       2.754 ns                          R37
-capture clk_core    ff                       1.803 ns         1.804 ns         R37
-capture clk_evt     ss                       5.055 ns         5.076 ns         R37
-capture clk_evt     tt                       2.697 ns                          R37
-capture clk_evt     ff                       1.757 ns         1.764 ns         R37
-shift   clk_shift   ss                       7.087 ns         7.089 ns         R37
-shift   clk_shift   tt                       3.842 ns                          R37
-shift   clk_shift   ff                       2.519 ns         2.519 ns         R37
+func    clk_core    ss       3.5 ± 0.15 ns   4.505 ns         4.510 ns         R39
+func    clk_core    tt                       2.476 ns                          R39
+func    clk_core    ff                       1.630 ns         1.632 ns         R39
+func    clk_evt     ss       4.0 ± 0.15 ns   4.033 ns         4.050 ns         R39
+func    clk_evt     tt                       2.187 ns                          R39
+func    clk_evt     ff                       1.433 ns         1.438 ns         R39
+capture clk_core    ss                       5.089 ns         5.095 ns         R39
+capture clk_core    tt                       2.750 ns                          R39
+capture clk_core    ff                       1.800 ns         1.802 ns         R39
+capture clk_evt     ss                       4.967 ns         4.988 ns         R39
+capture clk_evt     tt                       2.655 ns                          R39
+capture clk_evt     ff                       1.733 ns         1.739 ns         R39
+shift   clk_shift   ss                       7.078 ns         7.080 ns         R39
+shift   clk_shift   tt                       3.836 ns                          R39
+shift   clk_shift   ff                       2.520 ns         2.520 ns         R39
 ======= =========== ======== =============== ================ ================ =====
 
 The shift insertion delay has no target. It includes the line of
@@ -131,34 +132,32 @@ The shift insertion delay has no target. It includes the line of
 ``u_occ_evt``, and the pads ahead of ``u_occ_core`` that match it. The line
 raised the mean shift arrival at ss by 1.62 ns on the tree estimate
 (record "R25a: clk_shift on a line of repeaters"). Its skew over all flops
-is 0.507 ns at ss on run R37, against a limit of 0.8 ns.
+is 0.515 ns at ss on run R39, against a limit of 0.8 ns.
 
 The largest distance of a port register's clock from that mean (port skew)
 is given in the next table, with the allowance that the port budgets take
-(block specification, section 5.3) and the limit of sign-off. Capture mode reads within 0.003 ns
+(block specification, section 5.3) and the limit of sign-off. Capture mode reads within 0.008 ns
 of the functional figures.
 
 =========== ======= ======== ========== ========== ============ =====
 Clock       Mode    Corner   Port skew  Allowance  Sign-off     Run
                                                    limit
 =========== ======= ======== ========== ========== ============ =====
-clk_core    func    ss       0.286 ns   0.27 ns    0.5 ns       R37
-clk_core    func    tt       0.181 ns   0.27 ns    0.5 ns       R37
-clk_core    func    ff       0.133 ns   0.27 ns    0.5 ns       R37
-clk_evt     func    ss       0.080 ns   0.23 ns    0.5 ns       R37
-clk_evt     func    tt       0.049 ns   0.23 ns    0.5 ns       R37
-clk_evt     func    ff       0.038 ns   0.23 ns    0.5 ns       R37
-clk_shift   shift   ss       0.257 ns   0.80 ns    1.2 ns       R37
-clk_shift   shift   tt       0.160 ns   0.80 ns    1.2 ns       R37
-clk_shift   shift   ff       0.117 ns   0.80 ns    1.2 ns       R37
+clk_core    func    ss       0.166 ns   0.27 ns    0.5 ns       R39
+clk_core    func    tt       0.112 ns   0.27 ns    0.5 ns       R39
+clk_core    func    ff       0.087 ns   0.27 ns    0.5 ns       R39
+clk_evt     func    ss       0.126 ns   0.23 ns    0.5 ns       R39
+clk_evt     func    tt       0.075 ns   0.23 ns    0.5 ns       R39
+clk_evt     func    ff       0.055 ns   0.23 ns    0.5 ns       R39
+clk_shift   shift   ss       0.172 ns   0.80 ns    1.2 ns       R39
+clk_shift   shift   tt       0.142 ns   0.80 ns    1.2 ns       R39
+clk_shift   shift   ff       0.100 ns   0.80 ns    1.2 ns       R39
 =========== ======= ======== ========== ========== ============ =====
 
-On run R37 the ``clk_core`` port skew at ss, 0.286 ns, is over the
-allowance of 0.27 ns that the port budgets take, and within sign-off's
-0.5 ns. Every other port skew of run R37 is within the allowance of the
-port budgets: ``clk_core`` at tt and ff, and ``clk_evt`` and ``clk_shift``
-at every corner. R37's port paths meet setup and hold at sign-off in every
-mode and corner (section 5.2).
+Every port skew of run R39 is within the allowance of the port budgets,
+for each clock at every corner, and ``clk_core`` at ss, the closest,
+reads 0.166 ns against 0.27 ns. R39's port paths meet setup and hold
+at sign-off in every mode and corner (section 5.2).
 
 Resets
 ======
@@ -228,8 +227,8 @@ load is applied in these steps:
 2. Set ``test_capture_sel`` for the pattern. It is held from before the
    shift until the capture has ended.
 3. With ``clk_shift`` low, raise ``scan_en``.
-4. Apply one ``clk_shift`` cycle for each flop of the longest chain (833 on
-   run R37, 33.3 µs at 25 MHz).
+4. Apply one ``clk_shift`` cycle for each flop of the longest chain (834 on
+   run R39, 33.4 µs at 25 MHz).
 5. With ``clk_shift`` low, lower ``scan_en``, which starts the capture.
 
 In shift every data port is budgeted at 20 ns against ``clk_shift``, half
@@ -250,47 +249,47 @@ switches without a runt only while the clock gate is closed. The sequencer
 is then idle until ``scan_en`` rises for the next shift, which unloads the
 response.
 
-The capture simulation of run R37 on its routed netlist gave the pulses in
+The capture simulation of run R39 on its routed netlist gave the pulses in
 the next table, three captures in each domain.
 
 =========== ======================= ======================== ============ =====
 Domain      First rising edge       Second rising edge       High time    Run
             after ``scan_en`` falls after ``scan_en`` falls
 =========== ======================= ======================== ============ =====
-clk_core    83.3 to 90.4 ns         96.6 to 103.7 ns         6.667 ns     R37
-clk_evt     71.9 to 74.8 ns         83.3 to 86.2 ns          5.678 ns     R37
+clk_core    83.3 to 90.4 ns         96.6 to 103.7 ns         6.667 ns     R39
+clk_evt     71.9 to 74.8 ns         83.3 to 86.2 ns          5.678 ns     R39
 =========== ======================= ======================== ============ =====
 
 Scan chains
 -----------
 
-The chains of run R37 are given in the next table, with the pin positions of
+The chains of run R39 are given in the next table, with the pin positions of
 its abstract LEF (x in die coordinates). The 32 lockup latches between the
-trees of the two controllers add no shift cycle. The scan flush of run R37
+trees of the two controllers add no shift cycle. The scan flush of run R39
 shifted random data through every chain without a mismatch.
 
 ======= ============ ============== ========= =====
 Chain   ``scan_in``  ``scan_out``   Flops     Run
 ======= ============ ============== ========= =====
-0       566.95 µm    433.55 µm      832       R37
-1       772.11 µm    761.07 µm      832       R37
-2       1,138.27 µm  1,132.75 µm    832       R37
-3       1,175.07 µm  1,203.59 µm    833       R37
-4       1,198.99 µm  1,211.87 µm    831       R37
-5       1,232.11 µm  1,371.03 µm    831       R37
-6       1,266.15 µm  1,356.31 µm    832       R37
-7       1,302.03 µm  1,367.35 µm    832       R37
-8       1,362.75 µm  1,372.87 µm    832       R37
-9       1,376.55 µm  1,389.43 µm    832       R37
-10      1,422.55 µm  1,473.15 µm    831       R37
-11      1,463.95 µm  1,510.87 µm    832       R37
-12      1,520.07 µm  1,547.67 µm    832       R37
-13      1,568.83 µm  1,552.27 µm    832       R37
-14      1,818.15 µm  1,716.03 µm    832       R37
-15      1,954.31 µm  1,924.87 µm    831       R37
+0       454.71 µm    439.07 µm      832       R39
+1       934.03 µm    761.07 µm      832       R39
+2       1,037.07 µm  1,244.07 µm    833       R39
+3       1,175.07 µm  1,204.51 µm    831       R39
+4       1,222.91 µm  1,243.15 µm    832       R39
+5       1,231.19 µm  1,242.23 µm    831       R39
+6       1,261.55 µm  1,283.63 µm    832       R39
+7       1,293.75 µm  1,296.51 µm    834       R39
+8       1,332.39 µm  1,372.87 µm    830       R39
+9       1,372.87 µm  1,423.47 µm    832       R39
+10      1,419.79 µm  1,463.95 µm    831       R39
+11      1,463.03 µm  1,466.71 µm    832       R39
+12      1,503.51 µm  1,548.59 µm    832       R39
+13      1,542.15 µm  1,715.11 µm    832       R39
+14      1,751.91 µm  1,763.87 µm    832       R39
+15      1,988.35 µm  2,291.95 µm    831       R39
 ======= ============ ============== ========= =====
 
-The chains hold 13,309 flops in all (run R37). Their lengths and pin
+The chains hold 13,309 flops in all (run R39). Their lengths and pin
 positions follow the placement.
 
 Ports and pins
@@ -321,59 +320,59 @@ centres in die coordinates.
      - ``clk_evt``
      - ``rst_evt_n``, ``evt_t0_strobe``, ``evt_pulse_time``,
        ``evt_wire_*``, ``evt_grid_*``
-     - y = 542.98 to 805.46 µm
-     - R37
+     - y = 562.02 to 804.10 µm
+     - R39
    * - East
      - met3
      - ``out_valid``, ``out_ready``, ``out_data[0]`` to ``out_data[63]``,
        in this order from south to north, 1.36 µm apart
      - none
      - y = 1,089.70 to 1,178.10 µm
-     - R37
+     - R39
    * - South
      - met2
      - ``bm_in_valid``, ``bm_in_data[0]`` to ``bm_in_data[95]``, in this
        order from west to east, 1.38 µm apart
      - ``clk_core``, ``rst_core_n``, ``clk_shift``, ``test_mode``,
        ``scan_en``, ``test_capture_sel``, ``scan_in``
-     - x = 370.07 to 1,954.31 µm, pass-through at 1,293.29 to 1,425.77 µm
-     - R37
+     - x = 370.07 to 1,988.35 µm, pass-through at 1,293.29 to 1,425.77 µm
+     - R39
    * - North
      - met2
      - ``bm_out_valid``, ``bm_out_data[0]`` to ``bm_out_data[95]``, each at
        the x of its ``bm_in_*`` pin
      - ``reg_*``, ``scan_out``
-     - x = 433.55 to 2,716.99 µm, pass-through at 1,293.29 to 1,425.77 µm
-     - R37
+     - x = 439.07 to 2,716.99 µm, pass-through at 1,293.29 to 1,425.77 µm
+     - R39
 
 The pin placer may put other pins of an edge between the pass-through pins.
-On run R37 these are ``scan_in[7]`` to ``scan_in[10]`` on the south edge
-and several ``reg_*`` and ``scan_out`` pins on the north edge.
-``reg_wdata[31:21]`` are not read by the block, because its widest writable
-field has 21 bits, and on run R37 they stand at the north-east corner
+On run R39 these are ``scan_in[7]`` to ``scan_in[10]`` and ``rst_core_n``
+on the south edge and several ``reg_*`` and ``scan_out`` pins on the north
+edge. ``reg_wdata[31:21]`` are not read by the block, because its widest
+writable field has 21 bits, and on run R39 they stand at the north-east corner
 (x = 2,707.79 to 2,716.99 µm).
 
-The clock, reset and test pins of run R37 stand at the positions given in
+The clock, reset and test pins of run R39 stand at the positions given in
 the next table.
 
 ==================== ======= ======= ================== =====
 Pin                  Edge    Layer   Position           Run
 ==================== ======= ======= ================== =====
-``clk_evt``          west    met3    y = 599.42 µm      R37
-``rst_evt_n``        west    met3    y = 653.14 µm      R37
-``clk_core``         south   met2    x = 1,172.31 µm    R37
-``test_mode``        south   met2    x = 1,178.75 µm    R37
-``rst_core_n``       south   met2    x = 1,234.87 µm    R37
-``test_capture_sel`` south   met2    x = 1,199.91 µm    R37
-``clk_shift``        south   met2    x = 1,204.51 µm    R37
-``scan_en``          south   met2    x = 370.07 µm      R37
+``clk_evt``          west    met3    y = 599.42 µm      R39
+``rst_evt_n``        west    met3    y = 783.70 µm      R39
+``clk_core``         south   met2    x = 1,194.39 µm    R39
+``test_mode``        south   met2    x = 1,290.07 µm    R39
+``rst_core_n``       south   met2    x = 1,381.15 µm    R39
+``test_capture_sel`` south   met2    x = 1,211.87 µm    R39
+``clk_shift``        south   met2    x = 1,232.11 µm    R39
+``scan_en``          south   met2    x = 370.07 µm      R39
 ==================== ======= ======= ================== =====
 
 The ``clk_evt`` position is set by the pin script, level with the gap
 between the SRAM rows of engines 0 and 1. The others are the pin placer's.
 
 Signal routing inside the block uses met1 to met4, and met5 carries only
-the supply straps. The abstract LEF of run R37 obstructs every layer from
+the supply straps. The abstract LEF of run R39 obstructs every layer from
 li1 to met4 over the whole block, and met5 carries only the supply pins.
 
 Port budgets
@@ -398,23 +397,23 @@ Every other data port, in shift  clk_shift   0 to 20 ns     0 to 20 ns
 
 The ``reg_*`` ports are asynchronous, and every path from or to them is
 bounded to 11.356 ns without a hold check. ``test_capture_sel`` is bounded
-in the same way in capture mode. The worst port paths of run R37 on
+in the same way in capture mode. The worst port paths of run R39 on
 sign-off's parasitics are given in the next table. The paths that touch
 an SRAM are estimates, and none of these does.
 
 ============================= ======= ======== ========== ================================ =====
 Check                         Mode    Corner   Slack      Path                             Run
 ============================= ======= ======== ========== ================================ =====
-Setup from an input           capture ss       +0.842 ns  ``out_ready`` to the packer's    R37
+Setup from an input           capture ss       +1.743 ns  ``out_ready`` to the packer's    R39
                                                           clock gate
-Setup to an output            capture ss       +2.025 ns  to ``bm_out_data[60]``           R37
-Hold to an output             func    ff       +0.275 ns  to ``scan_out[14]``              R37
-Hold to an output             shift   ff       +0.260 ns  to ``scan_out[14]``              R37
-Hold from an input            shift   ff       +0.050 ns  ``reg_addr[6]`` to               R37
-                                                          ``u_regport``
+Setup to an output            capture ss       +2.793 ns  to ``bm_out_data[33]``           R39
+Hold to an output             func    ff       +0.314 ns  to ``bm_out_data[75]``           R39
+Hold to an output             shift   ff       +0.260 ns  to ``reg_rdata[22]``             R39
+Hold from an input            shift   ff       +0.060 ns  ``scan_in[14]`` to               R39
+                                                          ``u_passthrough``
 ============================= ======= ======== ========== ================================ =====
 
-Every port path of run R37 meets its budget.
+Every port path of run R39 meets its budget.
 
 Pass-through latency
 --------------------
@@ -454,13 +453,13 @@ nets alternate, with the straps of each net 27.2 µm apart. Below them the block
 met1 rails along the cell rows, and about 15 met5 straps of each net cross
 each SRAM and reach its ``vccd1`` and ``vssd1`` stripes. The chip grid must
 join the block at both ends of every met5 strap, on the west and east
-edges. The straps of run R37 are given in the next table.
+edges. The straps of run R39 are given in the next table.
 
 ========= ========= ============================== ================ =====
 Net       Straps    Centres                        Feed points      Run
 ========= ========= ============================== ================ =====
-VPWR      83        y = 32.64 to 2,263.04 µm       166              R37
-VGND      83        y = 19.04 to 2,249.44 µm       166              R37
+VPWR      83        y = 32.64 to 2,263.04 µm       166              R39
+VGND      83        y = 19.04 to 2,249.44 µm       166              R39
 ========= ========= ============================== ================ =====
 
 The IR-drop analysis feeds each net at 1 µm inside both ends of every strap
@@ -469,28 +468,28 @@ The IR-drop analysis feeds each net at 1 µm inside both ends of every strap
 Power and IR drop
 -----------------
 
-The power of run R37 on the testbench workload and its static IR drop are
+The power of run R39 on the testbench workload and its static IR drop are
 given in the next table. The power of the SRAMs is their Liberty power
 plus the 6 mW for each macro that the sign-off configuration adds, about
-10.2 mW a macro on run R37. The power and the IR drop are
+10.2 mW a macro on run R39. The power and the IR drop are
 estimates, because the SRAMs have a typical view only, and the activity
 comes from a simulation without cell delays, which leaves out glitch power.
 
 =============================================== ================ =====
 Figure                                          Value            Run
 =============================================== ================ =====
-Total power, workload at tt (estimate)          132.3 mW         R37
-SRAMs, eight macros (estimate)                  81.3 mW          R37
-Clock network                                   32.2 mW          R37
-Sequential cells                                9.3 mW           R37
-Combinational cells                             9.5 mW           R37
-Leakage, included above                         0.14 mW          R37
-Static IR drop on VGND, limit 3% (estimate)     0.312% (5.61 mV) R37
-Static IR drop on VPWR, limit 3% (estimate)     0.308% (5.54 mV) R37
+Total power, workload at tt (estimate)          129.0 mW         R39
+SRAMs, eight macros (estimate)                  81.3 mW          R39
+Clock network                                   28.9 mW          R39
+Sequential cells                                9.4 mW           R39
+Combinational cells                             9.4 mW           R39
+Leakage, included above                         0.14 mW          R39
+Static IR drop on VGND, limit 3% (estimate)     0.307% (5.52 mV) R39
+Static IR drop on VPWR, limit 3% (estimate)     0.303% (5.45 mV) R39
 =============================================== ================ =====
 
 The worst drop on both ``VGND`` and ``VPWR`` lies at the wire SRAM of
-engine 1 at (818.11, 868.53) µm (run R37).
+engine 1 at (818.11, 868.53) µm (run R39).
 
 Hand-off views
 ==============
@@ -550,20 +549,19 @@ set to zero, and the inputs take a sharp edge in place of the driving cell,
 so the chip adds its own clock latency and drivers. The models cover
 functional mode only. The
 constraints of shift and capture come with the netlist and the
-parasitics. The views of run R37 were written by ``make handoff`` from
+parasitics. The views of run R39 were written by ``make handoff`` from
 its layout and sign-off extraction, and ``make handoff-check`` loaded each
-of them without a failure (4 checks passed, none failed). On the same views
-``make handoff-check-bad-cases`` showed that each of the four checks
-rejects a damaged view (4 passed, none failed).
+of them without a failure (4 checks passed, none failed). On the views of
+run R37, ``make handoff-check-bad-cases`` showed that each of the four
+checks rejects a damaged view (4 passed, none failed).
 
 Open items
 ==========
 
-Run R37 gives SIGNOFF PASS: every check of ``signoff run`` that applies to
-the run passes (28 checks; frozen, rebuilt, levels, faults and record do not
-apply to it, and lock, which did not apply in the run's clone, passed when
-run with the lock present), and the
-block's own scan flush, four-state reset check and capture simulation pass.
+Run R39 gives SIGNOFF PASS: every check of ``signoff run`` that applies to
+the run passes (29 checks, lock among them; frozen, rebuilt, levels, faults
+and record do not apply to it), and the block's own scan flush, four-state
+reset check, reset structure check and capture simulation pass.
 The block is still not signed off, because one item of its own clock
 report misses its target. That item is given in the next table.
 
@@ -576,23 +574,19 @@ report misses its target. That item is given in the next table.
      - Run
      - State
    * - ``clk_core`` insertion delay
-     - 4.505 ns at ss against 3.5 ns within 0.15 ns, 0.707 ns up to the
-       controller's output and 3.798 ns below it
-     - R37
+     - 4.510 ns at ss against 3.5 ns within 0.15 ns, 0.698 ns up to the
+       controller's output and 3.813 ns below it
+     - R39
      - Missed by four attempts (R07, R10, R12, R16a). The segments that
        limit it are given in the block specification, section Latency
        budget.
 
-Every other item of the clock report passes on run R37: ``clk_core`` skew
-0.569 ns and ``clk_evt`` skew 0.429 ns against 0.6 ns, shift skew 0.507 ns
-against 0.8 ns, ``clk_evt`` insertion 4.100 ns, and the head registers lead
-``clk1`` of their SRAM by 0.281 to 0.545 ns at ss and by 0.138 to 0.243 ns
+Every other item of the clock report passes on run R39: ``clk_core`` skew
+0.583 ns and ``clk_evt`` skew 0.308 ns against 0.6 ns, shift skew 0.515 ns
+against 0.8 ns, ``clk_evt`` insertion 4.050 ns, and the head registers lead
+``clk1`` of their SRAM by 0.237 to 0.549 ns at ss and by 0.131 to 0.231 ns
 at ff, against 0.1 to 0.6 ns. The miss adds about 1.0 ns of clock latency
-(the mean port register arrival of 4.500 ns at ss less the 3.5 ns target)
+(the mean port register arrival of 4.505 ns at ss less the 3.5 ns target)
 that the chip must give the neighbours of the ``clk_core`` ports: the port
 budgets count from the arrivals of section 2.3, so a neighbour clocked by
 those arrivals sees the budgets of section 5.2 as given.
-
-The ``clk_core`` port skew at ss on run R37, 0.286 ns, is over the
-allowance of 0.27 ns that the port budgets take (section 2.3); the port
-paths still meet setup and hold at sign-off.
