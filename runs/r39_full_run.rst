@@ -179,7 +179,20 @@ budgets allow.
 Hand-off views
 --------------
 
-@@HANDOFF@@
+``make handoff`` and ``make handoff-check`` on R39's layout and sign-off
+extraction: 4 passed, 0 failed. The top design routed to all 503 signal
+pins of the abstract with 0 violations, the GDS holds a pin shape and label
+for each of the 505 LEF pins, the netlist at ss has 79,857 instances, 8
+SRAMs and 503 ports (capture at ss: setup +1.510 ns, hold +0.137 ns), and
+the slow model's arcs match the block's own timing::
+
+  Clock    Pins           Arc             Bits     Model     Block    Largest at                     Tolerance
+  clk_core out_data       clock-to-output   64     7.604     7.604    -0.0072 out_data[12] fall          0.030 pass
+  clk_evt  evt_wire_data  setup             48    -0.966    -0.966    +0.0000 evt_wire_data[31] fall     0.001 pass
+  clk_core bm_in_data     setup             96    -1.534    -1.534    +0.0000 bm_in_data[57] fall        0.001 pass
+  clk_core bm_out_data    clock-to-output   96     8.379     8.382    -0.0090 bm_out_data[9] fall        0.030 pass
+
+The bad cases of the hand-off checks were not run again on R39.
 
 Not run on R39: a second clean rebuild, and a single ``make signoff`` at
 commit 6df801d from an empty build; R39's slew ECO stage ran again on the

@@ -75,7 +75,11 @@ records.
 **Main's RTL is laid out (run R39) and gives SIGNOFF PASS; the block is not
 signed off**, because one own target, `clk_core` insertion delay
 (4.510 ns at ss against 3.5 ns within 0.15 ns), is missed and listed in
-signoff/pending. Of the own checks, scan flush, the four-state reset check, the reset structure check and the capture simulation pass, and the clock report fails only on that target (skews 0.583 ns core, 0.308 ns evt, 0.515 ns shift at ss).
+signoff/pending. Of the own checks, scan flush, the four-state reset
+check, the reset structure check and the capture simulation pass, and the
+clock report fails only on that target (skews 0.583 ns core, 0.308 ns evt,
+0.515 ns shift at ss). `make handoff` and `make handoff-check` ran on R39's layout (4 passed, 0
+failed).
 
 The RTL repairs seven faults of release 1.1.1, found at the ports and in
 the reset crossings (design review rows 26 to 32): a window's end lost
@@ -180,7 +184,8 @@ transition, capacitance and fanout limits, clock pin slew, the clock tree
 check, every skew target, the head-register lead, port skew within the
 port budgets' allowances, routing, antennas, DRC, LVS, equivalence,
 crossings, the gate-level bench with run `reset_both` and the capacity
-run's train of full windows, power and IR drop, scan flush, the four-state reset check, the reset structure check and the capture simulation.
+run's train of full windows, power and IR drop, scan flush, the four-state
+reset check, the reset structure check and the capture simulation.
 
 Open:
 - `clk_core` insertion delay (4.510 ns on R39, 4.505 ns on R37, 4.396 ns
@@ -333,7 +338,8 @@ pins within an edge is reported but not checked. The constraint files source
 build/flow/views, which build/handoff does not hold. The run records "R22:
 hand-off views and their load checks", "R24: make signoff from an empty
 build at commit 44b4430", "R30: make signoff from an empty build at
-commit 8d33e33" and "R37: slew ECO stage on R36's layout" give the
+commit 8d33e33", "R37: slew ECO stage on R36's layout" and "R39: make
+signoff of the pulse number repair" give the
 figures.
 
 ## Documents
@@ -343,6 +349,6 @@ derived sizes and synthesis settings), the interface and register map
 (ports, pin edges, registers and the outcome of requests that meet), the
 design review (the faults found in the plan and the test or run that covers
 each) and the integration datasheet (clocks, insertion delay, resets, test
-sequences, pins, power and hand-off views, with the figures of run R37). The folder
+sequences, pins, power and hand-off views, with the figures of run R39). The folder
 runs/ holds the table of runs and a record of each run that decided
 something.
