@@ -79,7 +79,8 @@ signoff/pending. Of the own checks, scan flush, the four-state reset
 check, the reset structure check and the capture simulation pass, and the
 clock report fails only on that target (skews 0.583 ns core, 0.308 ns evt,
 0.515 ns shift at ss). `make handoff` and `make handoff-check` ran on R39's layout (4 passed, 0
-failed).
+failed). CI at commit 466d736 passes (local run on a clean clone, 8 of 8
+steps, 1,054 s); the later commits change only documents and records.
 
 The RTL repairs seven faults of release 1.1.1, found at the ports and in
 the reset crossings (design review rows 26 to 32): a window's end lost
