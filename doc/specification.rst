@@ -89,23 +89,23 @@ pin.
   rise on the fifth ``clk_evt`` edge.
 
 Only the ``clk_evt`` side decides to clear the pointers. A request register
-sets when both run states show reset, and holds until both domains run
-again and the core side has answered. The request crosses to ``clk_core``
-through two stages, where the read side follows while it sees it, and the
-answer returns through two more. The pointer clear lasts from the answer's
-return until the request drops, while the read side follows. It holds the
-write pointer at 0, and ready stays low until the request has dropped. It
-sets the pulse number to 0 in its first cycle and in any of its cycles
-while ``clk_evt`` is still in reset. It can last for about five ``clk_evt``
-edges beyond the later reset, and every strobe taken after the ``clk_evt``
-reset counts from 0. No gate of the two reset pins drives a clear, so
-resets that meet at any phase cannot give a runt, and the two sides never
-disagree on a clear. The read pointer is kept in
-Gray code only, so a pop that a core reset changes just before an edge moves
-one flop and never gives a mixed value. The pulse number's Gray copy steps
-once per strobe and crosses to ``clk_core`` for the engines (section
-Router); it jumps to 0 only during a pointer clear, while the engines' view
-of ``clk_evt`` is held low.
+sets when both run states show reset, and holds until both domains run again
+and the core side has answered. The request crosses to ``clk_core`` through
+two stages, where the read side follows while it sees it, and the answer
+returns through two more. The pointer clear lasts from the answer's return
+until the request drops, while the read side follows. It holds the write
+pointer at 0, and ready stays low until the request has dropped. The pulse
+number and its Gray copy are set to 0 in every ``clk_evt`` cycle in which
+both run states show reset, so no strobe meets the clear. It can last for
+about five ``clk_evt`` edges beyond the later reset, and every strobe taken
+after the ``clk_evt`` reset counts from 0. No gate of the two reset pins
+drives a clear, so resets that meet at any phase cannot give a runt, and the
+two sides never disagree on a clear. The read pointer is kept in Gray code
+only, so a pop that a core reset changes just before an edge moves one flop
+and never gives a mixed value. The pulse number's Gray copy steps once per
+strobe and crosses to ``clk_core`` for the engines (section Router); it
+jumps to 0 only with the number, while a core reset has just emptied the
+router and engines.
 
 Router
 ------
