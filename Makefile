@@ -313,6 +313,37 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(NUM_CORES)
 
+# Faults of the RTL that the bench must catch: each case is a patch of the
+# RTL, a bench run that must fail on it and a line that run must print. The
+# bench runs under signoff on a patched copy of the sources, and the case
+# passes only when signoff's bench item fails and that run printed that line.
+BENCH_FAULTS     := build/checks/bench_faults
+BENCH_FAULT_RUNS := upstream_busy:backpressure:MISMATCH\ held\ grid\ stream:
+
+.PHONY: bench-fault-cases
+
+bench-fault-cases:
+	@for entry in $(BENCH_FAULT_RUNS); do \
+	  name=$${entry%%:*}; rest=$${entry#*:}; run=$${rest%%:*}; line=$${rest#*:}; line=$${line%:}; \
+	  work=$(BENCH_FAULTS)/$$name; \
+	  rm -rf $$work; mkdir -p $$work; \
+	  cp -r design.json rtl tb model doc signoff flow constraints $$work/; \
+	  patch -s -p1 -d $$work < tests/cases/bench_fault_$$name.patch || exit 1; \
+	  status=0; \
+	  ( cd $$work && signoff run $(SIGNOFF_CONFIG) --only design,bench --out signoff_run -j $(NUM_CORES) ) \
+	    > $$work/signoff.log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ] || ! grep -q "^FAIL  *bench " $$work/signoff.log \
+	     || ! grep -q "^PASS  *design " $$work/signoff.log; then \
+	    echo "bench fault $$name: the design item did not pass or the bench item did not fail (see $$work/signoff.log)"; \
+	    tail -5 $$work/signoff.log; exit 1; \
+	  fi; \
+	  log=$$work/signoff_run/bench/run.test=$$run.log; \
+	  if ! grep -q "^BENCH FAIL" $$log || ! grep -q "^$$line" $$log; then \
+	    echo "bench fault $$name: run $$run did not fail with '$$line' (see $$log)"; exit 1; \
+	  fi; \
+	  echo "bench fault $$name: caught by run $$run"; grep -m 3 "^$$line" $$log | sed 's/^/  /'; \
+	done
+
 # The test command of the README: the bench, coverage and mutants, the reset
 # structure check with its bad cases, the flow through global placement, the
 # placed-design gate with its bad cases, and the early sign-off run on the
@@ -320,6 +351,7 @@ function:
 ci:
 	scripts/ci_steps.sh \
 	  "function=$(MAKE) --no-print-directory function" \
+	  "bench_faults=$(MAKE) --no-print-directory bench-fault-cases" \
 	  "reset_structure=$(MAKE) --no-print-directory reset-structure" \
 	  "reset_structure_case=$(MAKE) --no-print-directory reset-structure-bad-case" \
 	  "reset_structure_sampling_case=$(MAKE) --no-print-directory reset-structure-sampling-bad-case" \

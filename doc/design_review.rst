@@ -151,7 +151,9 @@ from the first routing attempts, and row 19 from runs R25 and R26.
      - The wait counts only while nothing of the stream waits anywhere in
        the core domain. A later hit of the stream waiting at the router ends
        the part of that stream in a window.
-     - Testbench run ``backpressure``
+     - Testbench run ``backpressure`` (held grid stream), which fails
+       with the router streams' busy output removed
+       (``make bench-fault-cases``)
    * - 14
      - A one-bit pulse tag cannot tell an older pulse from a newer one. On a
        module that is quiet for one pulse, the hits of the pulse after it

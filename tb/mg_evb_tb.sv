@@ -36,6 +36,9 @@ module mg_evb_tb;
   localparam int      HEAD_CYCLES    = 40;
   localparam int      KEY_CYCLES     = 100;
   localparam int      CROSS_HITS     = 800;
+  localparam int      HELD_CLUSTERS  = 40;
+  localparam int      HELD_GRID_HITS = 600;
+  localparam int      HELD_GRID_RUN  = 24;
   localparam int      STOP_EDGES     = 5000;
   localparam int      STALE_PULSES   = 129;
   localparam int      AGE_EMPTY_WAIT = 500;
@@ -2286,10 +2289,60 @@ module mg_evb_tb;
       check("random out_ready");
       check_counters("back-pressure");
 
+      held_stream_windows(tof);
+
       // Each stream's hits go to an engine that the other stream never feeds, and stay inside one
       // long window of each other's keys. A block that stops here stays stopped, so the run ends.
       cross_streams(3552, HIT_SPACING, CROSS_HITS, running);
       if (running) cross_streams(600, 0.0, CROSS_HITS, running);
+    endtask
+
+    // Engine 0 stops on its output, and grid hits for it alone, 24 to a window, fill its grid buffer,
+    // so the grid stream waits at the router behind a hit for module 0 while the wire stream moves. The
+    // wire halves of clusters for the other modules then reach their engines more than four empty-stream
+    // waits before the grid halves. Hits still in the router or the hit FIFO keep a stream busy, so those
+    // windows wait for the grid hits however long out_ready stays low, and each cluster is one event.
+    task held_stream_windows(inout int tof);
+      int low_edges;
+      int edges;
+
+      out_ready_percent = 0;
+      for (int index = 0; index < HELD_CLUSTERS; index++) begin
+        offer_cluster(0, tof, 0.0, 0.0);
+        tof += 20;
+      end
+      for (int index = 0; index < HELD_GRID_HITS; index++) begin
+        offer_hit(STREAM_GRID, 0, $urandom_range(127), $urandom_range(4095), tof + index % HELD_GRID_RUN / 2);
+        if (index % HELD_GRID_RUN == HELD_GRID_RUN - 1) tof += 20;
+      end
+      tof += 20;
+
+      // Grid ready low for good while wire ready stays high
+      low_edges = 0;
+      edges     = 0;
+      while (low_edges < 200 && edges < 40000) begin
+        @(posedge clk_evt);
+        edges++;
+        low_edges = evt_grid_ready ? 0 : low_edges + 1;
+      end
+      if (low_edges < 200) error("held grid stream: back-pressure never reached the grid input");
+      if (!evt_wire_ready) error("held grid stream: wire ready fell with the grid buffer of engine 0");
+
+      // Wire halves pass, grid halves queue behind the held grid stream
+      for (int module_index = 1; module_index < 4; module_index++) begin
+        offer_cluster(module_index, tof, 0.0, 0.0);
+        tof += 20;
+      end
+      edges = 0;
+      while (!u_wire_driver.idle() && edges < 1000) begin
+        @(posedge clk_evt);
+        edges++;
+      end
+      if (!u_wire_driver.idle()) error("held grid stream: the wire halves were not taken");
+      if (u_grid_driver.idle()) error("held grid stream: the grid halves were taken");
+      repeat (4 * int'(scoreboard.settings.empty_wait) + QUIET_MARGIN) @(posedge clk_core);
+      check("held grid stream");
+      check_counters("held grid stream");
     endtask
 
     // Wire hits for module 3 and grid hits for module 1, with equal timestamps one tick per evt cycle

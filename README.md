@@ -310,8 +310,9 @@ The project needs these installed tools:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, coverage and mutants, the reset structure check and its two bad cases, the flow through global placement, the placed-design gate and its bad cases, and `signoff --early` |
+| `make ci` | The test command: bench, coverage and mutants, the bench fault cases, the reset structure check and its two bad cases, the flow through global placement, the placed-design gate and its bad cases, and `signoff --early` |
 | `make bench` | The testbench on the RTL through `signoff` |
+| `make bench-fault-cases` | The testbench through `signoff` on a copy of the sources with each fault of tests/cases/bench_fault_*.patch; each case passes only when the bench fails in the run named for it with the line named for it |
 | `make place` | Synthesis, floorplan, power grid, scan and placement at both corners |
 | `make cts`, `make route`, `make eco`, `make finish` | Clock trees and repair; global and detailed routing with the ECO stage on the routed layout, in three steps that each resume where a stopped run left off; repeaters on routed nets near the slew limit (slew ECO stage, which reruns alone when only its script changes); GDS |
 | `make signoff` | The whole flow to GDS, `signoff run` on it (recorded in runs/signoff.csv) and the own checks |
