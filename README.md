@@ -79,8 +79,8 @@ signoff/pending. Of the own checks, scan flush, the four-state reset
 check, the reset structure check and the capture simulation pass, and the
 clock report fails only on that target (skews 0.583 ns core, 0.308 ns evt,
 0.515 ns shift at ss). `make handoff` and `make handoff-check` ran on R39's layout (4 passed, 0
-failed). CI at commit 466d736 passes (local run on a clean clone, 8 of 8
-steps, 1,054 s); the later commits change only documents and records.
+failed). CI at commit ec24f21 passes (local run on a clean clone, 9 of 9
+steps, 837 s); the later commits change only documents and records.
 
 The RTL repairs seven faults of release 1.1.1, found at the ports and in
 the reset crossings (design review rows 26 to 32): a window's end lost
@@ -114,6 +114,22 @@ the pointer clear acknowledge never reset (`u_reset_control.u_clear_ack`,
 mutant 108), changes no output of `evb_reset_control` from any shared state
 with every input free (`make mutant-proof`, which passes), so no bench run
 can catch it, and `signoff` lists it as surviving.
+
+Bench run `backpressure` also holds one stream at the router behind a
+stopped engine (design review row 13): engine 0 stops on its output and
+grid hits for it alone fill its grid buffer, so grid ready stays low while
+wire ready stays high. The wire halves of one cluster for each other
+module reach their engines, their grid halves wait for more than four
+empty-stream waits, and the run requires three paired events. With the
+router streams' `upstream_busy` assignment removed
+(tests/cases/bench_fault_upstream_busy.patch) that run fails, with the
+three events missing and `UNPAIRED` six over, and every other run passes;
+`make bench-fault-cases`, a CI step, repeats this. The phase came after
+R39 (commit ec24f21), so R39's bench on the RTL and at gate level ran
+without it, and it has not run on a netlist. On the RTL at ec24f21 (CI's
+function step) the bench passes 12 of 12 runs, with 99.6% of lines and
+99.5% of branches covered and 30 of 30 mutants (19 of 20 in control
+logic) caught, the same survivor as above.
 
 R39's route stage needed every ECO script of the flow, and none was
 retired: the route ECO step ended with 9 pins over the slew threshold on
@@ -206,6 +222,9 @@ Open:
   show this path was not traced.
 - The control mutant that `signoff` lists as surviving, shown equivalent by
   `make mutant-proof` (section Status).
+- The held-stream phase of bench run `backpressure` (commit ec24f21) has
+  not run on the synthesized or final netlist; R39's gate-level bench
+  predates it.
 - The sampling rule of `make reset-structure` does not judge `clk_core`
   (581 paths counted on main, section Status); that they are safe rests on
   a reading of the router, window, packer and cluster stages, not on a
